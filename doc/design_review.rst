@@ -1,0 +1,243 @@
+Emei-RPT design review
+======================
+
+The plan was reviewed against the specification before design work, by reviewers who
+had no part in it, each working concrete cases through ordinary operation, limits and
+mode changes, or the budgets. Every finding below was shown with its failing case,
+and the plan was changed for each. A second review of the changed plan found four
+more cases (S1 to S4). A finding is closed when its test or run has passed, and
+stays open until then.
+
+Bench runs are named by their plusarg (``+test=NAME``). Physical findings name the
+run of the flow that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R1
+     - On running line numbers, the last rows of a pass wait for the next pass's
+       lines, and clamped to the level, line 15 of the next pass waits for a border
+       row that never starts, so ``cur_ready`` stays low for good.
+     - high
+     - Residency counted within each pass, row y waits for line min(y + 15, H - 1),
+       slot release at row L + 15 or the last accumulated row, all slots released
+       after the pass's last read.
+     - ``workload``, ``odd``, with the bench's check that no slot is written before
+       its old line's last read
+     - open
+   * - R2
+     - With 15.5 lines of vertical motion, whether line y + 16 is resident depends
+       on DMA timing, so results differ with stalls (868 of 1,380 samples against 0).
+     - high
+     - Geometric drop rule on the whole footprint, band y - 15 to y + 15 and the
+       level.
+     - ``drop``, ``stalls``
+     - open
+   * - R3
+     - Busy gates close at reset, so the Kalman state and the result records see
+       no edge in 64 reset cycles and stay random.
+     - high
+     - Every clock gate ORs the synchronized reset into its enable. Strips are
+       cleared at every pass start with their gates open.
+     - ``reset_compute`` from a random start, four-state simulation
+     - open
+   * - R4
+     - A ring reset after an even number of transfers leaves the toggle at 0, so the
+       compute side keeps running on the old enabled set while the ring reads
+       disabled.
+     - high
+     - Handshakes held clear while either domain is in reset. After both are out,
+       the whole set and the full status are sent again. The compute copy resets to
+       the disabled defaults.
+     - ``reset_compute``, ``reset_ring``, ``reset_both``
+     - open
+   * - R5
+     - ``rst_n`` falling just after an edge leaves the registered ``cur_ready`` high
+       for one more edge, so the DMA counts a beat that the reset discards, and the
+       mailbox takes a word of a discarded record.
+     - high
+     - ``tpl_ready``, ``cur_ready`` and ``res_valid`` ANDed with the raw ``rst_n``. Records
+       start with a header word carrying the frame number.
+     - ``reset_compute``, ``reset_both``
+     - open
+   * - R6
+     - A frame start between the two writes of a geometry change runs width 480 with
+       height 256, and the first pass uses the previous frame's speed.
+     - high
+     - COMMIT sends the whole set, held stable to the acknowledge. A frame uses the
+       set committed before its first ``cur_`` beat is taken. The first pass's
+       coefficients are computed at frame start.
+     - ``commit``, ``resize``
+     - open
+   * - R7
+     - The shipped fakeram model ORs writes into the old word, so from row 32 the
+       sampler reads line 0 OR line 32.
+     - high
+     - Own models for both macros. Bank read data registered in the cycle after the
+       read.
+     - ``workload`` (past line 32 of the window)
+     - open
+   * - R8
+     - A mailbox stall across a frame end overwrites a record in mid-send or stalls
+       the turnaround, and idle gating stops a pending record.
+     - medium
+     - Two record buffers, a newer record replacing a waiting one, overruns counted,
+       ``res_out`` clocked while a record is pending.
+     - ``backpressure``
+     - open
+   * - R9
+     - With H = STRIPS = 4 two strips hold only border rows, pass a gate of 0 <= 0,
+       and give a zero pivot.
+     - medium
+     - A sample count per strip with a programmed minimum, and a pivot floor that
+       stops the update with a flag.
+     - ``gate``
+     - open
+   * - R10
+     - A ``cur_`` pass one line short leaves the window waiting for good, and a late
+       ``_eol`` at W = 1,024 writes into the next slot.
+     - medium
+     - ``_eop`` is the authority, extra beats are discarded, nothing is written past
+       W, no update and a sticky error per stream.
+     - ``markers``
+     - open
+   * - R11
+     - An outline sized at STRIPS = 4 gives 43.6% starting utilization at STRIPS = 2
+       and 48.4% at 6.
+     - medium
+     - STRIPS chosen from the first synthesis, the outline sized from the netlist at
+       that value before the freeze.
+     - CI floorplan check (starting utilization)
+     - open
+   * - R12
+     - 1,104 fakeram inputs with a 50 ps hold and the shift-path hold buffers turn
+       51,000 synthesized cells into 55,000 placed or more.
+     - medium
+     - Hold and scan buffers in the budget, STRIPS chosen against the placed
+       estimate, bank channels sized for the buffers.
+     - placement (``placed_cells`` against the synthesized count)
+     - open
+   * - R13
+     - Ungated skid-buffer flops arrive 40 to 140 ps before the gated bulk, against
+       a 47 ps window at the ports.
+     - medium
+     - Port registers behind the same gating depth, their skew checked after the
+       tree at SS and FF.
+     - clock tree (port-register skew)
+     - open
+   * - R14
+     - In func, ``scan_out`` and the scan-flop SI pins are unconstrained endpoints,
+       and without a synchronous pair in shift the lockup-latch crossing is not timed.
+     - medium
+     - Specific exceptions with reasons in func, the two clocks one synchronous pair
+       in shift, both resets after shifting.
+     - early sign-off in both modes, scan shift simulation
+     - open
+   * - R15
+     - A DMA that alternates template and current lines deadlocks, and a ``cur_``
+       stall at a pass end adds 2,048 beats to the turnaround with no stall counted.
+     - medium
+     - Independent streams with ``cur_`` up to 16 lines ahead, stated for
+       integration. The turnaround excludes cycles spent waiting for the DMA.
+     - ``stalls``, ``workload``
+     - open
+   * - R16
+     - A packet header in the first cycles after a ring reset is dropped, and the
+       rest of the packet is misread here and downstream.
+     - low
+     - ``ring_out`` idle during the reset and for 8 cycles after, packets start with
+       a FRAME byte.
+     - ``reset_ring``
+     - open
+   * - R17
+     - Measured units (one strip 8,300 to 10,900 cells, products 12,000 to 15,800,
+       solver 12,300) put the design at about 64,000 cells at STRIPS = 2.
+     - high
+     - Budget carries the measured figures, strips clocked through their gates,
+       STRIPS set nearest 52,000 and the planned size corrected if still off.
+     - first synthesis (cells per unit), placement
+     - open
+   * - R18
+     - The accumulate loop misses by 92 ps with the stock full-adder mapping, and
+       closing it with SLVT needs about 36,000 SLVT cells.
+     - high
+     - No full- or half-adder mapping on the accumulate and product paths, products
+       in two stages, SLVT share counted after every synthesis and placement.
+     - placement (timing at SS, SLVT share)
+     - open
+   * - R19
+     - A flop driving a fakeram input directly misses the 50 ps hold by 21.7 ps at FF
+       on about 1,264 pins.
+     - medium
+     - Hold buffers at the macro inputs, or an early SRAM clock of at least 30 ps at
+       FF on its own leaf buffers.
+     - hold at FF
+     - open
+   * - R20
+     - An 8-cycle reciprocal needs a large table or a second multiplier, and
+       Newton-Raphson on the shared one brings the turnaround to about 965 cycles.
+     - medium
+     - Reciprocal method, register file and forwarding path fixed in the
+       specification, turnaround derived from the microcode.
+     - ``workload`` (turnaround at the STRIPS set, frame end)
+     - open
+   * - R21
+     - If border row 0 takes pipeline cycles, the turnaround at W = 960 is 880 + 960
+       cycles.
+     - medium
+     - Border rows take no cycles, and the turnaround's end points are defined.
+     - ``workload``
+     - open
+   * - R22
+     - Free-running SRAM clocks burn about 34 mW, and with 64x16 levels 47% of
+       cycles are turnaround, which halves the full-load figure.
+     - medium
+     - SRAM clocks behind the busy gates, full-load window on the streaming part of
+       the largest level's pass, idle window with no pass.
+     - power script
+     - open
+   * - S1
+     - A stream that ends its pass early with ``_eop`` leaves the other stream and
+       the window waiting for lines that never come, and the block hangs instead of
+       ending the pass without an update.
+     - high
+     - An early ``_eop`` aborts the pass, the other stream is discarded up to its own
+       ``_eop``, all the pass's slots are released and both streams realign.
+     - ``markers``
+     - open
+   * - S2
+     - With no pass running and no record pending, ``res_out`` is not clocked, so a
+       clear sent while the block is idle is never seen and ``res_done_irq`` stays
+       high.
+     - medium
+     - The irq flop and its clear logic stay clocked while ``res_done_irq`` is high or
+       a clear is pending. A set and a clear in one cycle leave it set.
+     - ``backpressure``
+     - open
+   * - S3
+     - A ring reset in mid-packet lets the tail of the cut packet be decoded here or
+       forwarded, where its payload bytes read as a false register write in this or
+       another station.
+     - high
+     - Payload bytes have bit 7 at 0, a packet counts only with all eight bytes and no
+       control byte, and after a ring reset the station forwards and decodes nothing
+       until it receives a FRAME byte.
+     - ``reset_ring``
+     - open
+   * - S4
+     - With ``cur_`` running ahead, a ring reset leaves the prefetched next frame
+       with the geometry of one register set in the writer and another in the
+       pipeline.
+     - high
+     - The whole set is captured at frame start and every unit works the frame on it.
+       A ring reset marks the compute copy stale, and no new frame starts until a
+       commit.
+     - ``reset_ring``, ``commit``
+     - open

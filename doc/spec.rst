@@ -1,0 +1,946 @@
+Emei-RPT specification
+======================
+
+Emei-RPT tracks the road plane and the camera's motion from the front camera's
+pyramid. Every frame it refines six parameters (three rotation angles, forward
+translation in camera heights, road pitch and road roll) by Gauss-Newton over a
+three-level road-region pyramid, then folds pitch and roll into a two-state Kalman
+filter and sends a seven-word result record. It is one flat ASAP7 block,
+``emei_rpt``, with a 1.0625 GHz compute clock (941 ps), a 100 MHz register ring,
+ten SRAM macros and a planned 52,000 placed cells. The SoC has one instance, behind
+the front camera's pyramid DMA.
+
+Ports, registers, stream rules and the result record are specified in *Emei-RPT
+interface*. This document gives the function, the arithmetic, the micro-architecture,
+the clocks and resets, the floorplan and the sizes behind them.
+
+
+Function
+--------
+
+Frames and passes
+~~~~~~~~~~~~~~~~~
+
+A frame is a sequence of passes. A pass is one Gauss-Newton iteration at one pyramid
+level. Level 2 (coarsest) runs first, then level 1, then level 0, each for its
+programmed number of passes (1 to 4). For every pass the DMA streams the whole
+template level on ``tpl_`` and the whole current level on ``cur_``. Frame f uses
+image f as template and image f+1 as current image.
+
+For every interior template pixel the block takes the central-difference gradient,
+warps the pixel into the current level with the plane-induced motion field, samples
+the current level bilinearly, forms the six Jacobian terms and the clipped residual,
+and adds the 28 products of (J1..J6, r) into the normal equations of the pixel's road
+strip. After the pass's last pixel the solver gates and combines the strips, solves
+for the parameter step and sets up the next pass. After the frame's last pass it runs
+the Kalman update and writes the result record. At the next frame start it takes that
+frame's register set and computes the first pass's motion-field coefficients from the
+odometry speed and the filtered plane.
+
+Motion field
+~~~~~~~~~~~~
+
+Let (x, y) be normalized image coordinates (pixel offset from the level centre over
+the focal length F) and let the camera height be the unit of length. For small
+angles the road plane has inverse depth
+
+.. math::
+
+   \rho(x, y) = y + \pi + \varrho x
+
+where :math:`\pi` is the road pitch and :math:`\varrho` the road roll. A rotation
+:math:`(\omega_x, \omega_y, \omega_z)` and a forward translation :math:`t_z` per
+frame move an image point by
+
+.. math::
+
+   u &= t_z x \rho + \omega_x x y - \omega_y (1 + x^2) + \omega_z y \\
+   v &= t_z y \rho + \omega_x (1 + y^2) - \omega_y x y - \omega_z x
+
+Substituting :math:`\rho` makes both components quadratic in x and y, with the same
+two second-order coefficients. In pixels (p = F x, q = F y) the field is
+
+.. math::
+
+   dx &= K_0 + K_1 p + K_2 q + K_6 p^2 + K_7 p q \\
+   dy &= K_3 + K_4 p + K_5 q + K_6 p q + K_7 q^2
+
+with
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40
+
+   * - Coefficient
+     - Value
+   * - K0, K3
+     - :math:`-F\omega_y`, :math:`F\omega_x`
+   * - K1, K5
+     - :math:`t_z \pi`
+   * - K2, K4
+     - :math:`\omega_z`, :math:`-\omega_z`
+   * - K6
+     - :math:`(t_z \varrho - \omega_y) / F`
+   * - K7
+     - :math:`(t_z + \omega_x) / F`
+
+Because the field is quadratic, the sampler steps it along a row by second-order
+forward differences. The stepped value must equal the polynomial exactly.
+
+Jacobian
+~~~~~~~~
+
+The residual is the warped current level minus the template. Its derivative with
+respect to each parameter is the image gradient dotted with the field's derivative.
+The template's central differences (gx, gy) stand in for the gradient of the warped
+image. P and Q are x and y in units of 1/1024, and XX, XY and YY their products in the
+same units (see Arithmetic).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 45
+
+   * - Term
+     - Parameter
+     - Unshifted value
+   * - J1
+     - :math:`\omega_x`
+     - gx XY + gy (1024 + YY)
+   * - J2
+     - :math:`\omega_y`
+     - -gx (1024 + XX) - gy XY
+   * - J3
+     - :math:`\omega_z`
+     - gx Q - gy P
+   * - J4
+     - :math:`t_z`
+     - RHO G, with G = gx P + gy Q
+   * - J5
+     - :math:`\pi`
+     - TZ G
+   * - J6
+     - :math:`\varrho`
+     - TZ (P G / 1024)
+
+J5 and J6 are proportional to the forward translation. With the vehicle at rest they
+vanish, the matrix is singular in pitch and roll, and the pivot floor stops the
+update. This is the intended behaviour, and the Kalman filter then carries the plane.
+
+Update scaling
+~~~~~~~~~~~~~~
+
+The solver returns d = A\ :sup:`-1` b from A = sum J J\ :sup:`T` and b = sum J r,
+with J and r after their per-pass shifts. The step in parameter units follows from
+the scale of each quantity:
+
+- gx and gy are twice the gradient in intensity per pixel.
+- The unshifted Jk is 1024 times (gx du/dk + gy dv/dk) in normalized units, and the
+  field in pixels is F times the normalized field. The shifted Jk is that divided by
+  2\ :sup:`jshift`, so the residual's derivative is (F / 2048) 2\ :sup:`jshift` Jk
+  intensity levels per unit of parameter k.
+- The residual is in 1/256 intensity and the shifted r is that divided by
+  2\ :sup:`rshift`, so it is r 2\ :sup:`rshift` / 256 intensity levels.
+
+Linearized, the residual after a step :math:`\delta` is
+r 2\ :sup:`rshift` / 256 + sum (F / 2048) 2\ :sup:`jshift` Jk :math:`\delta_k`.
+Multiplying by 256 / 2\ :sup:`rshift` gives r + F 2\ :sup:`jshift - rshift - 3`
+sum Jk :math:`\delta_k`, whose least-squares zero is
+
+.. math::
+
+   \delta = -2^{\,rshift - jshift + 3 - fs} \, A^{-1} b
+
+where F = 2\ :sup:`fs`. The solver applies this power of two when it adds the step
+to the parameters in Q8.24.
+
+Strip gating
+~~~~~~~~~~~~
+
+Road strips are horizontal bands of the template level. Strip s holds rows y with
+floor(s H / STRIPS) <= y < floor((s + 1) H / STRIPS). Each strip has 28 accumulators
+and a sample count. At the end of a pass, strip s takes part in the combine only if
+
+- its count is at least max(MIN_COUNT, 1), and
+- its sum of r\ :sup:`2` is at most GATE times its count, compared exactly without
+  division.
+
+A strip covered by another vehicle has a high mean squared residual and drops out.
+The combine adds the passing strips term by term. If no strip passes, the pass makes
+no update and sets ``last_strips_failed``.
+
+Solver
+~~~~~~
+
+The solver is a sequential datapath stepped by a microcode table: one pipelined
+32x32 multiplier, one adder, one reciprocal unit and a 32-entry, 40-bit flop register
+file with one read port. The multiplier's output feeds the adder directly, so a
+multiply-accumulate does not return through the register file. Reciprocals take a
+seed from a small table and two Newton-Raphson steps on the shared multiplier. A
+bit-serial divider would not fit the turnaround.
+
+Each pass end runs, in order:
+
+1. Gate and combine the strips into the 6x6 matrix A and the vector b.
+2. Normalize A and b.
+3. Factor A = L D L\ :sup:`T`. Every pivot D\ :sub:`j` is compared with PIVOT_FLOOR
+   (signed, in normalized matrix units) before its reciprocal is taken. A pivot at or
+   below the floor stops the pass with no update and sets ``last_pivot_low``.
+4. Solve L z = b, scale by D\ :sup:`-1`, and solve L\ :sup:`T` d = z.
+5. Add the scaled step to the six parameters (Q8.24, 32-bit signed).
+6. Set up the next pass, or run the frame end if this was the frame's last pass.
+
+The update is also skipped when the pass had a marker error on either stream. A
+skipped pass still counts as one of the level's passes.
+
+Setup computes K0..K7 (saturated to their widths) and TZ, PI and RO (rounded to
+Q4.12 and saturated to 16 bits) from the parameters and F = 2\ :sup:`7 + focal` of
+the pass's level. At a frame start the parameters are first set to
+(0, 0, 0, SPEED, filtered pitch, filtered roll).
+
+Kalman update
+~~~~~~~~~~~~~
+
+Pitch and roll each have a scalar filter with state x and variance P, both Q.24.
+At the frame end, with z the frame's refined value and q and r from NOISE_Q and
+NOISE_R:
+
+.. math::
+
+   P^- = P + q, \quad K = \frac{P^-}{P^- + r}, \quad
+   x \leftarrow x + K (z - x), \quad P \leftarrow (1 - K) P^-
+
+A compute reset sets x = 0 and P = 1.0 (2\ :sup:`24`) in both filters.
+
+Result record
+~~~~~~~~~~~~~
+
+The frame end writes one record of seven 64-bit words: a header with the
+0xE7A5 mark, the frame number and the frame's flags, the six refined parameters,
+the refined and filtered pitch and roll, the two variances and the frame's dropped
+sample count. The word layout is given in *Emei-RPT interface*, section Result
+record.
+
+
+Arithmetic
+----------
+
+Every format is fixed and the RTL must match the reference model (``model/``) bit
+for bit. rne(v, s) is v / 2\ :sup:`s` rounded to nearest with ties to even, and
+satN(v) clamps to N-bit two's complement. Everything not written with rne or sat
+is exact.
+
+Pixel path
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 50
+
+   * - Quantity
+     - Format
+     - Formed as
+   * - I, T
+     - 8-bit unsigned
+     - pixel, T = I(x, y)
+   * - gx, gy
+     - 9-bit signed
+     - I(x+1, y) - I(x-1, y), I(x, y+1) - I(x, y-1)
+   * - p, q
+     - 11-bit signed
+     - x - W/2, y - floor(H/2)
+   * - P, Q
+     - 14-bit signed
+     - p 2\ :sup:`10 - fs`, q 2\ :sup:`10 - fs`, fs = 7 + focal (1/1024 of F)
+   * - K0, K3
+     - 48-bit signed, Q.32
+     - from setup, saturated
+   * - K1, K2, K4, K5
+     - 40-bit signed, Q.32
+     - from setup, saturated
+   * - K6, K7
+     - 32-bit signed, Q.32
+     - from setup, saturated
+   * - dx, dy
+     - 56-bit signed, Q.32
+     - the polynomial, exact
+   * - U, V
+     - 1/16 pixel
+     - 16 x + rne(dx, 28), 16 y + rne(dy, 28)
+   * - xi, yi, fx, fy
+     - integer, 4-bit
+     - U >> 4 (arithmetic), U & 15, and likewise for V
+   * - w
+     - 16-bit unsigned, 1/256
+     - bilinear sum of the four taps with weights (16 - fx)(16 - fy) and so on
+   * - e
+     - 17-bit signed
+     - w - 256 T
+   * - r
+     - 9-bit signed
+     - sat9(rne(clamp(e, -CLIP, CLIP), rshift))
+   * - XX, XY, YY
+     - signed, Q.10
+     - rne(P P, 10), rne(P Q, 10), rne(Q Q, 10)
+   * - RHO
+     - signed, Q.10
+     - rne(RO P, 12) + Q + rne(1024 PI, 12)
+   * - J1..J3
+     - 9-bit signed
+     - sat9(rne(Jkf, jshift))
+   * - J4
+     - 9-bit signed
+     - sat9(rne(Jkf, jshift + 10))
+   * - J5, J6
+     - 9-bit signed
+     - sat9(rne(Jkf, jshift + 12)), with J6f = TZ rne(P G, 10)
+   * - product
+     - 18-bit signed
+     - vi vj for the 28 pairs i <= j of v = (J1..J6, r)
+   * - accumulator
+     - 40-bit signed
+     - sum of products, exact
+   * - count
+     - 20-bit unsigned
+     - accumulated samples of the strip
+
+Term k enumerates the pairs (i, j) row by row: k = 0 is (J1, J1), k = 6 is (J1, r),
+k = 7 is (J2, J2) and k = 27 is (r, r).
+
+Solver and filter
+~~~~~~~~~~~~~~~~~
+
+The parameters are Q8.24, 32-bit signed. TZ, PI and RO are Q4.12, 16-bit signed,
+formed by rne(value, 12) and sat16. The Kalman state and variances are Q.24, and
+NOISE_Q and NOISE_R are unsigned Q.24 variances. The solver's internal formats
+(normalization shift, matrix, factor, reciprocal and step widths and their rounding)
+are defined by the solver microcode. Its program, its instruction set and the table
+of formats live in ``model/solver_ucode.py``, which the model interprets and from
+which ``rtl/solver_ucode_rom.sv`` is generated. That table has not yet been
+committed, and this section will cite it when it is.
+
+
+Units and pipeline
+------------------
+
+The pipeline takes one interior pixel per cycle. Every stage has a valid bit. Up to
+the sampler the pipeline stalls as a whole on either input stream or on the window.
+Below the sampler it carries bubbles and never stalls, so ``lin_lane`` and
+``ne_array`` have no stall input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64
+
+   * - Module
+     - Work
+   * - ``tpl_frontend``
+     - Keeps lines y-1 and y in the two line buffers while line y+1 streams in and
+       emits T, gx and gy for interior pixels. Border rows and columns take no
+       pipeline cycles.
+   * - ``win_writer``
+     - Packs two ``cur_`` beats into one 128-bit word and writes it to the bank of
+       its line's slot, through a one-word holding register.
+   * - ``warp_sampler``
+     - Steps the motion field, applies the drop rule, fetches the 2x2 footprint from
+       its prefetch registers and interpolates.
+   * - ``lin_lane``
+     - Forms J1..J6 and r.
+   * - ``ne_array``
+     - Forms the 28 products in two registered stages and adds them into the active
+       strip's accumulators and count.
+   * - ``solver``
+     - Runs the microcode jobs FRAME_START, PASS_END, SETUP and FRAME_END.
+   * - ``pass_ctrl``
+     - Keeps the pass sequence, checks markers against the geometry, holds up to two
+       frame register sets and starts the solver's jobs.
+   * - ``ring_node``
+     - Register ring station, register file and the crossings to ``clk``.
+   * - ``res_out``
+     - Two record buffers, the result stream and ``res_done_irq``.
+
+Three pass pointers run through the frame's pass list: the window writer's, the
+front end's and the pipeline's (sampler to solver). Each of the first two is at most
+one pass ahead of the pipeline's. Because ``cur_`` runs ahead, the writer can start
+the next frame while the pipeline is still on the last pass of the current one, so
+``pass_ctrl`` holds the register sets of both frames.
+
+The solver's PASS_END job starts when the end-of-pass item has left the last
+accumulate stage and both streams have reported their ``_eop``, so an error on a long
+stream is known before any update.
+
+Short streams
+~~~~~~~~~~~~~
+
+An early ``_eop`` on either stream aborts the pass. The pipeline stops waiting for
+the lines that the ``_eop`` ruled out, accumulates no further samples, consumes and
+discards the other stream up to its own ``_eop``, and releases all of the pass's
+window slots. Both streams then start the next pass aligned. The pass makes no
+update. The marker rules themselves are given in *Emei-RPT interface*, section
+Streams.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 10 16
+
+   * - Use
+     - Macro
+     - Count
+     - Wrapper
+   * - Current-level window, 32 lines of up to 1,024 pixels
+     - ``fakeram_256x128``, single port, 16.72 x 84 um
+     - 8
+     - ``window_bank``
+   * - Template line buffer, one line each
+     - ``fakeregfile_128x64``, 1R1W, 8.36 x 33.6 um
+     - 2
+     - ``line_buffer``
+
+Window
+~~~~~~
+
+The window is a ring of 32 line slots. A line's slot is a running line count modulo
+32 that continues across passes and frames, so the next pass's first lines load into
+slots that the current pass has released. The bank is slot mod 8 and the word
+address is (slot div 8) 64 + x div 16, so lines y and y+1 are always in different
+banks. A 128-bit word holds 16 pixels, and level widths are therefore multiples of
+16 pixels (the macro has no write mask).
+
+The sampler keeps a two-word prefetch register for each footprint line, so a bank is
+read about once in 16 cycles in steady state. Each bank's read data is registered in
+the cycle after the read, whatever the pipeline does, because the macro promises
+nothing about ``rd_out`` later than that.
+
+Residency and release
+~~~~~~~~~~~~~~~~~~~~~
+
+Lines are counted within each pass.
+
+- Row y of a pass may start when line min(y + 15, H - 1) of that pass is resident.
+- The slot of line L is released when row L + 15 or the pass's last accumulated row,
+  whichever comes first, has issued its last read.
+- Once a pass's last read has issued, or the pass is aborted, all its slots are
+  released.
+- Border rows take no cycles, so a rule never waits on a row that does not run.
+
+Drop rule
+~~~~~~~~~
+
+The drop rule is geometric, so that stalls never change a result. Row y's sample is
+accumulated only if all of these hold:
+
+- yi >= y - 15 and yi + 1 <= y + 15,
+- yi >= 0 and yi + 1 <= H - 1,
+- xi >= 0 and xi + 1 <= W - 1.
+
+The rule applies to the whole 2x2 footprint, even where a tap's weight is zero. A
+dropped sample reads no window word and is counted in the pass's dropped count.
+
+Line buffers
+~~~~~~~~~~~~
+
+Each line buffer holds one template line of up to 128 words of 8 pixels. A word is
+read before the incoming line overwrites it, and a read and a write never meet on
+one address in one cycle.
+
+Simulation models
+~~~~~~~~~~~~~~~~~
+
+The project uses its own simulation models of both macros (``tb/models/``). The
+shipped fakeram model ORs a write into the old word and drives X while ``ce_in`` is
+low, and the shipped fakeregfile model has other ports than its LEF. The SRAM
+Liberty views are typical only, so their timing carries a 10% derate at every corner
+and every figure that depends on them is an estimate.
+
+
+Throughput and turnaround
+-------------------------
+
+In steady state one interior pixel leaves the sampler every cycle. A row start costs
+at most 2 cycles, and a change of footprint line pair within a row can stall a few
+cycles. The bench figure ``cycles_per_kpixel`` is the number of cycles from a pass's
+first to its last warped pixel, less input-stall cycles, times 1000 over the pass's
+interior pixels. It must be at most 1,020 at W >= 256. Row starts alone give 1,008 at
+W = 256 and 1,002 at W = 960.
+
+A 960x256 pass has 243,332 interior pixels and takes about 244,800 cycles with its
+row starts and turnaround. A frame of 960x256, 480x128 and 240x64 at three passes
+each takes about 966,000 cycles (0.91 ms).
+
+The turnaround runs from the last template pixel of a pass entering the pipeline to
+the first interior pixel of the next pass's row 1 leaving the sampler, less the
+cycles in which the pipeline waited for a line or beat that the DMA had not
+delivered. It must be at most 1,024 cycles, frame end included. The bench figure
+``turnaround_cycles`` is the largest turnaround over every pass boundary of the
+workload run. The next pass's first template and window lines stream in while the
+solver runs, so they cost no turnaround unless the DMA stalls.
+
+.. list-table:: Turnaround budget (STRIPS = 6, frame end)
+   :header-rows: 1
+   :widths: 60 12
+
+   * - Step
+     - Cycles
+   * - Drain the pixel pipeline into the accumulators
+     - 30
+   * - Gate and combine the strips and their counts
+     - 180
+   * - Factor and substitute
+     - 350
+   * - Reciprocals beyond the factor step (7 to 8, Newton-Raphson)
+     - 85
+   * - Parameter update and next pass's coefficients
+     - 160
+   * - Kalman update
+     - 150
+   * - Fill the pipeline to the first warped pixel
+     - 20
+   * - Total (limit 1,024)
+     - 975
+
+The combine reads 29 words per strip, so at STRIPS = 2 it takes about 60 cycles
+rather than 180. A pass end that is not a frame end skips the Kalman update. The
+budget rows are estimates until the microcode's cycle count and the bench's measured
+figure replace them.
+
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 22
+
+   * - Clock
+     - Mode
+     - Period
+     - Uncertainty (setup / hold)
+   * - ``clk``
+     - func
+     - 0.941 ns
+     - 28 / 8 ps
+   * - ``ring_clk``
+     - func
+     - 10 ns
+     - 300 / 8 ps
+   * - ``clk`` and ``ring_clk``
+     - shift
+     - 10 ns
+     - 28 / 8 ps
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
+cells and nets. ``ring_clk`` is asynchronous to ``clk`` in func. In shift the two are
+timed as one synchronous pair.
+
+Crossings
+~~~~~~~~~
+
+Every crossing is a handshake on single-bit ``sync_bit`` synchronizers (two flops in
+the destination domain). Its data bits are held stable from request to acknowledge
+and carry a maximum delay of one period of the capturing clock, clock latency
+ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 42
+
+   * - Crossing
+     - Direction
+     - Rule
+   * - Register set
+     - ring to compute
+     - Sent whole on a COMMIT write. A commit written while one is in flight is
+       sent after it.
+   * - Clear request
+     - ring to compute
+     - Its own handshake, for the irq and the sticky status bits.
+   * - Status
+     - compute to ring
+     - The latest value wins. A read returns the last copy that has arrived.
+   * - Reset of the other domain
+     - both ways
+     - One ``sync_bit`` each way.
+
+Resets
+~~~~~~
+
+``rst_n`` (compute) and ``ring_rst_n`` (ring) are active low and asserted
+asynchronously. Each is released through its domain's ``reset_sync``. Functional
+flops use synchronous reset from the synchronized reset, because ASAP7 has no scan
+flop with an asynchronous reset. Every clock gate ORs its domain's synchronized reset
+into its enable, so that every flop sees clock edges during reset.
+
+A reset of one domain alone leaves the other domain running. While either domain is
+in reset, each side holds its handshake flops clear, seeing the other side's reset
+through a ``sync_bit``. Once both are out of reset, the ring side sends the whole
+committed set (the defaults if nothing has been committed since the last ring reset)
+and the compute side sends its full status, so nothing depends on the handshake state
+before the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64
+
+   * - Reset alone
+     - Effect
+   * - ``rst_n``
+     - Clears the pipeline, the solver, the Kalman state (x = 0, P = 1.0), the result
+       records, the status counters and the frame number, and sets ``reset_seen``.
+       The compute copy of the register set returns to the defaults (disabled)
+       until the ring side resends it. The registers in the ring domain keep their
+       values.
+   * - ``ring_rst_n``
+     - Returns every register to its default (all zero, so disabled) and holds
+       ``ring_out`` idle. The compute side finishes the frame it has started on the
+       set captured at that frame's start, and starts no new frame until a commit
+       arrives after the ring reset.
+
+The minimum lengths are 64 ``clk`` cycles for ``rst_n`` and 4 ``ring_clk`` cycles for
+``ring_rst_n``.
+
+- ``ring_rst_n``: the ring domain needs two edges with the reset asserted, the first
+  to open every clock gate and the second to reach every flop behind one. The compute
+  side sees the ring reset through its ``sync_bit`` within three ``clk`` cycles (about
+  3 ns) and clears its side of every handshake well within the first ``ring_clk``
+  period. Four cycles leave two edges of margin.
+- ``rst_n``: the compute side itself is clear after two ``clk`` edges, but it must
+  not leave reset before the ring side has cleared its handshake flops. The ring side
+  sees the compute reset after at most three ``ring_clk`` edges and clears its flops
+  on the next, 40 ns after assertion in the worst case, which is 43 ``clk`` cycles.
+  64 cycles (60.2 ns) leave two ``ring_clk`` periods of margin. This holds for a
+  ``ring_clk`` of 100 MHz or faster. A slower ring clock needs ``rst_n`` for at least
+  six ``ring_clk`` periods.
+
+While a domain is in reset its inputs are ignored and no port behind it accepts a
+transfer. ``tpl_ready``, ``cur_ready`` and ``res_valid`` are ANDed with the raw
+``rst_n`` after their flops, so they fall with the reset pin and not two edges later.
+
+Clock gating
+~~~~~~~~~~~~
+
+Register enables are mapped to clock gates where the flow infers them. Beyond that
+there is one gate for each strip and a busy gate for each unit. Only the active
+strip's accumulators are clocked. With no pass running, only the ring node, the
+stream skid buffers and the pass sequencer's wake logic stay clocked, together with
+``res_out`` while a record is pending and the irq flop while ``res_done_irq`` is high
+or a clear is pending. The SRAM clock pins sit behind the busy gates of the window
+and the front end, because the fakeram views charge 1.345 pJ on every clock edge
+whatever ``ce_in`` does (about 34 mW if left running). The wrapper ``clock_gate`` uses
+``ICGx1_ASAP7_75t_L``, with ``scan_en`` on its test enable.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 50
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Behaviour
+   * - func
+     - 0
+     - 0
+     - Normal operation.
+   * - shift
+     - 1
+     - 1
+     - Every clock gate on, both reset synchronizers bypassed (resets straight from
+       the pins), chains shifting at 10 ns.
+
+The block has full scan in 12 chains, balanced to within one flop. The reset
+synchronizer flops have asynchronous reset and are left out of the chains. A chain
+that passes from ``ring_clk`` flops to ``clk`` flops does so through a lockup latch.
+In func the scan ports carry specific exceptions, each with its written reason.
+
+After shifting, the handshake flops hold scan data, so both resets must be applied,
+each for at least its minimum length, before functional operation resumes. A capture
+cycle is not a signed-off mode of its own.
+
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 (width to height) at 46% starting utilization,
+counting standard cells and macros over the core in the synthesized netlist at the
+chosen STRIPS. It is frozen with the RTL. The data flows from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60
+
+   * - Region
+     - Contents
+   * - West column
+     - Pixel-stream ports, skid buffers, ``tpl_frontend`` with both line buffers,
+       ``win_writer``
+   * - West bank group
+     - Banks 0, 2, 4 and 6 (even slots), with their read registers, prefetch
+       registers and 4:1 read multiplexer on the east side of the group
+   * - Centre
+     - Sampler interpolation, ``lin_lane``, the 28 multipliers, the strips stacked
+       north and south of the multipliers, the clock root
+   * - East bank group
+     - Banks 1, 3, 5 and 7, mirrored, read logic on the west side of the group
+   * - East column
+     - ``solver``, ``pass_ctrl``, ``res_out`` and the result-stream ports
+   * - North-east corner
+     - ``ring_node`` under the ring ports
+
+Both bank groups are centred vertically. Each holds its four banks upright (84 um
+tall) as two back-to-back pairs, so every bank's pin edge faces a channel. Only two
+pixels per footprint line cross from each group to the centre, and the product
+broadcast and the strip reads stay inside the centre. The line buffers sit in the
+west column with their pin edges facing the front end.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 52 10
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``tpl_*``, ``cur_*``
+     - 136
+   * - East
+     - ``res_*``
+     - 68
+   * - North
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``
+     - 18
+   * - South
+     - ``clk`` (middle of the edge), ``rst_n``, ``scan_*``
+     - 28
+
+Layers and grid
+~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7. M8 and M9 carry the SoC grid. The grid has M1 and M2
+rails, M5, M6 and M7 straps, and M8 and M9 straps with the supply pins on M9. Each
+bank gets M5 straps over its M4 supply rails. Because the block is flat, it takes the
+whole 3% static IR-drop limit at its M9 pins, with 6 mW for each 256x128 macro and
+2 mW for each 128x64.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge and the tree's root is at the centre.
+Port registers sit behind the same depth of clock gating as the rest of the design,
+so that they arrive near the mean clock arrival that the port budgets count from.
+Their skew is checked after the tree is built, against the sign-off window of 5% of
+the period (47 ps). The SRAM clock pins (25 fF each, about 50 flop clock pins) join
+the tree after it is built.
+
+The block is flat, so timing across a hierarchy does not apply.
+
+
+Sizes and margins
+-----------------
+
+Cell budget and STRIPS
+~~~~~~~~~~~~~~~~~~~~~~
+
+STRIPS, the number of road strips with their own accumulators, is the sizing
+parameter in ``emei_rpt_pkg`` (2 to 6). It does not change throughput. The per-unit
+figures below come from a synthesis of the three largest units at 941 ps (LVT, SS,
+before placement), marked measured, and from estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 22
+
+   * - Unit
+     - Cells
+   * - Template front end and window writer
+     - 4,000
+   * - Warp sampler
+     - 6,000
+   * - Linearize lane
+     - 5,000
+   * - Products, 28 of 9x9 (measured)
+     - 12,000 to 15,800
+   * - One strip, 28 accumulators of 40 bits and a count, clocked through the strip's
+       gate (8,300 to 10,900 measured with enable multiplexers)
+     - 5,000 to 9,000
+   * - Solver (32x32 multiplier and register file measured at 12,300), Kalman and
+       pass sequencer
+     - 15,000
+   * - Ring node, result stream and skid buffers
+     - 4,500
+   * - Hold buffers at the SRAM inputs and on shift paths
+     - 3,000 to 5,000
+
+Without the strips and buffers the design is 46,500 to 50,300 cells. We choose STRIPS
+so that the estimated placed count (synthesized cells plus hold and scan buffers)
+lies nearest 52,000, and then synthesize again at that value and size the outline
+from that netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 24
+
+   * - STRIPS
+     - Synthesized
+     - Estimated placed
+   * - 2
+     - 56,500 to 68,300
+     - 59,500 to 73,300
+   * - 4
+     - 66,500 to 86,300
+     - 69,500 to 91,300
+   * - 6
+     - 76,500 to 104,300
+     - 79,500 to 109,300
+
+STRIPS = 2 is nearest on these figures and is set in the package. Even so the
+estimate lies 14% to 41% above 52,000. If the first synthesis confirms it, the
+planned size in this specification is corrected to the measured count. The design is
+never padded and no function is cut to meet it.
+
+Outline
+~~~~~~~
+
+The macros cover 11,798 um\ :sup:`2` (8 x 1,404.5 plus 2 x 280.9). With N placed
+cells of average area a, the core is (N a + 11,798) / 0.46 and the width is the
+square root of 1.6 times that. Assuming a = 0.13 um\ :sup:`2`, which the synthesized
+netlist will replace:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 22 18
+
+   * - N
+     - Core (um\ :sup:`2`)
+     - Width x height (um)
+     - Macro share
+   * - 52,000
+     - 40,300
+     - 254 x 159
+     - 29%
+   * - 59,500
+     - 42,500
+     - 261 x 163
+     - 28%
+   * - 73,300
+     - 46,400
+     - 272 x 170
+     - 25%
+
+The eight banks are 134 um wide in total and 84 um tall, so a core of about 160 um
+height leaves about 38 um above and below each group for the strips and control, and
+100 um or more of width for the west column, the centre and the east column.
+
+Bank channels are sized for the hold buffers at the macro inputs. Each 256x128 bank
+has 138 inputs (``ce_in``, ``we_in``, 8 address and 128 data bits), and the 1,104
+window inputs need about five buffers each against the macro's 50 ps hold at FF.
+
+Accumulator, count and window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A product has magnitude at most 2\ :sup:`16` ((-256)(-256)). The largest level,
+  1024x256, has 1,022 x 254 = 259,588 interior pixels, fewer than 2\ :sup:`18`, so a
+  strip's sum stays below 2\ :sup:`34` and needs 35 bits signed. The 40-bit
+  accumulators leave five bits of margin and are exact.
+- The 20-bit count holds 259,588 with two bits spare, and so does the per-pass
+  dropped count in PASS_STATUS.
+- The strip gate compares a 40-bit sum with the product of the 32-bit GATE and the
+  20-bit count, exactly (52 bits).
+- A row reads lines y - 15 to y + 15, which are 31 lines, and the writer needs one
+  more slot for line y + 16 while row y runs. That gives 32 slots of up to 1,024
+  pixels, 256 Kbit, exactly the eight 256x128 banks at four lines each.
+- The residency rule bounds the vertical motion that is sampled to 15 lines. Samples
+  beyond it are dropped, not waited for.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every input lands on a flop through at most one gate and every output leaves a flop,
+apart from the reset gating of the three flow-control outputs and the static
+``scan_en`` and ``scan_mode``. The valid/ready interfaces have skid buffers, so the
+``_ready`` outputs are registered too. Port delays count from the mean clock arrival
+at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 14 18
+
+   * - Ports
+     - Period
+     - Outside delay
+     - Uncertainty
+     - Left inside
+   * - ``tpl_*``, ``cur_*``
+     - 941 ps
+     - 376 ps
+     - 28 ps
+     - 537 ps
+   * - ``res_*``
+     - 941 ps
+     - 518 ps
+     - 28 ps
+     - 395 ps
+   * - ``ring_*``
+     - 10 ns
+     - 4.5 ns
+     - 300 ps
+     - 5.2 ns
+   * - ``scan_*`` (shift)
+     - 10 ns
+     - 2.5 ns
+     - 28 ps
+     - 7.47 ns
+
+The budget left inside the block must also cover the 5% OCV and the port register's
+offset from the mean arrival. Inputs are driven by ``BUFx4_ASAP7_75t_R``. Outputs see
+5 fF, except the ``res_`` outputs, which see 15 fF because the mailbox is across the
+die. The path from ``rst_n`` through the reset gate to ``tpl_ready``, ``cur_ready`` and
+``res_valid`` is asynchronous and is bounded rather than timed against a clock.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+- The 40-bit accumulate into the active strip is a one-cycle loop and stays within
+  one strip. It is mapped without full- and half-adder cells, and the upper bits may
+  be kept as an up/down count with a registered carry from the lower half, which
+  stays exact.
+- The 28 products are registered in two stages and mapped the same way. A one-cycle
+  9x9 product ranged from -213 to +135 ps of slack in the unit synthesis.
+- The SRAM read data (218 ps typical, 240 ps derated) is registered beside its bank
+  group before the 4:1 multiplexer, which leaves over 600 ps of setup slack on the
+  read path.
+- The SRAM inputs need 50 ps of hold at every corner, and a flop driving one directly
+  misses it by about 22 ps at FF. Each input gets hold buffers, or the SRAM clock
+  pins get their own early leaf buffers (at least 30 ps at FF).
+- The SLVT share is counted after every synthesis and placement against the 25% cap.
+  Closing the accumulate loop with SLVT alone would need about 36,000 SLVT cells.
+
+Power
+~~~~~
+
+Leakage at TT is below 1% of full-load power even with 25% SLVT, so the idle limit
+(standard-cell power with no pass running at most 15% of full load) depends on the
+busy gates stopping the clock tree. Full-load power is taken over the streaming part
+of a pass of the largest test level, because with small levels a large share of the
+cycles is turnaround. Idle power is taken over a stretch with no pass running. Both
+use the testbench's activity.
+
+
+Not yet measured
+----------------
+
+No figure in this document has been measured on the project's own netlist or layout
+yet. Open are the cell count per unit and STRIPS confirmation, the outline, the
+turnaround and ``cycles_per_kpixel`` from the bench, the solver's cycle count from its
+microcode, timing at SS and FF, the port-register skew, the SLVT share, static IR
+drop, and the idle and full-load power.

@@ -126,14 +126,14 @@ def case_table():
     table = {}
 
     table["workload"] = dict(
-        frames=3, seed=11, speed=0.24, truth=truth(3, 0.25, 0.06, 0.01),
-        regs=registers([level(512, 40, 2), level(256, 20, 1, jshift=8),
-                        level(128, 10, 0, jshift=8)], 0.24))
+        frames=3, seed=11, truth=truth(3, 0.25, 0.06, 0.01),
+        regs=registers([level(512, 40, 2), level(256, 20, 1),
+                        level(128, 10, 0)], 0.24))
 
-    table["small"] = dict(frames=4, seed=12, speed=0.3, truth=truth(4, 0.32, 0.08, -0.02),
+    table["small"] = dict(frames=4, seed=12, truth=truth(4, 0.32, 0.08, -0.02),
                           regs=registers(SMALL, 0.3))
 
-    table["odd"] = dict(frames=2, seed=13, speed=0.3, truth=truth(2, 0.3, 0.07, 0.015),
+    table["odd"] = dict(frames=2, seed=13, truth=truth(2, 0.3, 0.07, 0.015),
                         regs=registers([level(48, 37, 0), level(32, 13, 0), level(16, 3, 0)], 0.3))
 
     # The first pass sees the prior alone (dy = 2 * SPEED * q * q in Q.32), so SPEED puts row q = -22
@@ -141,29 +141,29 @@ def case_table():
     down = 240 * (1 << 27) / 484
     up = -241 * (1 << 27) / 484
     big = [level(32, 48, 0, passes=1), level(32, 48, 0, passes=1), level(32, 40, 0, passes=1)]
-    table["motion15"] = dict(frames=2, seed=14, speed=down / Q24, truth=truth(2, 0.2, 0.1, 0.0),
+    table["motion15"] = dict(frames=2, seed=14, truth=truth(2, 0.2, 0.1, 0.0),
                              regs=registers(big, down / Q24), regs2=registers(big, up / Q24),
                              regs2_first=1)
 
     gate_levels = [level(64, 16, 0), level(32, 8, 0), level(16, 3, 0)]
-    table["gate"] = dict(frames=2, seed=15, speed=0.3, truth=truth(2, 0.3, 0.08, 0.0),
+    table["gate"] = dict(frames=2, seed=15, truth=truth(2, 0.3, 0.08, 0.0),
                          regs=registers(gate_levels, 0.3, min_count=20), patch=True, tune_gate=True)
 
-    table["pivot"] = dict(frames=2, seed=16, speed=0.3, truth=truth(2, 0.3, 0.08, 0.0),
+    table["pivot"] = dict(frames=2, seed=16, truth=truth(2, 0.3, 0.08, 0.0),
                           regs=registers(SMALL, 0.3, pivot_floor=0x7FFFFFFF))
 
-    table["commit"] = dict(frames=4, seed=17, speed=0.3, truth=truth(4, 0.3, 0.08, 0.01),
+    table["commit"] = dict(frames=4, seed=17, truth=truth(4, 0.3, 0.08, 0.01),
                            regs=registers(SMALL, 0.3),
                            regs2=registers(SMALL, 0.36, clip=0x1000, noise_q=(900, 300),
                                            noise_r=(800, 3000)),
                            regs2_first=2, late_first=3)
 
-    table["resize"] = dict(frames=4, seed=18, speed=0.3, truth=truth(4, 0.3, 0.08, 0.01),
+    table["resize"] = dict(frames=4, seed=18, truth=truth(4, 0.3, 0.08, 0.01),
                            regs=registers(SMALL, 0.3),
                            regs2=registers([level(48, 20, 0), level(32, 10, 0), level(16, 5, 0)], 0.3),
                            regs2_first=2)
 
-    table["markers"] = dict(frames=4, seed=19, speed=0.3, truth=truth(4, 0.3, 0.08, 0.01),
+    table["markers"] = dict(frames=4, seed=19, truth=truth(4, 0.3, 0.08, 0.01),
                             regs=registers(SMALL, 0.3), masks=[0, 0b000101, 0b100000, 0])
     return table
 

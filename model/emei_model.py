@@ -434,10 +434,19 @@ def compare(case_dir, strips=None):
 
 def main():
     parser = argparse.ArgumentParser(description="Recompute a case's expected records and compare.")
-    parser.add_argument("cases", nargs="+", type=Path)
+    parser.add_argument("cases", nargs="+", type=Path, help="case directories, or a directory of them")
     parser.add_argument("--strips", type=int, default=None)
     args = parser.parse_args()
-    results = [compare(case, args.strips) for case in args.cases]
+    cases = []
+    for path in args.cases:
+        if (path / "meta.hex").exists():
+            cases.append(path)
+        elif path.is_dir():
+            cases += sorted(sub for sub in path.iterdir() if (sub / "meta.hex").exists())
+    if not cases:
+        print("no case directories given")
+        return 1
+    results = [compare(case, args.strips) for case in cases]
     return 0 if all(results) else 1
 
 

@@ -334,7 +334,9 @@ Registers
    * - 0x13
      - PIVOT_FLOOR
      - RW
-     - [31:0] pivot floor, signed, normalized matrix units
+     - [31:0] pivot floor, signed, in the units of the normalized matrix, whose
+       largest diagonal lies in [2\ :sup:`29`, 2\ :sup:`30`). A pivot passes only
+       if it is above zero and above the floor.
    * - 0x14
      - SPEED
      - RW
@@ -385,9 +387,9 @@ Each frame ends with one record of seven words on the result stream, with
      - Frame number, 16 bits. The first frame after ``rst_n`` is 0.
    * -
      - [31:0]
-     - Frame flags: [0] a pass made no update, [1] a marker error, [2] a strip-gate
-       failure, [3] a pivot at or below the floor, [15:8] passes with an update,
-       [31:16] 0
+     - Frame flags: [0] a pass made no update, [1] a marker error, [2] a pass in
+       which no strip passed the gate, [3] a pivot that failed the floor,
+       [15:8] passes with an update, [31:16] 0
    * - 1
      - [31:0], [63:32]
      - wx, wy (Q8.24)
@@ -405,7 +407,8 @@ Each frame ends with one record of seven words on the result stream, with
      - P_pitch, P_roll, the Kalman variances after the update (Q.24)
    * - 6
      - [19:0]
-     - Dropped samples summed over the frame's passes, [63:20] 0
+     - Dropped samples summed over the frame's passes, saturated at
+       2\ :sup:`20` - 1, [63:20] 0
 
 ``res_out`` holds two records, one sending and one waiting. ``res_done_irq`` is set
 when a record's last word is taken (``res_valid``, ``res_ready`` and ``res_last``

@@ -150,8 +150,10 @@ sum Jk :math:`\delta_k`, whose least-squares zero is
 
    \delta = -2^{\,rshift - jshift + 3 - fs} \, A^{-1} b
 
-where F = 2\ :sup:`fs`. The solver applies this power of two when it adds the step
-to the parameters in Q8.24.
+where F = 2\ :sup:`fs`. The solver works on A and b after block normalization
+shifts sa and sb and returns x = A\ :sup:`-1` b in Q.20, so it adds
+-x 2\ :sup:`sb - sa + rshift - jshift - focal` to the parameters in Q8.24, which is
+the same step.
 
 Strip gating
 ~~~~~~~~~~~~
@@ -161,8 +163,9 @@ floor(s H / STRIPS) <= y < floor((s + 1) H / STRIPS). Each strip has 28 accumula
 and a sample count. At the end of a pass, strip s takes part in the combine only if
 
 - its count is at least max(MIN_COUNT, 1), and
-- its sum of r\ :sup:`2` is at most GATE times its count, compared exactly without
-  division.
+- its sum of r\ :sup:`2` is at most GATE times its count, with no division. The
+  product saturates at 40 bits, which decides exactly as an unbounded product would,
+  because the sum stays below 2\ :sup:`35`.
 
 A strip covered by another vehicle has a high mean squared residual and drops out.
 The combine adds the passing strips term by term. If no strip passes, the pass makes
@@ -171,20 +174,32 @@ no update and sets ``last_strips_failed``.
 Solver
 ~~~~~~
 
-The solver is a sequential datapath stepped by a microcode table: one pipelined
-32x32 multiplier, one adder, one reciprocal unit and a 32-entry, 40-bit flop register
-file with one read port. The multiplier's output feeds the adder directly, so a
-multiply-accumulate does not return through the register file. Reciprocals take a
-seed from a small table and two Newton-Raphson steps on the shared multiplier. A
-bit-serial divider would not fit the turnaround.
+The solver is a sequential datapath stepped by a horizontal microcode, in which
+every 62-bit word controls each stage for one cycle and the program is scheduled
+statically. The datapath has:
+
+- a 32x32 multiplier built from sixteen 9x9 digit products and one carry-propagate
+  add per stage, with the product ready six cycles after its operands are loaded,
+- a shift, round and saturate stage with a leading-zero count,
+- an adder with four 48-bit accumulators, fed directly by the multiplier, so a
+  multiply-accumulate does not return through the register file,
+- a 32-entry, 40-bit flop register file with one read port, sixteen 8-bit shift
+  registers and the output registers (coefficients, parameters, Kalman state and
+  record words).
+
+Reciprocals take a 10-bit seed from a 64-entry table and two Newton-Raphson steps on
+the shared multiplier. A bit-serial divider would not fit the turnaround. The
+strip accumulators are read one term per cycle through ``acc_rd_strip`` and
+``acc_rd_index``.
 
 Each pass end runs, in order:
 
 1. Gate and combine the strips into the 6x6 matrix A and the vector b.
 2. Normalize A and b.
 3. Factor A = L D L\ :sup:`T`. Every pivot D\ :sub:`j` is compared with PIVOT_FLOOR
-   (signed, in normalized matrix units) before its reciprocal is taken. A pivot at or
-   below the floor stops the pass with no update and sets ``last_pivot_low``.
+   (signed, in normalized matrix units) before its reciprocal is taken. A pivot
+   passes only if it is above zero and above the floor. Otherwise the pass makes no
+   update and sets ``last_pivot_low``.
 4. Solve L z = b, scale by D\ :sup:`-1`, and solve L\ :sup:`T` d = z.
 5. Add the scaled step to the six parameters (Q8.24, 32-bit signed).
 6. Set up the next pass, or run the frame end if this was the frame's last pass.
@@ -309,14 +324,26 @@ k = 7 is (J2, J2) and k = 27 is (r, r).
 Solver and filter
 ~~~~~~~~~~~~~~~~~
 
-The parameters are Q8.24, 32-bit signed. TZ, PI and RO are Q4.12, 16-bit signed,
-formed by rne(value, 12) and sat16. The Kalman state and variances are Q.24, and
-NOISE_Q and NOISE_R are unsigned Q.24 variances. The solver's internal formats
-(normalization shift, matrix, factor, reciprocal and step widths and their rounding)
-are defined by the solver microcode. Its program, its instruction set and the table
-of formats live in ``model/solver_ucode.py``, which the model interprets and from
-which ``rtl/solver_ucode_rom.sv`` is generated. That table has not yet been
-committed, and this section will cite it when it is.
+The solver's formats are defined by its microcode. The program, the instruction
+set, the interpreter and the table of formats are in ``model/solver_ucode.py`` (the
+table is in its opening docstring), and ``scripts/gen_solver_rom.py`` generates
+``rtl/solver_ucode_rom.sv`` from it. The interpreter runs the ROM cycle by cycle as the
+RTL does, so results and cycle counts agree. Every narrowing in the solver rounds to
+nearest even and saturates. The rules that reach the ports and registers are these:
+
+- The parameters are Q8.24, 32-bit signed, and an update saturates.
+- A is normalized so that its largest diagonal lies in [2\ :sup:`29`,
+  2\ :sup:`30`) and held in 32 bits. PIVOT_FLOOR is in these units. b is normalized
+  so that its largest magnitude lies in [2\ :sup:`26`, 2\ :sup:`27`).
+- L and the solution x are Q.20, 32-bit. 1/D is a Q1.30 value with its own exponent.
+- K0 and K3 are exact left shifts saturated to 48 bits, K1 (equal to K5) is
+  sat40(rne(tz pitch, 16)), K2 and K4 are sat40 of plus and minus wz 2\ :sup:`8`,
+  K6 is sat32(rne(tz roll, 23 + focal) - rne(wy, focal - 1)) and K7 is
+  sat32(rne(tz + wx, focal - 1)).
+- TZ, PI and RO are Q4.12, 16-bit signed, formed by sat16(rne(value, 12)).
+- The Kalman state and variances are Q.24, 32-bit. NOISE_Q and NOISE_R are
+  unsigned Q.24 variances. K = P\ :sup:`-` / (P\ :sup:`-` + r) is Q.24,
+  x is updated by rne(K (z - x), 24) and P becomes P\ :sup:`-` - rne(K P\ :sup:`-`, 24).
 
 
 Units and pipeline
@@ -341,8 +368,9 @@ Below the sampler it carries bubbles and never stalls, so ``lin_lane`` and
      - Packs two ``cur_`` beats into one 128-bit word and writes it to the bank of
        its line's slot, through a one-word holding register.
    * - ``warp_sampler``
-     - Steps the motion field, applies the drop rule, fetches the 2x2 footprint from
-       its prefetch registers and interpolates.
+     - Sets up each row's field with one pipelined multiply-add, steps it along the
+       row, applies the drop rule, fetches the 2x2 footprint through its word store
+       and interpolates.
    * - ``lin_lane``
      - Forms J1..J6 and r.
    * - ``ne_array``
@@ -409,10 +437,12 @@ address is (slot div 8) 64 + x div 16, so lines y and y+1 are always in differen
 banks. A 128-bit word holds 16 pixels, and level widths are therefore multiples of
 16 pixels (the macro has no write mask).
 
-The sampler keeps a two-word prefetch register for each footprint line, so a bank is
-read about once in 16 cycles in steady state. Each bank's read data is registered in
-the cycle after the read, whatever the pipeline does, because the macro promises
-nothing about ``rd_out`` later than that.
+Footprint lines yi and yi + 1 always fall in different bank groups. The sampler
+keeps four window words for each group, tagged by line and word, and reads a missing
+word ahead of the sample stage. A bank is therefore read about once in 16 cycles in
+steady state, and a change of line or row costs no cycles. Each bank's read data is
+registered in the cycle after the read, whatever the pipeline does, because the
+macro promises nothing about ``rd_out`` later than that.
 
 Residency and release
 ~~~~~~~~~~~~~~~~~~~~~
@@ -501,10 +531,35 @@ solver runs, so they cost no turnaround unless the DMA stalls.
    * - Total (limit 1,024)
      - 975
 
-The combine reads 29 words per strip, so at STRIPS = 2 it takes about 60 cycles
-rather than 180. A pass end that is not a frame end skips the Kalman update. The
-budget rows are estimates until the microcode's cycle count and the bench's measured
-figure replace them.
+The microcode's job lengths are fixed by its static schedule and do not depend on
+the data or on whether the pass updates. From the interpreter, counted from
+``job_start`` to ``job_done``:
+
+.. list-table:: Solver jobs from the microcode
+   :header-rows: 1
+   :widths: 46 14 14
+
+   * - Job
+     - STRIPS = 2
+     - STRIPS = 6
+   * - PASS_END to the next pass's SETUP (gate, combine, normalize, factor,
+       substitute, update, setup)
+     - 570
+     - 628
+   * - PASS_END at a frame end (the same, then the Kalman update and the record)
+     - 644
+     - 702
+   * - FRAME_START (parameter load and SETUP of the frame's first pass)
+     - 34
+     - 34
+
+Each strip adds about 14.5 cycles. The program takes 676 of the 1,024 ROM words at
+STRIPS = 2 and 734 at 6. With the budget's drain and fill, a pass boundary within a
+frame comes to about 620 cycles at STRIPS = 2, and a frame boundary, where PASS_END
+and FRAME_START run back to back once the next frame has started, to about 730 (790
+at STRIPS = 6). That leaves about 290 cycles of margin at the STRIPS that is set. The
+drain, the fill and the handshake cycles between ``pass_ctrl`` and the solver are not
+yet measured, and the bench's figure replaces this estimate.
 
 
 Clocks, resets and modes
@@ -853,9 +908,8 @@ Accumulator, count and window
   strip's sum stays below 2\ :sup:`34` and needs 35 bits signed. The 40-bit
   accumulators leave five bits of margin and are exact.
 - The 20-bit count holds 259,588 with two bits spare, and so does the per-pass
-  dropped count in PASS_STATUS.
-- The strip gate compares a 40-bit sum with the product of the 32-bit GATE and the
-  20-bit count, exactly (52 bits).
+  dropped count in PASS_STATUS. The frame's dropped sum in the record can reach
+  twelve times that, so it saturates at 2\ :sup:`20` - 1.
 - A row reads lines y - 15 to y + 15, which are 31 lines, and the writer needs one
   more slot for line y + 16 while row y runs. That gives 32 slots of up to 1,024
   pixels, 256 Kbit, exactly the eight 256x128 banks at four lines each.
@@ -941,6 +995,5 @@ Not yet measured
 
 No figure in this document has been measured on the project's own netlist or layout
 yet. Open are the cell count per unit and STRIPS confirmation, the outline, the
-turnaround and ``cycles_per_kpixel`` from the bench, the solver's cycle count from its
-microcode, timing at SS and FF, the port-register skew, the SLVT share, static IR
+turnaround and ``cycles_per_kpixel`` from the bench, timing at SS and FF, the port-register skew, the SLVT share, static IR
 drop, and the idle and full-load power.

@@ -98,7 +98,7 @@ run of the flow that covers them.
      - medium
      - A sample count per strip with a programmed minimum, and a pivot floor that
        stops the update with a flag.
-     - ``gate``
+     - ``gate``, which also runs the pivot case
      - open
    * - R10
      - A ``cur_`` pass one line short leaves the window waiting for good, and a late

@@ -122,9 +122,10 @@ same units (see Arithmetic).
      - :math:`\varrho`
      - TZ (P G / 1024)
 
-J5 and J6 are proportional to the forward translation. With the vehicle at rest they
-vanish, the matrix is singular in pitch and roll, and the pivot floor stops the
-update. This is the intended behaviour, and the Kalman filter then carries the plane.
+J5 and J6 are proportional to the forward translation. With the vehicle at rest
+(TZ = 0) they vanish, the matrix is singular in pitch and roll, and the pivot rule
+stops the whole update, rotation included. The record then carries the prior
+parameters, and the Kalman filter carries the plane.
 
 Update scaling
 ~~~~~~~~~~~~~~
@@ -134,10 +135,11 @@ with J and r after their per-pass shifts. The step in parameter units follows fr
 the scale of each quantity:
 
 - gx and gy are twice the gradient in intensity per pixel.
-- The unshifted Jk is 1024 times (gx du/dk + gy dv/dk) in normalized units, and the
-  field in pixels is F times the normalized field. The shifted Jk is that divided by
-  2\ :sup:`jshift`, so the residual's derivative is (F / 2048) 2\ :sup:`jshift` Jk
-  intensity levels per unit of parameter k.
+- Before the common shift every Jk is 1024 times (gx du/dk + gy dv/dk) in normalized
+  units, J4 to J6 after their extra shifts of 10, 12 and 12. The field in pixels is F
+  times the normalized field. The shifted Jk is divided by 2\ :sup:`jshift`, so the
+  residual's derivative is (F / 2048) 2\ :sup:`jshift` Jk intensity levels per unit
+  of parameter k.
 - The residual is in 1/256 intensity and the shifted r is that divided by
   2\ :sup:`rshift`, so it is r 2\ :sup:`rshift` / 256 intensity levels.
 
@@ -261,10 +263,10 @@ Pixel path
      - 9-bit signed
      - I(x+1, y) - I(x-1, y), I(x, y+1) - I(x, y-1)
    * - p, q
-     - 11-bit signed
+     - 10-bit signed
      - x - W/2, y - floor(H/2)
    * - P, Q
-     - 14-bit signed
+     - 13-bit signed
      - p 2\ :sup:`10 - fs`, q 2\ :sup:`10 - fs`, fs = 7 + focal (1/1024 of F)
    * - K0, K3
      - 48-bit signed, Q.32
@@ -281,9 +283,12 @@ Pixel path
    * - U, V
      - 1/16 pixel
      - 16 x + rne(dx, 28), 16 y + rne(dy, 28)
-   * - xi, yi, fx, fy
-     - integer, 4-bit
-     - U >> 4 (arithmetic), U & 15, and likewise for V
+   * - xi, fx
+     - signed, 4-bit unsigned
+     - U >> 4 (arithmetic), U & 15
+   * - yi, fy
+     - signed, 4-bit unsigned
+     - V >> 4 (arithmetic), V & 15
    * - w
      - 16-bit unsigned, 1/256
      - bilinear sum of the four taps with weights (16 - fx)(16 - fy) and so on
@@ -318,8 +323,9 @@ Pixel path
      - 20-bit unsigned
      - accumulated samples of the strip
 
-Term k enumerates the pairs (i, j) row by row: k = 0 is (J1, J1), k = 6 is (J1, r),
-k = 7 is (J2, J2) and k = 27 is (r, r).
+Jkf is the unshifted value from the Jacobian table. Term k enumerates the pairs
+(i, j) row by row, so k = 0 is (J1, J1), k = 6 is (J1, r), k = 7 is (J2, J2) and
+k = 27 is (r, r).
 
 Solver and filter
 ~~~~~~~~~~~~~~~~~

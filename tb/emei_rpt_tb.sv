@@ -1349,26 +1349,26 @@ module emei_rpt_tb;
     mailbox.random_state = 32'h3000_0000 ^ seed;
 
     // MID-TRAFFIC
-    // Resets land in a streaming pass and inside record transfers, each at a random phase.
+    // rst_n falls 0.3 ns after an edge that moved a beat or word, on each stream in turn, so a
+    // registered ready would still be high at the next edge.
     mailbox.ready_percent = 40;
     queue_frames(0, frames);
-    for (int round = 0; round < 3; round++) begin
-      if (round == 0) begin
-        wait_tpl_beats(frame_tpl_start[0] + 40 + random_below(200), frame_limit(0, 1), "reset in a pass");
-      end else begin
-        longint start;
-        start = cycle;
-        while (!res_valid) begin
-          @(posedge clk);
-          if (cycle - start > frame_limit(0, 2)) begin
-            fail("no record to cut");
-            finish_bench();
-          end
+    for (int round = 0; round < 5; round++) begin
+      longint start;
+      start = cycle;
+      repeat (random_below(200))
+        @(posedge clk);
+      forever begin
+        @(posedge clk);
+        if ((round == 0 && tpl_valid && tpl_ready) || (round == 1 && cur_valid && cur_ready)
+            || (round >= 2 && res_valid && res_ready && mailbox.accepted_words % RECORD_WORDS == round - 2))
+          break;
+        if (cycle - start > frame_limit(0, 2)) begin
+          fail($sformatf("no transfer to cut in round %0d", round));
+          finish_bench();
         end
-        repeat (random_below(6 * round))
-          @(posedge clk);
       end
-      #(random_below(900) / 1000.0 * period_ns);
+      #(0.3);
       fork
         compute_reset_pulse();
       join_none

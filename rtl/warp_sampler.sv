@@ -61,7 +61,7 @@ module warp_sampler
   output logic                        ws_busy
 );
 
-  localparam int ENTRIES = 4;                         // window words held per bank group
+  localparam int ENTRIES = 3;                         // window words held per bank group
   localparam int DEPTH = 6;                           // footprints between fetch and sample
 
   typedef enum logic [1:0] {
@@ -762,7 +762,12 @@ module warp_sampler
 
   always_comb begin
     for (int group = 0; group < 2; group++) begin
-      group_data[group] = bank_read_data[{read_bank_c[group], 1'(group)}];
+      case (read_bank_c[group])
+        2'd0: group_data[group] = bank_read_data[group];
+        2'd1: group_data[group] = bank_read_data[group + 2];
+        2'd2: group_data[group] = bank_read_data[group + 4];
+        default: group_data[group] = bank_read_data[group + 6];
+      endcase
     end
   end
 
@@ -869,14 +874,36 @@ module warp_sampler
   logic [7:0] pixel_left [2];
   logic [7:0] pixel_right [2];
 
+  // Select the word, then the two pixels, with plain multiplexers. Variable part
+  // selects on the 128-bit words elaborate as shifters several times larger.
   always_comb begin
     for (int group = 0; group < 2; group++) begin
       logic [127:0] word_first;
       logic [127:0] word_second;
-      word_first = store[group][(group == 0) ? head.first_even : head.first_odd];
-      word_second = store[group][(group == 0) ? head.second_even : head.second_odd];
-      pixel_left[group] = word_first[8 * head.offset +: 8];
-      pixel_right[group] = head.straddle ? word_second[7:0] : word_first[8 * 4'(head.offset + 4'd1) +: 8];
+      logic [1:0]   first;
+      logic [1:0]   second;
+      first = (group == 0) ? head.first_even : head.first_odd;
+      second = (group == 0) ? head.second_even : head.second_odd;
+      word_first = store[group][0];
+      word_second = store[group][0];
+      for (int entry = 1; entry < ENTRIES; entry++) begin
+        if (first == 2'(entry)) begin
+          word_first = store[group][entry];
+        end
+        if (second == 2'(entry)) begin
+          word_second = store[group][entry];
+        end
+      end
+      pixel_left[group] = '0;
+      pixel_right[group] = word_second[7:0];
+      for (int offset = 0; offset < 16; offset++) begin
+        if (head.offset == 4'(offset)) begin
+          pixel_left[group] = word_first[8 * offset +: 8];
+          if (offset < 15) begin
+            pixel_right[group] = word_first[8 * offset + 8 +: 8];
+          end
+        end
+      end
     end
   end
 
@@ -1045,7 +1072,7 @@ module warp_sampler
 
 `ifndef SYNTHESIS
   // CHECKS
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_sync_n & take_pixel) begin
       assert ((fe_x == head.x) && (fe_y == head.y))
         else $error("warp_sampler: item (%0d,%0d) met footprint (%0d,%0d)", fe_x, fe_y, head.x, head.y);

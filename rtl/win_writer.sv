@@ -64,9 +64,9 @@ module win_writer
   // Record 0 belongs to the sampler's pass and record 1, when present, to the
   // pass the writer has started ahead of it.
   logic [1:0]      record_count;
-  logic [5:0]      record_base [2];
-  logic [8:0]      record_lines [2];
-  logic            record_closed [2];
+  logic [1:0][5:0] record_base;
+  logic [1:0][8:0] record_lines;
+  logic [1:0]      record_closed;
   logic            live;                        // the newest record is being written
 
   // WORD AND HOLDING REGISTERS
@@ -276,16 +276,14 @@ module win_writer
       live <= 1'b0;
       discard <= 1'b0;
       discard_next <= 1'b0;
-      for (int index = 0; index < 2; index++) begin
-        record_base[index] <= 6'd0;
-        record_lines[index] <= 9'd0;
-        record_closed[index] <= 1'b0;
-      end
+      record_base <= '0;
+      record_lines <= '0;
+      record_closed <= '0;
     end else begin
       logic [1:0] count;
-      logic [5:0] base [2];
-      logic [8:0] lines [2];
-      logic       closed [2];
+      logic [1:0][5:0] base;
+      logic [1:0][8:0] lines;
+      logic [1:0]      closed;
       logic       still_live;
       logic       live_index;
 
@@ -359,7 +357,7 @@ module win_writer
 
 `ifndef SYNTHESIS
   // CHECKS
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_sync_n) begin
       assert (occupied <= 6'd32)
         else $error("win_writer: %0d lines resident, more than the window holds", occupied);

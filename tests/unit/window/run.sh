@@ -13,6 +13,7 @@ flags="--binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-UNUSED -Wno-TIMESCALEMO
 verilator $flags --top-module tb_bank -Mdir obj_bank -o tb_bank $sources "$root/tests/unit/window/tb_bank.sv" > build_bank.log
 verilator $flags --top-module tb_window -Mdir obj_window -o tb_window $sources "$root/tests/unit/window/tb_window.sv" > build_window.log
 python3 "$root/tests/unit/window/window_cases.py" cases > cases.log
+iverilog -g2012 -o xcheck.vvp $sources "$root/tests/unit/window/tb_xcheck.sv" 2> build_xcheck.log
 
 status=0
 run() {
@@ -27,6 +28,7 @@ run() {
 }
 
 run bank obj_bank/tb_bank
+run xcheck vvp -n xcheck.vvp
 for case in basic positions drop residency markers; do
   run "$case" obj_window/tb_window +case=cases/$case
   run "$case-stalls" obj_window/tb_window +case=cases/$case +stall=1 +seed=7

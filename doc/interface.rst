@@ -264,8 +264,10 @@ byte marks a control byte, and payload bytes carry 7 bits with bit 7 at 0.
      - D4
      - Bits 3 to 0 are data[31:28], bits 6 to 4 are 0.
 
-Every byte received is sent on ``ring_out`` one ``ring_clk`` later. A read addressed
-to this station leaves with D0 to D4 replaced by the register's value. A packet is
+The station registers ``ring_in`` and ``ring_out``. A byte sampled from ``ring_in`` at
+one ``ring_clk`` edge is driven on ``ring_out`` from the next edge, so the next station
+samples it two edges after this one did. A read addressed to this station leaves with
+D0 to D4 replaced by the register's value. A packet is
 applied (a write) or answered (a read) only if its eight bytes arrive with no
 control byte among them. A control byte in the middle cuts the packet, which then has
 no effect here and is still forwarded as received, so that the stations downstream
@@ -359,8 +361,10 @@ Registers
 - Bits not listed read 0 and ignore writes.
 - STATUS bits 0 to 2 are sticky until cleared through CLEAR[1] or by ``rst_n``
   (which sets reset_seen). Bits 3 to 6 describe the last finished pass.
-- frame_count counts the records written since the last compute reset, modulo
-  2\ :sup:`16`.
+- frame_count counts the frames finished since the last compute reset, modulo
+  2\ :sup:`16`, which is the frame number of the next record. A record replaced
+  before it was sent still counts.
+- The overrun count in COUNTERS wraps at 2\ :sup:`16`.
 - STATUS, PASS_STATUS and COUNTERS are a copy of the compute side's status, which
   crosses to the ring domain with the latest value winning. A read returns the last
   copy that has arrived.
@@ -410,9 +414,10 @@ Each frame ends with one record of seven words on the result stream, with
      - Dropped samples summed over the frame's passes, saturated at
        2\ :sup:`20` - 1, [63:20] 0
 
-``res_out`` holds two records, one sending and one waiting. ``res_done_irq`` is set
-when a record's last word is taken (``res_valid``, ``res_ready`` and ``res_last``
-high) and stays high until a CLEAR write with bit 0 set has crossed to ``clk``. The
+``res_out`` holds two records, one sending and one waiting. ``res_done_irq`` rises one
+``clk`` cycle after a record's last word is taken (``res_valid``, ``res_ready`` and
+``res_last`` high) and stays high until a CLEAR write with bit 0 set has crossed to
+``clk``. The
 irq flop and its clear logic stay clocked while ``res_done_irq`` is high or a clear is
 pending, so a clear takes effect while the block is idle.
 
@@ -454,6 +459,11 @@ Where requests meet
        except by ``rst_n``.
    * - Set and clear of ``res_done_irq`` in one cycle
      - ``res_done_irq`` stays set.
+   * - A marker error or a compute reset in the cycle that a sticky clear arrives
+     - The sticky bit stays set.
+   * - CLEAR written while the compute side is in reset
+     - Dropped. The compute reset sets reset_seen, which must be cleared again
+       afterwards.
    * - ``rst_n`` and a stream transfer
      - ``tpl_ready``, ``cur_ready`` and ``res_valid`` fall with ``rst_n`` through one
        gate, so no beat or word transfers on an edge while ``rst_n`` is low. A record
@@ -464,9 +474,12 @@ Where requests meet
      - The transfer is dropped on both sides. Once both domains are out of reset the
        ring side sends the whole committed set and the compute side its full status.
    * - ``ring_rst_n`` and a register transfer between the clocks
-     - The transfer is dropped. The compute side marks its copy stale and starts no
-       new frame until a commit after the ring reset has arrived. A frame that has
-       started finishes on its own set, and no frame ever runs on a mix of two sets.
+     - Whether the transfer in flight completes is free. Either way the compute side
+       starts no new frame until a commit after the ring reset has arrived. A frame
+       that has started finishes on its own set, and no frame ever runs on a mix of
+       two sets.
+   * - COMMIT written while the compute side is in reset
+     - Kept, and sent once both domains are out of reset.
    * - ``ring_rst_n`` and a packet
      - The packet is cut and has no effect. ``ring_out`` carries 0x80 while the
        reset is applied and for 8 ``ring_clk`` cycles after the synchronized reset

@@ -444,7 +444,7 @@ banks. A 128-bit word holds 16 pixels, and level widths are therefore multiples 
 16 pixels (the macro has no write mask).
 
 Footprint lines yi and yi + 1 always fall in different bank groups. The sampler
-keeps four window words for each group, tagged by line and word, and reads a missing
+keeps three window words for each group, tagged by line and word, and reads a missing
 word ahead of the sample stage. A bank is therefore read about once in 16 cycles in
 steady state, and a change of line or row costs no cycles. Each bank's read data is
 registered in the cycle after the read, whatever the pipeline does, because the

@@ -26,9 +26,10 @@ Numerics (Q notation counts fraction bits; every narrowing is rne and saturates)
     ==================  ====================================================================
     strip gate          count >= 1, count >= min_count, rr <= sat40(gate * count), exact
     combine             sum of passing strips, exact in the 48-bit accumulator
-    A (normalized)      sat32(rne(A_raw, sa)), sa = msb(OR of diagonals) - 29, so the
-                        largest diagonal lies in [2^29, 2^30). PIVOT_FLOOR is in these units.
-    b (normalized)      sat32(rne(b_raw, sb)), sb = msb(OR of |b|) - 26
+    A (normalized)      sat32(rne(A_raw, sa)), sa = msb(sum of |A_jj|) - 30, so the
+                        diagonal sums to [2^30, 2^31). PIVOT_FLOOR is in these units.
+    b (normalized)      sat32(rne(b_raw, sb)), sb = msb(sum of |b_i|) - 26
+    |v|                 v for v >= 0, else -v - 1 (one's complement)
     D, U                matrix units, 32-bit. A pivot passes if D > 0 and D > PIVOT_FLOOR.
     1/D                 R * 2^(c - 76), R in Q1.30 from a 64-entry seed and two
                         Newton-Raphson steps, c = leading zeros of D in bits 46..0
@@ -56,9 +57,10 @@ PACKAGE = ROOT / "rtl" / "emei_rpt_pkg.sv"
 TERMS = 28
 COUNT_INDEX = 28
 RF_SIZE = 32
+RF_BITS = 32
 ACCUMULATORS = 4
-SHIFT_REGISTERS = 16
-MULTIPLIER_STAGES = 5
+SHIFT_REGISTERS = 11           # entry 0 reads as zero
+MULTIPLIER_STAGES = 6
 MASK32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
 MASK64 = (1 << 64) - 1
@@ -83,8 +85,8 @@ DIN_NONE, DIN_OPERAND, DIN_ACCP = range(3)
 NSRC_DIN, NSRC_PRODUCT = range(2)
 MODE_SHIFT, MODE_CLZ = range(2)
 WIDTHS = (16, 32, 40, 48)
-AOP_ADD, AOP_SUB, AOP_ORM = range(3)
-B_ZERO, B_ACC, B_TWO = range(3)
+AOP_ADD, AOP_SUB, AOP_MAG = range(3)
+B_ZERO, B_ACC, B_TWO, B_ONE = range(4)         # TWO = 2^31, ONE = 2^30
 WMODE_SAT40, WMODE_SAT32, WMODE_WIDE, WMODE_SEED = range(4)
 DEST_NONE, DEST_RF, DEST_SH, DEST_OUT = range(4)
 TEST_GT, TEST_GE, TEST_LE, TEST_LT = range(4)
@@ -211,6 +213,9 @@ class Builder:
     def mul(self, x, y, **kw):
         self.ops.append(Op("mul", x=x, y=y, **kw))
 
+    def square(self, x, **kw):
+        self.ops.append(Op("sqr", x=x, **kw))
+
 
 def rf(index):
     return ("rf", index)
@@ -244,34 +249,40 @@ LOW = {}
 for _i in range(1, 6):
     for _j in range(_i):
         LOW[_i, _j] = len(LOW)          # 0..14: U below the diagonal, then L in place
-DIAG = list(range(15, 21))              # raw diagonal, then D, R and z
+DIAG = list(range(15, 21))              # D, then R, then z
 ROW = list(range(21, 27))               # strip counts, L row temporaries, y, x
 TEMP = list(range(27, 32))              # reciprocal temporaries
 
 # SHIFT REGISTERS
 SH_A, SH_B, SH_UPDATE, SH_FOCAL = 1, 2, 3, 4
 SH_PIVOT = list(range(5, 11))
-SH_KALMAN = [11, 12]
+SH_KALMAN = SH_PIVOT[:2]
 
-NORM_A = 17                  # 46 - 29: largest diagonal to bit 29
-NORM_B = 20                  # 46 - 26: largest |b| to bit 26
+NORM_A = 16                  # 46 - 30: sum of the diagonal to bit 30
+NORM_B = 20                  # 46 - 26: sum of |b| to bit 26
 RECIP_ERROR = 46             # D * x in Q.30
 RECIP_SCALE = 56             # U * R to Q.20
 KALMAN_GAIN = 52             # P- * R to Q.24
 UPDATE = NORM_A - NORM_B     # x in Q.20 to Q.24 over the block shifts
 
 
-def reciprocal(p, value, shift_reg, temps):
-    """R in Q1.30 of the positive 32-bit rf[value], written back to rf[value]."""
-    x0, t1, x1, t2 = temps
-    p.direct(rf(value), mode="clz", to=("sh", shift_reg))
-    p.direct(rf(value), sh=shift_reg, neg=True, width=48, to=rf(x0), wmode="seed")
+def reciprocal(p, value, source, shift_reg, temps):
+    """R in Q1.30 of the positive 32-bit rf[value], written back to rf[value].
+
+    The two Newton-Raphson steps are taken in product form, R = x0 (1 + e) (1 + e^2) with
+    e = 1 - d x0, so only three multiplies are in series. source holds the same value as
+    rf[value] and may be the accumulator that formed it, which is readable two cycles earlier.
+    """
+    x0, t1, e, x1, square = temps
+    p.direct(source, mode="clz", to=("sh", shift_reg))
+    p.direct(source, sh=shift_reg, neg=True, width=48, to=rf(x0), wmode="seed")
     p.mul(rf(value), rf(x0), shift=RECIP_ERROR, sh=shift_reg, neg=True, aop="sub", b="two",
           to=rf(t1), wmode="sat32")
+    p.mul(rf(value), rf(x0), shift=RECIP_ERROR - 1, sh=shift_reg, neg=True, aop="sub", b="two",
+          to=rf(e), wmode="sat32")
     p.mul(rf(t1), rf(x0), shift=30, to=rf(x1), wmode="sat32")
-    p.mul(rf(value), rf(x1), shift=RECIP_ERROR, sh=shift_reg, neg=True, aop="sub", b="two",
-          to=rf(t2), wmode="sat32")
-    p.mul(rf(t2), rf(x1), shift=30, to=rf(value), wmode="sat32")
+    p.square(rf(e), shift=32, b="one", to=rf(square), wmode="sat32")
+    p.mul(rf(square), rf(x1), shift=30, to=rf(value), wmode="sat32")
 
 
 def combine(p, strips, index, into):
@@ -294,7 +305,7 @@ def pass_end_block(p, strips):
     # STRIP GATE
     for s in range(strips):
         count, energy = 2 * s % ACCUMULATORS, (2 * s + 1) % ACCUMULATORS
-        p.fetch(s, COUNT_INDEX, into=count, to=rf(ROW[s]), flag=mask(s), test="gt")
+        p.fetch(s, COUNT_INDEX, into=count, to=rf(ROW[s]), wmode="sat32", flag=mask(s), test="gt")
         p.direct(port(IN_MIN_COUNT), aop="sub", b=count, flag=mask(s), test="ge")
         p.fetch(s, term(6, 6), into=energy)
         p.mul(port(IN_GATE), rf(ROW[s]), xu=True, aop="sub", b=energy, flag=mask(s), test="le")
@@ -303,37 +314,40 @@ def pass_end_block(p, strips):
     sums = Pool([0, 1])
     for j in range(6):
         c = sums.take()
-        for s in range(strips):
-            p.fetch(s, term(j, j), cond=mask(s), b=c if s else None, into=c,
-                    to=rf(DIAG[j]) if s == strips - 1 else None)
-        p.direct(acc(c), aop="orm", b=3 if j else None, into=3)
+        combine(p, strips, term(j, j), c)
+        p.direct(acc(c), aop="mag", b=3 if j else None, into=3)
     p.direct(acc(3), mode="clz", to=("sh", SH_A))
     p.direct(port(IN_PASS_SHIFT), into=2)
     p.direct(acc(3), mode="clz", b=2, into=2)
     for i in range(6):
         c = sums.take()
         combine(p, strips, term(i, 6), c)
-        p.direct(acc(c), aop="orm", b=3 if i else None, into=3)
+        p.direct(acc(c), aop="mag", b=3 if i else None, into=3)
     p.direct(acc(3), mode="clz", to=("sh", SH_B))
     p.direct(acc(3), mode="clz", aop="sub", b=2, to=("sh", SH_UPDATE))
 
     # FACTORIZATION
+    # The last term of each pivot is U^2 / D of the previous column, taken as V * R with V formed
+    # from U^2 while R is computed, so a pivot waits for one multiply after the previous R.
     for j in range(6):
-        for m in range(j):
+        for m in range(j - 1):
             p.mul(rf(LOW[j, m]), rf(DIAG[m]), shift=RECIP_SCALE, sh=SH_PIVOT[m], neg=True,
                   width=32, to=rf(ROW[m]), wmode="sat32")
 
         c = accs.take()
-        p.direct(rf(DIAG[j]), shift=NORM_A, sh=SH_A, neg=True, width=32, into=c,
+        combine(p, strips, term(j, j), c)
+        p.direct(acc(c), shift=NORM_A, sh=SH_A, neg=True, width=32, into=c,
                  to=rf(DIAG[j]) if j == 0 else None, wmode="sat32",
                  flag=FLAG_PIVOT if j == 0 else FLAG_NONE)
-        for m in range(j):
-            last = m == j - 1
-            p.mul(rf(LOW[j, m]), rf(ROW[m]), shift=20, aop="sub", b=c, into=c,
-                  to=rf(DIAG[j]) if last else None, wmode="sat32",
-                  flag=FLAG_PIVOT if last else FLAG_NONE)
+        for m in range(j - 1):
+            p.mul(rf(LOW[j, m]), rf(ROW[m]), shift=20, aop="sub", b=c, into=c)
+        if j > 0:
+            p.mul(rf(ROW[j - 1]), rf(DIAG[j - 1]), shift=29, aop="sub", b=c, into=c,
+                  to=rf(DIAG[j]), wmode="sat32", flag=FLAG_PIVOT)
+            p.mul(rf(LOW[j, j - 1]), rf(DIAG[j - 1]), shift=RECIP_SCALE, sh=SH_PIVOT[j - 1],
+                  neg=True, width=32, to=rf(ROW[j - 1]), wmode="sat32")
         p.direct(port(IN_FLOOR), aop="sub", b=c, flag=FLAG_PIVOT, test="gt")
-        reciprocal(p, DIAG[j], SH_PIVOT[j], [temps.take() for _ in range(4)])
+        reciprocal(p, DIAG[j], acc(c), SH_PIVOT[j], TEMP)
         for m in range(j):
             p.direct(rf(ROW[m]), to=rf(LOW[j, m]), wmode="sat32")
 
@@ -345,6 +359,9 @@ def pass_end_block(p, strips):
             for m in range(j):
                 p.mul(rf(LOW[i, m]), rf(ROW[m]), shift=20, aop="sub", b=c, into=c,
                       to=rf(LOW[i, j]) if m == j - 1 else None, wmode="sat32")
+        if j < 5:
+            p.square(rf(LOW[j + 1, j]), shift=RECIP_ERROR + 1, sh=SH_PIVOT[j], neg=True,
+                     width=32, to=rf(ROW[j]), wmode="sat32")
 
     # FORWARD SUBSTITUTION
     for i in range(6):
@@ -399,14 +416,14 @@ def frame_end_block(p):
     for c in range(2):
         theta = port(IN_THETA + 4 + c)
         state = port(IN_KX_PITCH + c)
-        base = 8 * c
+        base = 10 * c
         predicted, total, gain, error = base, base + 1, base + 2, base + 3
-        temps = [base + 4, base + 5, base + 6, base + 7]
+        temps = [base + 4, base + 5, base + 6, base + 7, base + 8]
         a = accs.take()
         p.direct(port(IN_KP_PITCH + c), into=a)
         p.direct(port(IN_Q_PITCH + c), b=a, into=a, to=rf(predicted), wmode="sat32")
-        p.direct(port(IN_R_PITCH + c), b=a, to=rf(total), wmode="sat32")
-        reciprocal(p, total, SH_KALMAN[c], temps)
+        p.direct(port(IN_R_PITCH + c), b=a, into=a, to=rf(total), wmode="sat32")
+        reciprocal(p, total, acc(a), SH_KALMAN[c], temps)
         p.mul(rf(predicted), rf(total), shift=KALMAN_GAIN, sh=SH_KALMAN[c], neg=True, width=32,
               to=rf(gain), wmode="sat32")
         a = accs.take()
@@ -468,6 +485,11 @@ def plan(op, strips):
         slots += [("rd", -1), ("rd", 0)]
         reads += [(-1, _operand_resource(op.y)), (0, _operand_resource(op.x))]
         s_at = MULTIPLIER_STAGES
+    elif op.kind == "sqr":
+        fields.append((0, dict(_source_fields(op.x), ld_my=1, ld_mx=1)))
+        slots.append(("rd", 0))
+        reads.append((0, _operand_resource(op.x)))
+        s_at = MULTIPLIER_STAGES
     elif op.kind == "dir":
         fields.append((0, dict(_source_fields(op.x), ld_din=DIN_OPERAND)))
         slots += [("rd", 0), ("din", 0)]
@@ -479,11 +501,11 @@ def plan(op, strips):
         fields.append((0, dict(ld_din=DIN_ACCP)))
         slots += [("ap", -1), ("din", 0)]
         s_at = 0
-    a_at, w_at = s_at + 3, s_at + 4
+    a_at, w_at = s_at + 3, s_at + 5
 
     fields.append((s_at, dict(
         s_imm=op.shift & 0x7F, s_sel=op.sh, s_neg=int(op.neg),
-        n_src=NSRC_PRODUCT if op.kind == "mul" else NSRC_DIN,
+        n_src=NSRC_PRODUCT if op.kind in ("mul", "sqr") else NSRC_DIN,
         n_mode={"shift": MODE_SHIFT, "clz": MODE_CLZ}[op.mode],
         n_width=WIDTHS.index(op.width))))
     slots.append(("s", s_at))
@@ -491,10 +513,10 @@ def plan(op, strips):
         reads.append((s_at, ("sh", op.sh)))
     reads += [(s_at + 2, r) for r in _flag_resources(op.cond, strips, True)]
 
-    b = B_ZERO if op.b is None else B_TWO if op.b == "two" else B_ACC
+    b = {None: B_ZERO, "two": B_TWO, "one": B_ONE}.get(op.b, B_ACC)
     accumulator = op.b if isinstance(op.b, int) else op.into if op.into is not None else 0
     fields.append((s_at + 2, dict(n_cond=op.cond,
-                                  a_op={"add": AOP_ADD, "sub": AOP_SUB, "orm": AOP_ORM}[op.aop],
+                                  a_op={"add": AOP_ADD, "sub": AOP_SUB, "mag": AOP_MAG}[op.aop],
                                   a_b=b, a_acc=accumulator, a_we=int(op.into is not None))))
     slots.append(("a", s_at + 2))
     if b == B_ACC:
@@ -639,6 +661,7 @@ class Machine:
         self.n1 = (0, 0)
         self.n2 = (0, 0, AOP_ADD, B_ZERO, 0, 0)
         self.r = 0
+        self.resolved = 0
         self.acc_data = 0
         self.masks = [1] * strips
         self.pivot_ok = 1
@@ -716,25 +739,24 @@ class Machine:
 
         # ADD
         q, rb, a_op, a_b, a_acc, a_we = self.n2
-        b = (0, self.acc[a_acc], 1 << 31, 0)[a_b]
+        b = (0, self.acc[a_acc], 1 << 31, 1 << 30)[a_b]
         if a_op == AOP_ADD:
             result = wrap(b + q + rb, 48)
         elif a_op == AOP_SUB:
             result = wrap(b - q - rb, 48)
         else:
-            magnitude = q if q >= 0 else ~q
-            result = wrap((b & MASK48) | (magnitude & MASK48), 48)
+            result = wrap(b + (q if q >= 0 else ~q), 48)
 
         # WRITE
         mode = w["w_mode"]
         if mode == WMODE_SAT40:
-            final = sat(self.r, 40)
+            final = sat(self.resolved, 40)
         elif mode == WMODE_SAT32:
-            final = sat(self.r, 32)
+            final = sat(self.resolved, 32)
         elif mode == WMODE_WIDE:
-            final = self.r
+            final = self.resolved
         else:
-            final = SEED_TABLE[(self.r >> 40) & 63] << 21
+            final = SEED_TABLE[(self.resolved >> 40) & 63] << 21
         test = (final > 0, final >= 0, final <= 0, final < 0)[w["w_test"]]
 
         # ACCUMULATOR PORT
@@ -762,11 +784,13 @@ class Machine:
         self.n2 = n2
         if a_we:
             self.acc[a_acc] = result
+        self.resolved = self.r
         self.r = result
 
         dest, idx = w["w_dest"], w["w_idx"]
         if dest == DEST_RF:
-            self.rf[idx] = wrap(final, 40)
+            assert -(1 << 31) <= final < 1 << 31, "register file write out of range"
+            self.rf[idx] = final
         elif dest == DEST_SH and idx:
             self.sh[idx] = wrap(final, 8)
         elif dest == DEST_OUT:

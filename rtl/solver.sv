@@ -14,8 +14,8 @@ module solver
   output logic strips_failed,
   output logic pivot_low,
   input  cfg_t cfg_pipe,
-  input  pass_t end_pass,
-  input  pass_t next_pass,                        // pass to set up, also at frame start
+  input  pass_t pipe_pass,                        // ending pass, or the first pass at frame start
+  input  pass_t next_pass,
   input  logic pass_marker_error,
 
   // STRIP ACCUMULATORS
@@ -80,9 +80,10 @@ module solver
   localparam logic [1:0] DIN_OPERAND = 2'd1;
   localparam logic [1:0] DIN_ACCP = 2'd2;
   localparam logic [1:0] AOP_SUB = 2'd1;
-  localparam logic [1:0] AOP_ORM = 2'd2;
+  localparam logic [1:0] AOP_MAG = 2'd2;
   localparam logic [1:0] B_ACC = 2'd1;
   localparam logic [1:0] B_TWO = 2'd2;
+  localparam logic [1:0] B_ONE = 2'd3;
   localparam logic [1:0] WMODE_SAT40 = 2'd0;
   localparam logic [1:0] WMODE_SAT32 = 2'd1;
   localparam logic [1:0] WMODE_WIDE = 2'd2;
@@ -95,7 +96,7 @@ module solver
 
   localparam int RF_SIZE = 32;
   localparam int ACCUMULATORS = 4;
-  localparam int SHIFT_REGISTERS = 16;
+  localparam int SHIFT_REGISTERS = 11;
   localparam int OUTPUTS = 21;
   localparam int OUT_KP_PITCH = 18;
   localparam int OUT_KP_ROLL = 19;
@@ -150,7 +151,7 @@ module solver
   always_comb begin
     case (fetched.seq)
       SEQ_SETUP: next_pc = entry_setup;
-      SEQ_BRANCH: next_pc = end_pass.frame_last ? entry_frame_end : entry_setup;
+      SEQ_BRANCH: next_pc = pipe_pass.frame_last ? entry_frame_end : entry_setup;
       default: next_pc = fetch_addr + 10'd1;
     endcase
   end
@@ -175,6 +176,7 @@ module solver
   logic [STRIPS-1:0] masks;
   logic pivot_ok;
   logic marker_error;
+  logic pass_job;
   logic any_strip;
   logic update_ok;
   logic test;
@@ -190,6 +192,7 @@ module solver
       masks <= '1;
       pivot_ok <= 1'b1;
       marker_error <= pass_marker_error;
+      pass_job <= job_kind;
     end else begin
       if (word.w_flag == FLAG_PIVOT) begin
         pivot_ok <= pivot_ok & test;
@@ -203,20 +206,23 @@ module solver
   end
 
   // REGISTER FILES
-  logic [39:0] rf [RF_SIZE];
-  logic [47:0] acc [ACCUMULATORS];
-  logic [47:0] acc_next [ACCUMULATORS];
+  // An accumulator holds {high, low, carry}: its value is (high + carry) * 2^24 + low, so an
+  // accumulate never waits for a carry across all 48 bits.
+  logic [31:0] rf [RF_SIZE];
+  logic [48:0] acc [ACCUMULATORS];
+  logic [47:0] acc_read;
   logic [7:0] sh [SHIFT_REGISTERS];
   logic [47:0] out_q [OUTPUTS];
 
   // OPERAND READ
-  logic [39:0] rf_read;
+  logic [31:0] rf_read;
   logic [47:0] port_value;
   logic [47:0] operand;
   logic signed [7:0] pass_shift;
 
   assign rf_read = rf[word.rd_addr];
-  assign pass_shift = $signed({3'b0, end_pass.rshift}) - $signed({3'b0, end_pass.jshift}) - $signed({6'b0, end_pass.focal});
+  assign acc_read = {acc[word.rd_addr[1:0]][48:25] + 24'(acc[word.rd_addr[1:0]][0]), acc[word.rd_addr[1:0]][24:1]};
+  assign pass_shift = $signed({3'b0, pipe_pass.rshift}) - $signed({3'b0, pipe_pass.jshift}) - $signed({6'b0, pipe_pass.focal});
 
   always_comb begin
     case (word.rd_addr)
@@ -229,7 +235,7 @@ module solver
       5'd7: port_value = {32'b0, cfg_pipe.noise_r_pitch};
       5'd8: port_value = {32'b0, cfg_pipe.noise_r_roll};
       5'd9: port_value = {{40{pass_shift[7]}}, pass_shift};
-      5'd10: port_value = {46'b0, next_pass.focal};
+      5'd10: port_value = {46'b0, pass_job ? next_pass.focal : pipe_pass.focal};
       5'd11: port_value = {{16{out_q[10][31]}}, out_q[10][31:0]};
       5'd12: port_value = {{16{out_q[11][31]}}, out_q[11][31:0]};
       5'd13: port_value = {{16{out_q[12][31]}}, out_q[12][31:0]};
@@ -246,8 +252,8 @@ module solver
 
   always_comb begin
     case (word.rd_src)
-      SRC_RF: operand = {{8{rf_read[39]}}, rf_read};
-      SRC_ACC: operand = acc[word.rd_addr[1:0]];
+      SRC_RF: operand = {{16{rf_read[31]}}, rf_read};
+      SRC_ACC: operand = acc_read;
       SRC_IN: operand = port_value;
       default: operand = '0;
     endcase
@@ -277,8 +283,9 @@ module solver
   end
 
   // MULTIPLIER
-  // Sixteen 9x9 digit products, then one carry-propagate add per stage, so the product of the operands
-  // loaded in cycle t is ready in cycle t+6.
+  // Sixteen 9x9 digit products, then at most one carry-propagate add of about 40 bits per stage. The
+  // last add is split at bit 40 with its carry resolved a cycle later, so the product of the operands
+  // loaded in cycle t is ready in cycle t+7.
   logic signed [8:0] x_digit [4];
   logic signed [8:0] y_digit [4];
   logic signed [17:0] partial [4][4];
@@ -286,6 +293,10 @@ module solver
   logic signed [25:0] pair_high [4];
   logic signed [41:0] row [4];
   logic signed [49:0] half [2];
+  logic [63:0] half_extended;
+  logic [39:0] product_low;
+  logic product_carry;
+  logic [23:0] product_high;
   logic signed [63:0] product;
 
   always_comb begin
@@ -310,19 +321,26 @@ module solver
     end
     half[0] <= 50'(row[0]) + $signed({row[1], 8'b0});
     half[1] <= 50'(row[2]) + $signed({row[3], 8'b0});
-    product <= 64'(half[0]) + $signed({half[1][47:0], 16'b0});
+    {product_carry, product_low} <= {1'b0, half_extended[39:0]} + {1'b0, half[1][23:0], 16'b0};
+    product_high <= half_extended[63:40] + half[1][47:24];
+    product <= {product_high + 24'(product_carry), product_low};
   end
+
+  assign half_extended = 64'(half[0]);
 
   // SHIFT AMOUNT
   logic signed [7:0] shift_reg_value;
   logic signed [8:0] amount_sum;
   logic signed [6:0] amount_next;
+  logic signed [7:0] width_bits;
+  logic signed [7:0] limit_next;
   logic n1_src;
   logic n1_clz;
   logic [1:0] n1_width;
   logic signed [6:0] n1_amount;
+  logic signed [7:0] n1_limit;
 
-  assign shift_reg_value = (word.s_sel == 4'd0) ? 8'sd0 : $signed(sh[word.s_sel]);
+  assign shift_reg_value = (word.s_sel == 4'd0 || word.s_sel >= 4'(SHIFT_REGISTERS)) ? 8'sd0 : $signed(sh[word.s_sel]);
   assign amount_sum = $signed({{2{word.s_imm[6]}}, word.s_imm}) + (word.s_neg ? -9'(shift_reg_value) : 9'(shift_reg_value));
 
   always_comb begin
@@ -335,11 +353,24 @@ module solver
     end
   end
 
+  always_comb begin
+    case (word.n_width)
+      2'd0: width_bits = 8'sd16;
+      2'd1: width_bits = 8'sd32;
+      2'd2: width_bits = 8'sd40;
+      default: width_bits = 8'sd48;
+    endcase
+  end
+
+  // The narrowed value overflows when its input has fewer redundant sign bits than this limit.
+  assign limit_next = 8'sd65 - width_bits - 8'(amount_next);
+
   always_ff @(posedge busy_clk) begin
     n1_src <= word.n_src;
     n1_clz <= word.n_mode;
     n1_width <= word.n_width;
     n1_amount <= amount_next;
+    n1_limit <= limit_next;
   end
 
   // NARROW
@@ -392,9 +423,7 @@ module solver
   logic [47:0] shifted_left;
   logic [6:0] left_amount;
   logic [63:0] magnitude;
-  logic [6:0] significant;
-  logic signed [7:0] width_bits;
-  logic signed [7:0] room;
+  logic [6:0] sign_bits;
   logic overflow;
   logic [63:0] max_value;
 
@@ -406,20 +435,18 @@ module solver
   assign left_amount = -n1_amount;
   assign shifted_left = value[47:0] << left_amount;
   assign magnitude = value ^ {64{value[63]}};
-  assign significant = 7'd65 - count_leading_zeros(magnitude);
+  assign sign_bits = count_leading_zeros(magnitude);
+  assign overflow = value != 64'sd0 && $signed({1'b0, sign_bits}) < n1_limit;
 
   always_comb begin
     case (n1_width)
-      2'd0: width_bits = 8'sd16;
-      2'd1: width_bits = 8'sd32;
-      2'd2: width_bits = 8'sd40;
-      default: width_bits = 8'sd48;
+      2'd0: max_value = 64'h7fff;
+      2'd1: max_value = 64'h7fff_ffff;
+      2'd2: max_value = 64'h7f_ffff_ffff;
+      default: max_value = 64'h7fff_ffff_ffff;
     endcase
   end
 
-  assign room = width_bits + 8'(n1_amount);
-  assign overflow = value != 64'sd0 && $signed({1'b0, significant}) > room;
-  assign max_value = (64'd1 << (width_bits - 8'sd1)) - 64'd1;
   assign at_max = shifted_right == $signed(max_value);
 
   logic [47:0] n2_shifted;
@@ -447,11 +474,12 @@ module solver
   logic narrowed_round;
   logic [47:0] addend;
   logic carry;
-  logic [47:0] b_operand;
-  logic a_orm;
+  logic [48:0] b_operand;
+  logic [48:0] b_preset;
+  logic b_forward;
   logic a_we;
   logic [1:0] a_acc;
-  logic [47:0] result;
+  logic [48:0] result;
   logic [2:0] strip_cond;
 
   assign strip_cond = word.n_cond - 3'(MASK_BASE);
@@ -489,29 +517,31 @@ module solver
 
   assign narrowed_round = enabled && !n2_clz && !n2_overflow && n2_round;
 
+  // An accumulator written by the add in progress is taken from its result, which keeps the
+  // accumulate loop to one adder and one multiplexer.
+  assign b_forward = word.a_b == B_ACC && a_we && a_acc == word.a_acc;
+
   always_comb begin
-    for (int i = 0; i < ACCUMULATORS; i++) begin
-      acc_next[i] = (a_we && a_acc == 2'(i)) ? result : acc[i];
-    end
+    case (word.a_b)
+      B_ACC: b_preset = acc[word.a_acc];
+      B_TWO: b_preset = {24'h000080, 24'h000000, 1'b0};
+      B_ONE: b_preset = {24'h000040, 24'h000000, 1'b0};
+      default: b_preset = '0;
+    endcase
   end
 
   always_ff @(posedge busy_clk) begin
     case (word.a_op)
       AOP_SUB: addend <= ~narrowed;
-      AOP_ORM: addend <= narrowed ^ {48{narrowed[47]}};
+      AOP_MAG: addend <= narrowed ^ {48{narrowed[47]}};
       default: addend <= narrowed;
     endcase
     case (word.a_op)
       AOP_SUB: carry <= !narrowed_round;
-      AOP_ORM: carry <= 1'b0;
+      AOP_MAG: carry <= 1'b0;
       default: carry <= narrowed_round;
     endcase
-    case (word.a_b)
-      B_ACC: b_operand <= acc_next[word.a_acc];
-      B_TWO: b_operand <= 48'h0000_8000_0000;
-      default: b_operand <= '0;
-    endcase
-    a_orm <= word.a_op == AOP_ORM;
+    b_operand <= b_forward ? result : b_preset;
     a_acc <= word.a_acc;
   end
 
@@ -524,9 +554,13 @@ module solver
   end
 
   // ADD
-  logic [47:0] r;
+  logic [25:0] low_sum;
+  logic [24:0] high_sum;
+  logic [48:0] r;
 
-  assign result = a_orm ? (b_operand | addend) : b_operand + addend + 48'(carry);
+  assign low_sum = {1'b0, b_operand[24:1], 1'b1} + {1'b0, addend[23:0], carry};
+  assign high_sum = {b_operand[48:25], 1'b1} + {addend[47:24], b_operand[0]};
+  assign result = {high_sum[24:1], low_sum[24:1], low_sum[25]};
 
   always_ff @(posedge busy_clk) begin
     r <= result;
@@ -543,7 +577,7 @@ module solver
       .gclk       (acc_clk)
     );
 
-    logic [47:0] entry;
+    logic [48:0] entry;
 
     always_ff @(posedge acc_clk) begin
       entry <= result;
@@ -552,12 +586,19 @@ module solver
     assign acc[i] = entry;
   end
 
+  // CARRY RESOLUTION
+  logic [47:0] r_value;
+
+  always_ff @(posedge busy_clk) begin
+    r_value <= {r[48:25] + 24'(r[0]), r[24:1]};
+  end
+
   // WRITE
   logic [9:0] seed;
   logic [47:0] final_value;
 
   always_comb begin
-    case (r[45:40])
+    case (r_value[45:40])
       6'd0: seed = 10'd508;
       6'd1: seed = 10'd500;
       6'd2: seed = 10'd493;
@@ -628,9 +669,9 @@ module solver
 
   always_comb begin
     case (word.w_mode)
-      WMODE_SAT40: final_value = (r[47:39] == {9{r[47]}}) ? r : (r[47] ? {{9{1'b1}}, 39'd0} : {9'd0, {39{1'b1}}});
-      WMODE_SAT32: final_value = (r[47:31] == {17{r[47]}}) ? r : (r[47] ? {{17{1'b1}}, 31'd0} : {17'd0, {31{1'b1}}});
-      WMODE_WIDE: final_value = r;
+      WMODE_SAT40: final_value = (r_value[47:39] == {9{r_value[47]}}) ? r_value : (r_value[47] ? {{9{1'b1}}, 39'd0} : {9'd0, {39{1'b1}}});
+      WMODE_SAT32: final_value = (r_value[47:31] == {17{r_value[47]}}) ? r_value : (r_value[47] ? {{17{1'b1}}, 31'd0} : {17'd0, {31{1'b1}}});
+      WMODE_WIDE: final_value = r_value;
       default: final_value = {17'd0, seed, 21'd0};
     endcase
   end
@@ -655,10 +696,10 @@ module solver
       .gclk       (rf_clk)
     );
 
-    logic [39:0] entry;
+    logic [31:0] entry;
 
     always_ff @(posedge rf_clk) begin
-      entry <= final_value[39:0];
+      entry <= final_value[31:0];
     end
 
     assign rf[i] = entry;

@@ -109,8 +109,11 @@ class Writer:
         self.jobs = 0
 
     def job(self, kind, cfg, end_pass, next_pass, marker, acc, counts, out):
-        end = end_pass or dict(rshift=0, jshift=0, focal=0, frame_last=0)
-        nxt = next_pass or dict(focal=0)
+        # At frame start the pass to set up is the pipe pass, and next_pass carries a value that must not matter.
+        if kind == 0:
+            end, nxt = dict(next_pass, frame_last=0), dict(focal=(next_pass["focal"] + 1) % 4)
+        else:
+            end, nxt = end_pass, next_pass or dict(focal=(end_pass["focal"] + 2) % 4)
         self.lines.append(f"{kind} {marker & 1} {end['frame_last'] & 1}")
         self.lines.append(" ".join([hexword(cfg["gate"], 32), hexword(cfg["min_count"], 20),
                                     hexword(cfg["pivot_floor"], 32), hexword(cfg["speed"], 32),

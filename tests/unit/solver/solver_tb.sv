@@ -13,7 +13,7 @@ module solver_tb;
   logic strips_failed;
   logic pivot_low;
   cfg_t cfg_pipe;
-  pass_t end_pass;
+  pass_t pipe_pass;
   pass_t next_pass;
   logic pass_marker_error = 1'b0;
   logic [STRIP_BITS-1:0] acc_rd_strip;
@@ -47,7 +47,7 @@ module solver_tb;
     .strips_failed    (strips_failed),
     .pivot_low        (pivot_low),
     .cfg_pipe         (cfg_pipe),
-    .end_pass         (end_pass),
+    .pipe_pass        (pipe_pass),
     .next_pass        (next_pass),
     .pass_marker_error(pass_marker_error),
     .acc_rd_strip     (acc_rd_strip),
@@ -122,7 +122,7 @@ module solver_tb;
     end
     code = $fscanf(fd, "%h", jobs);
     cfg_pipe = '0;
-    end_pass = '0;
+    pipe_pass = '0;
     next_pass = '0;
 
     repeat (70) @(negedge clk);
@@ -135,7 +135,7 @@ module solver_tb;
       code = $fscanf(fd, "%h", field);
       pass_marker_error = field[0];
       code = $fscanf(fd, "%h", field);
-      end_pass.frame_last = field[0];
+      pipe_pass.frame_last = field[0];
       code = $fscanf(fd, "%h", field);
       cfg_pipe.gate = field[31:0];
       code = $fscanf(fd, "%h", field);
@@ -153,11 +153,11 @@ module solver_tb;
       code = $fscanf(fd, "%h", field);
       cfg_pipe.noise_r_roll = field[15:0];
       code = $fscanf(fd, "%h", field);
-      end_pass.rshift = field[4:0];
+      pipe_pass.rshift = field[4:0];
       code = $fscanf(fd, "%h", field);
-      end_pass.jshift = field[4:0];
+      pipe_pass.jshift = field[4:0];
       code = $fscanf(fd, "%h", field);
-      end_pass.focal = field[1:0];
+      pipe_pass.focal = field[1:0];
       code = $fscanf(fd, "%h", field);
       next_pass.focal = field[1:0];
       for (int s = 0; s < STRIPS; s++) begin

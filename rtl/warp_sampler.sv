@@ -94,9 +94,7 @@ module warp_sampler
     end
   end
 
-  // ==========================================================================
   // ROW COEFFICIENTS
-  // ==========================================================================
   // One multiply-add R = X * Y + Z per cycle, four cycles deep. It sets up the
   // pass constants and then, once per row, the motion field at the row's first
   // pixel and its steps along the row.
@@ -356,9 +354,7 @@ module warp_sampler
     end
   end
 
-  // ==========================================================================
   // FOOTPRINT GENERATOR
-  // ==========================================================================
   // G1 holds the motion field of one pixel, G2 its rounded position and G3 its
   // footprint. The fields are kept split at bit 28 with the low half's carry
   // added one step late, so the true value is 2^28 (high + carry) + low.
@@ -552,10 +548,8 @@ module warp_sampler
     end
   end
 
-  // ==========================================================================
   // WORD STORE AND FETCH
-  // ==========================================================================
-  // Each bank group keeps four window words tagged by line and word. A footprint
+  // Each bank group keeps three window words tagged by line and word. A footprint
   // takes its words from here, and a missing word is read ahead of the sample
   // stage, so a change of line or row costs no cycles in steady state.
   logic               tag_valid [2][ENTRIES];
@@ -840,9 +834,7 @@ module warp_sampler
     end
   end
 
-  // ==========================================================================
   // SAMPLE
-  // ==========================================================================
   logic head_present;
   logic head_ready;
   logic take_end;
@@ -871,11 +863,11 @@ module warp_sampler
   assign flush = take_end;
 
   // PIXEL SELECT
+  // Plain multiplexers select the word and then the two pixels, because variable
+  // part selects on the 128-bit words elaborate as shifters several times larger.
   logic [7:0] pixel_left [2];
   logic [7:0] pixel_right [2];
 
-  // Select the word, then the two pixels, with plain multiplexers. Variable part
-  // selects on the 128-bit words elaborate as shifters several times larger.
   always_comb begin
     for (int group = 0; group < 2; group++) begin
       logic [127:0] word_first;
@@ -1023,9 +1015,7 @@ module warp_sampler
     end
   end
 
-  // ==========================================================================
   // PASS STATE AND STATUS
-  // ==========================================================================
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       state <= IDLE;

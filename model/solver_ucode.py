@@ -1,9 +1,9 @@
 """Microcoded LDL-transpose solver of the tracker: ISA, program and bit-exact interpreter.
 
 The solver is a horizontally microcoded datapath. Every ROM word controls each pipeline
-stage for one cycle, so an operation spans several words and the program is scheduled
-statically here. The interpreter runs the assembled ROM cycle by cycle exactly as
-rtl/solver.sv does, so results and cycle counts match bit for bit.
+stage for one cycle, so an operation spans several words, and the program is scheduled
+statically here. The interpreter runs the assembled ROM cycle by cycle as rtl/solver.sv
+does, so results and cycle counts match bit for bit.
 
 Use from the reference model:
 
@@ -16,26 +16,50 @@ Use from the reference model:
 
 cfg and the pass descriptors are dicts with the field names of cfg_t and pass_t. acc is
 [STRIPS][28] and counts [STRIPS]. PASS_END ends with SETUP for next_pass, or with
-FRAME_END when ending_pass['frame_last'] is set (next_pass is then None). cycles runs
-from the job_start cycle to the job_done cycle.
+FRAME_END when ending_pass['frame_last'] is set. cycles runs from the job_start cycle to
+the job_done cycle.
 
-Numerics (Q notation counts fraction bits; every narrowing is rne and saturates):
+Datapath, one operation issued per cycle at most:
+
+    ======  ========================================================================
+    Stage   Work
+    ======  ========================================================================
+    read    one operand from the register file (32 x 32), an accumulator or an
+            input port into the multiplier's X or Y register or the direct register;
+            or a strip accumulator word, addressed one cycle earlier
+    M1-M6   32x32 signed multiply (X may be unsigned), 16 9x9 digit products
+    S       shift amount = immediate +- shift register, saturated to -64..63
+    N1      right shift with round-to-nearest-even or left shift, saturation to
+            16, 32, 40 or 48 bits, or a count of leading zeros
+    N2      condition (a strip mask or "update allowed"), operand for add,
+            subtract or add-magnitude, B operand (0, an accumulator, 2^30, 2^31)
+    A       48-bit add into one of four accumulators (carry-save between halves)
+    W1, W   carry resolution, then sat40, sat32, wide or reciprocal seed; write to
+            the register file, a shift register or an output register, and AND a
+            sign test into a strip mask or the pivot flag
+    ======  ========================================================================
+
+A multiply reads its operands in cycles t-1 and t and writes in t+11; a direct
+operation reads in t and writes in t+5. The sequencer only steps, jumps to SETUP,
+branches on frame_last and ends; tests are flags that gate later adds.
+
+Numerics (every narrowing is rne and saturates; |v| is v, or -v - 1 for v < 0):
 
     ==================  ====================================================================
     Value               Format
     ==================  ====================================================================
     strip gate          count >= 1, count >= min_count, rr <= sat40(gate * count), exact
-    combine             sum of passing strips, exact in the 48-bit accumulator
+    combine             sum of passing strips, exact in a 48-bit accumulator
     A (normalized)      sat32(rne(A_raw, sa)), sa = msb(sum of |A_jj|) - 30, so the
                         diagonal sums to [2^30, 2^31). PIVOT_FLOOR is in these units.
     b (normalized)      sat32(rne(b_raw, sb)), sb = msb(sum of |b_i|) - 26
-    |v|                 v for v >= 0, else -v - 1 (one's complement)
     D, U                matrix units, 32-bit. A pivot passes if D > 0 and D > PIVOT_FLOOR.
-    1/D                 R * 2^(c - 76), R in Q1.30 from a 64-entry seed and two
-                        Newton-Raphson steps, c = leading zeros of D in bits 46..0
+    1/D                 R * 2^(c - 76), c = leading zeros of D below bit 47, R in Q1.30 =
+                        x0 (1 + e) (1 + e^2), x0 from a 64-entry seed, e = 1 - d x0
     L                   Q.20, 32-bit
+    last pivot term     rne(V * R, 29), V = sat32(rne(U^2, 47 - c)) of the column before
     y, z = y/D, x       y in b units, z and x in Q.20, 32-bit
-    delta               -x * 2^(sb - sa + rshift - jshift - focal), to Q8.24, sat32
+    delta               -x * 2^(sb - sa + rshift - jshift - focal), to Q8.24
     theta               Q8.24, 32-bit, theta + delta saturates
     K0, K3              sat48, exact left shifts
     K1 = K5             sat40(rne(tz * pitch, 16))
@@ -548,13 +572,23 @@ def plan(op, strips):
     return fields, slots, reads, writes
 
 
-def schedule(ops, strips):
-    """List scheduling in program order; each operation at its earliest legal cycle."""
+def schedule(ops, strips, defined=()):
+    """List scheduling in program order; each operation at its earliest legal cycle.
+
+    A register, accumulator or shift register must be written in the job before it is read,
+    so that nothing left over from an earlier job or from reset reaches a result. defined
+    lists what the block that jumps here has written.
+    """
     busy = set()
     last_write, last_read = {}, {}
+    written = set(defined)
     placed = []
     for op in ops:
         fields, slots, reads, writes = plan(op, strips)
+        for _, r in reads:
+            if r[0] in ("rf", "acc", "sh") and r not in written:
+                raise AssertionError(f"{r} is read before it is written")
+        written.update(r for _, r in writes)
         offsets = [t for t, _ in fields] + [t for _, t in slots]
         start = max(0, -min(offsets))
         for t, r in reads:
@@ -618,6 +652,7 @@ class Program:
         self.words = []
         self.entry = {}
         self.lengths = {}
+        # SETUP follows FRAME_START or PASS_END, and reads only what it writes itself.
         for name in self.BLOCKS:
             block = schedule(builders[name].ops, strips)
             block[-1]["seq"] = tails[name]

@@ -1,4 +1,3 @@
-# Solver unit bench: the RTL against the microcode interpreter.
 ROOT := $(abspath ../../..)
 SEED ?= 1
 FRAMES ?= 40
@@ -18,13 +17,21 @@ endif
 
 SOURCES := $(PACKAGE) $(ROOT)/rtl/clock_gate.sv $(ROM) $(ROOT)/rtl/solver.sv icg_model.sv solver_tb.sv
 
-.PHONY: test rom-check clean
+.PHONY: test icarus rom-check clean
 
 test: rom-check $(BUILD)/obj/Vsolver_tb
 	python3 gen_vectors.py $(BUILD)/vectors_$(SEED).hex --seed $(SEED) --frames $(FRAMES) \
 	  $(if $(STRIPS),--strips $(STRIPS)) $(if $(PLANT),--plant $(PLANT))
 	$(BUILD)/obj/Vsolver_tb +vectors=$(BUILD)/vectors_$(SEED).hex | tee $(BUILD)/result_$(SEED).log
 	grep -q '^PASS' $(BUILD)/result_$(SEED).log
+
+# Four-state run on fewer frames, so that an unknown reaching any compared output fails.
+icarus: rom-check
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -o $(BUILD)/icarus/solver_tb.vvp $(SOURCES) 2>&1 | grep -v 'sorry: constant selects' || true
+	python3 gen_vectors.py $(BUILD)/icarus/vectors.hex --seed $(SEED) --frames 6 $(if $(STRIPS),--strips $(STRIPS))
+	vvp -n $(BUILD)/icarus/solver_tb.vvp +vectors=$(BUILD)/icarus/vectors.hex | tee $(BUILD)/icarus/result.log
+	grep -q '^PASS' $(BUILD)/icarus/result.log
 
 rom-check:
 	python3 $(ROOT)/scripts/gen_solver_rom.py --check

@@ -337,8 +337,8 @@ Registers
      - PIVOT_FLOOR
      - RW
      - [31:0] pivot floor, signed, in the units of the normalized matrix, whose
-       largest diagonal lies in [2\ :sup:`29`, 2\ :sup:`30`). A pivot passes only
-       if it is above zero and above the floor.
+       diagonal sums to [2\ :sup:`30`, 2\ :sup:`31`). A pivot passes only if it
+       is above zero and above the floor.
    * - 0x14
      - SPEED
      - RW

@@ -178,21 +178,25 @@ Solver
 
 The solver is a sequential datapath stepped by a horizontal microcode, in which
 every 62-bit word controls each stage for one cycle and the program is scheduled
-statically. The datapath has:
+statically. It issues at most one operation a cycle. The datapath has:
 
-- a 32x32 multiplier built from sixteen 9x9 digit products and one carry-propagate
-  add per stage, with the product ready six cycles after its operands are loaded,
-- a shift, round and saturate stage with a leading-zero count,
-- an adder with four 48-bit accumulators, fed directly by the multiplier, so a
-  multiply-accumulate does not return through the register file,
-- a 32-entry, 40-bit flop register file with one read port, sixteen 8-bit shift
-  registers and the output registers (coefficients, parameters, Kalman state and
-  record words).
+- one read port on a 32-entry, 32-bit flop register file, the accumulators, the
+  input ports and the strip accumulators, which are read one term per cycle through
+  ``acc_rd_strip`` and ``acc_rd_index``,
+- a 32x32 multiplier of sixteen 9x9 digit products over six stages,
+- a shift, round and saturate stage (16, 32, 40 or 48 bits) with a leading-zero
+  count,
+- a 48-bit adder into four accumulators, carry-save between its halves and fed
+  directly by the multiplier, so a multiply-accumulate does not return through the
+  register file,
+- a write stage into the register file, sixteen 8-bit shift registers or the output
+  registers (coefficients, parameters, Kalman state and record words).
 
-Reciprocals take a 10-bit seed from a 64-entry table and two Newton-Raphson steps on
-the shared multiplier. A bit-serial divider would not fit the turnaround. The
-strip accumulators are read one term per cycle through ``acc_rd_strip`` and
-``acc_rd_index``.
+A multiply reads its operands in cycles t-1 and t and writes in t+11, and a direct
+operation reads in t and writes in t+5. Reciprocals take a seed x0 from a 64-entry
+table and form R = x0 (1 + e)(1 + e\ :sup:`2`) with e = 1 - D x0 on the shared
+multiplier, which equals two Newton-Raphson steps. A bit-serial divider would not
+fit the turnaround.
 
 Each pass end runs, in order:
 
@@ -338,9 +342,9 @@ RTL does, so results and cycle counts agree. Every narrowing in the solver round
 nearest even and saturates. The rules that reach the ports and registers are these:
 
 - The parameters are Q8.24, 32-bit signed, and an update saturates.
-- A is normalized so that its largest diagonal lies in [2\ :sup:`29`,
-  2\ :sup:`30`) and held in 32 bits. PIVOT_FLOOR is in these units. b is normalized
-  so that its largest magnitude lies in [2\ :sup:`26`, 2\ :sup:`27`).
+- A is shifted so that the sum of its diagonal lies in [2\ :sup:`30`,
+  2\ :sup:`31`), rounded and held in 32 bits. PIVOT_FLOOR is in these units. b is
+  shifted so that the sum of its magnitudes lies in [2\ :sup:`26`, 2\ :sup:`27`).
 - L and the solution x are Q.20, 32-bit. 1/D is a Q1.30 value with its own exponent.
 - K0 and K3 are exact left shifts saturated to 48 bits, K1 (equal to K5) is
   sat40(rne(tz pitch, 16)), K2 and K4 are sat40 of plus and minus wz 2\ :sup:`8`,
@@ -550,20 +554,20 @@ the data or on whether the pass updates. From the interpreter, counted from
      - STRIPS = 6
    * - PASS_END to the next pass's SETUP (gate, combine, normalize, factor,
        substitute, update, setup)
-     - 570
-     - 628
+     - 535
+     - 600
    * - PASS_END at a frame end (the same, then the Kalman update and the record)
-     - 644
-     - 702
+     - 619
+     - 684
    * - FRAME_START (parameter load and SETUP of the frame's first pass)
-     - 34
-     - 34
+     - 36
+     - 36
 
-Each strip adds about 14.5 cycles. The program takes 676 of the 1,024 ROM words at
-STRIPS = 2 and 734 at 6. With the budget's drain and fill, a pass boundary within a
-frame comes to about 620 cycles at STRIPS = 2, and a frame boundary, where PASS_END
-and FRAME_START run back to back once the next frame has started, to about 730 (790
-at STRIPS = 6). That leaves about 290 cycles of margin at the STRIPS that is set. The
+Each strip adds about 16 cycles. The program takes 653 of the 1,024 ROM words at
+STRIPS = 2 and 718 at 6. With the budget's drain and fill, a pass boundary within a
+frame comes to about 585 cycles at STRIPS = 2, and a frame boundary, where PASS_END
+and FRAME_START run back to back once the next frame has started, to about 705 (770
+at STRIPS = 6). That leaves about 320 cycles of margin at the STRIPS that is set. The
 drain, the fill and the handshake cycles between ``pass_ctrl`` and the solver are not
 yet measured, and the bench's figure replaces this estimate.
 

@@ -22,6 +22,8 @@ module pass_ctrl
   input  logic fe_pass_error,
   input  logic fe_pass_short,
   output pass_t tpl_pass,
+  input  logic tpl_port_eop,            // an eop beat taken at the tpl_ port this cycle
+  output logic tpl_port_open,
 
   // PIXEL PIPELINE
   input  logic fe_valid,                // sampler input, to see the end item taken
@@ -302,6 +304,34 @@ module pass_ctrl
       tpl_pointer <= tpl_next;
     end
   end
+
+  // TEMPLATE PORT
+  // tpl_ready must stay low between frames, so the port keeps its own pointer, moved by the eop
+  // beats it takes. It closes in the cycle after the frame's last eop and opens at the next frame start.
+  stream_pointer_t port_pointer;
+  stream_pointer_t port_next;
+
+  always_comb begin
+    port_next = tpl_port_eop ? finish_pass(port_pointer, port_pointer.next_frame ? next_set : pipe_set, next_valid)
+                             : port_pointer;
+    if (grant) begin
+      port_next.active = 1'b1;
+    end
+    if (pipe_frame_step) begin
+      port_next.next_frame = 1'b0;
+    end
+    port_next.ahead = 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_pointer <= '{active: 1'b0, next_frame: 1'b0, level: FIRST_LEVEL, iteration: 2'd0, ahead: 2'd0};
+    end else begin
+      port_pointer <= port_next;
+    end
+  end
+
+  assign tpl_port_open = port_pointer.active;
 
   // DESCRIPTORS
   // A pass end drops the unit's valid at once, and the next descriptor follows one cycle later.

@@ -61,11 +61,15 @@ module ring_node
   assign rx_frame = (rx == RING_FRAME);
 
   // IDLE PERIOD AND FRAME HUNT
+  // ring_in reaches ring_out in one flop, so the FRAME byte that ends the hunt is compared on
+  // the pin itself. The ring ports have 5.5 ns for this, far more than the few gates need.
   logic [3:0] idle_count;
   logic idle_done;
   logic forwarding;                     // a FRAME byte has been seen since the idle period
+  logic pin_frame;
 
   assign idle_done = (idle_count == 4'(RING_IDLE_AFTER_RESET));
+  assign pin_frame = (ring_in == RING_FRAME);
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
@@ -75,33 +79,43 @@ module ring_node
       if (!idle_done) begin
         idle_count <= idle_count + 4'd1;
       end
-      if (idle_done && rx_frame) begin
+      if (idle_done && pin_frame) begin
         forwarding <= 1'b1;
       end
     end
   end
 
   // PACKET POSITION
-  // Position 1 expects STATION, 2 OPADDR, 3 to 7 the data bytes D0 to D4; 0 is outside a packet.
+  // Position 1 is STATION, 2 OPADDR, 3 to 7 the data bytes D0 to D4, and 0 is outside a packet.
+  // position belongs to the byte in rx, and pin_position to the byte on ring_in.
   logic [2:0] position;
+  logic [2:0] pin_position;
   logic payload;
   logic station_match;
   logic is_write;
   logic [27:0] write_data;
-  logic [31:0] read_value;
+  logic [31:7] read_value;
   logic [31:0] read_mux;
 
   assign payload = forwarding && !rx_control;
 
-  always_ff @(posedge ring_clk) begin
-    if (ring_reset || !idle_done) begin
-      position <= '0;
+  always_comb begin
+    if (!forwarding) begin
+      pin_position = '0;
     end else if (rx_frame) begin
-      position <= 3'd1;
-    end else if (!payload || position == 3'd7) begin
+      pin_position = 3'd1;
+    end else if (rx_control || position == 3'd7 || position == '0) begin
+      pin_position = '0;
+    end else begin
+      pin_position = position + 3'd1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
       position <= '0;
-    end else if (position != '0) begin
-      position <= position + 3'd1;
+    end else begin
+      position <= pin_position;
     end
   end
 
@@ -112,7 +126,7 @@ module ring_node
     end
     if (payload && position == 3'd2) begin
       is_write <= rx[6];
-      read_value <= read_mux;
+      read_value <= read_mux[31:7];
     end
     for (int i = 0; i < 4; i++) begin
       if (payload && position == 3'(3 + i)) begin
@@ -130,14 +144,17 @@ module ring_node
   end
 
   // RING OUTPUT
+  // D0 leaves while its OPADDR byte is still in rx, so it takes the register value straight from the read multiplexer.
+  logic pin_read;
   logic answer;
   logic [6:0] answer_byte;
 
-  assign answer = payload && station_match && !is_write && position >= 3'd3;
+  assign pin_read = (pin_position == 3'd3) ? !rx[6] : !is_write;
+  assign answer = pin_position >= 3'd3 && station_match && pin_read && !ring_in[7];
 
   always_comb begin
-    case (position)
-      3'd3: answer_byte = read_value[6:0];
+    case (pin_position)
+      3'd3: answer_byte = read_mux[6:0];
       3'd4: answer_byte = read_value[13:7];
       3'd5: answer_byte = read_value[20:14];
       3'd6: answer_byte = read_value[27:21];
@@ -148,12 +165,12 @@ module ring_node
   always_ff @(posedge ring_clk) begin
     if (ring_reset || !idle_done) begin
       ring_out <= RING_IDLE;
-    end else if (!forwarding && !rx_frame) begin
-      ring_out <= RING_IDLE;
+    end else if (!forwarding) begin
+      ring_out <= pin_frame ? RING_FRAME : RING_IDLE;
     end else if (answer) begin
       ring_out <= {1'b0, answer_byte};
     end else begin
-      ring_out <= rx;
+      ring_out <= ring_in;
     end
   end
 
@@ -325,6 +342,7 @@ module ring_node
   end
 
   // STATUS RECEIVER
+  // The status crosses on a toggle, so that a new value follows within two ring_clk periods or so.
   status_t status_hold;
   status_t status_ring;
   logic status_ack;
@@ -335,11 +353,9 @@ module ring_node
       status_ack <= 1'b0;
     end else if (compute_in_reset) begin
       status_ack <= 1'b0;
-    end else if (status_req_sync && !status_ack) begin
+    end else if (status_req_sync != status_ack) begin
       status_ring <= status_hold;
-      status_ack <= 1'b1;
-    end else if (!status_req_sync && status_ack) begin
-      status_ack <= 1'b0;
+      status_ack <= status_req_sync;
     end
   end
 
@@ -476,9 +492,9 @@ module ring_node
   end
 
   // STATUS SENDER
-  // The status is sent again as soon as the previous transfer completes, so the ring copy follows the latest value.
-  handshake_t status_state;
+  // A new status is loaded as soon as the ring side has taken the last one, and the toggle follows a cycle later.
   logic status_req;
+  logic status_armed;
   logic status_ack_sync;
 
   sync_bit u_status_ack_sync (
@@ -490,37 +506,19 @@ module ring_node
 
   always_ff @(posedge clk) begin
     if (hold_clear) begin
-      status_state <= HANDSHAKE_IDLE;
       status_req <= 1'b0;
-    end else begin
-      case (status_state)
-        HANDSHAKE_IDLE: begin
-          if (!status_ack_sync) begin
-            status_state <= HANDSHAKE_ARM;
-          end
-        end
-        HANDSHAKE_ARM: begin
-          status_req <= 1'b1;
-          status_state <= HANDSHAKE_WAIT_ACK;
-        end
-        HANDSHAKE_WAIT_ACK: begin
-          if (status_ack_sync) begin
-            status_req <= 1'b0;
-            status_state <= HANDSHAKE_RELEASE;
-          end
-        end
-        default: begin
-          if (!status_ack_sync) begin
-            status_state <= HANDSHAKE_IDLE;
-          end
-        end
-      endcase
+      status_armed <= 1'b0;
+    end else if (status_armed) begin
+      status_req <= !status_req;
+      status_armed <= 1'b0;
+    end else if (status_ack_sync == status_req) begin
+      status_armed <= 1'b1;
     end
   end
 
   // The held status has no reset, so a compute reset cannot change it under a ring-side capture.
   always_ff @(posedge clk) begin
-    if (!hold_clear && status_state == HANDSHAKE_IDLE && !status_ack_sync) begin
+    if (!hold_clear && !status_armed && status_ack_sync == status_req) begin
       status_hold <= status;
     end
   end

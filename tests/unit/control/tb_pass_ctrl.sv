@@ -22,6 +22,8 @@ module tb_pass_ctrl;
   logic fe_pass_error = 1'b0;
   logic fe_pass_short = 1'b0;
   pass_t tpl_pass;
+  logic tpl_port_eop = 1'b0;
+  logic tpl_port_open;
   logic fe_valid = 1'b0;
   logic fe_ready;
   logic fe_end = 1'b0;
@@ -66,6 +68,8 @@ module tb_pass_ctrl;
     .fe_pass_error    (fe_pass_error),
     .fe_pass_short    (fe_pass_short),
     .tpl_pass         (tpl_pass),
+    .tpl_port_eop     (tpl_port_eop),
+    .tpl_port_open    (tpl_port_open),
     .fe_valid         (fe_valid),
     .fe_ready         (fe_ready),
     .fe_end           (fe_end),
@@ -249,6 +253,40 @@ module tb_pass_ctrl;
     cur_beat_waiting = frames_started < frames_wanted && !cur_pass.valid;
   end
 
+  // TEMPLATE PORT MODEL
+  // The DMA offers every pass's last beat after a random time. The port may take the eops of
+  // started frames only, and at most two passes ahead of the front end's buffers.
+  int port_eop_total = 0;
+  int port_count = 0;
+  int port_frame = 0;
+  int port_index = 0;
+  int port_early = 0;
+
+  always @(negedge clk) begin
+    tpl_port_eop = 1'b0;
+    if (!reset) begin
+      if (port_count > 0) begin
+        port_count--;
+      end else if (tpl_port_open && port_frame >= frames_started) begin
+        // The writer model counts a frame start one or two negedges after the port opens.
+        port_early++;
+        if (port_early > 2) begin
+          fail($sformatf("template port open for frame %0d, %0d started, pointer %p, records %0d", port_frame, frames_started, dut.port_pointer, records));
+        end
+      end else if (tpl_port_open && port_eop_total < tpl_done_total + 2) begin
+        port_early = 0;
+        tpl_port_eop = 1'b1;
+        port_eop_total++;
+        port_index++;
+        if (port_index == pass_count(frame_set[port_frame])) begin
+          port_index = 0;
+          port_frame++;
+        end
+        port_count = $urandom_range(0, 50);
+      end
+    end
+  end
+
   // TEMPLATE FRONT END MODEL
   typedef enum {FRONT_WAIT, FRONT_WORK, FRONT_ITEMS} front_state_t;
   front_state_t front_state = FRONT_WAIT;
@@ -280,7 +318,7 @@ module tb_pass_ctrl;
           end
         end
         FRONT_WORK: begin
-          if (tpl_count == 0) begin
+          if (tpl_count == 0 && port_eop_total > tpl_done_total) begin
             fe_pass_done = 1'b1;
             fe_pass_error = plan_tpl_error[tpl_frame][tpl_index] && $urandom_range(0, 1);
             fe_pass_short = plan_tpl_error[tpl_frame][tpl_index] && !fe_pass_error;
@@ -639,6 +677,9 @@ module tb_pass_ctrl;
     clear_total = 0;
     go_total = 0;
     pass_base[frames_started] = 0;
+    port_eop_total = 0;
+    port_frame = frames_started;
+    port_index = 0;
     frames_wanted = frames_started;
     records = 0;
     commit(random_set(), 1'b0);

@@ -62,7 +62,7 @@ module tb_ring_node;
   endtask
 
   // BYTE LOGS
-  // out_log[i + 1] is the output for the input byte in_log[i].
+  // out_log[i] is the output for the input byte in_log[i], which leaves at the edge that samples it.
   logic [7:0] in_log[$];
   logic [7:0] out_log[$];
 
@@ -141,8 +141,8 @@ module tb_ring_node;
   // Checks that the output repeats the input from one index to another.
   task automatic check_forward(input int first, input int last, input string what);
     for (int i = first; i <= last; i++) begin
-      if (out_log[i + 1] !== in_log[i]) begin
-        fail($sformatf("%s: byte %0d forwarded as %h, sent %h", what, i - first, out_log[i + 1], in_log[i]));
+      if (out_log[i] !== in_log[i]) begin
+        fail($sformatf("%s: byte %0d forwarded as %h, sent %h", what, i - first, out_log[i], in_log[i]));
       end
     end
   endtask
@@ -160,15 +160,15 @@ module tb_ring_node;
     settle_ring();
     check_forward(first, first + 2, "read header");
     for (int i = 3; i <= 7; i++) begin
-      if (out_log[first + i + 1][7] !== 1'b0) begin
-        fail($sformatf("read answer byte %0d is %h", i, out_log[first + i + 1]));
+      if (out_log[first + i][7] !== 1'b0) begin
+        fail($sformatf("read answer byte %0d is %h", i, out_log[first + i]));
       end
     end
-    if (out_log[first + 8][7:4] !== 4'h0) begin
+    if (out_log[first + 7][7:4] !== 4'h0) begin
       fail("read answer D4 has upper bits");
     end
-    value = {out_log[first + 8][3:0], out_log[first + 7][6:0], out_log[first + 6][6:0],
-             out_log[first + 5][6:0], out_log[first + 4][6:0]};
+    value = {out_log[first + 7][3:0], out_log[first + 6][6:0], out_log[first + 5][6:0],
+             out_log[first + 4][6:0], out_log[first + 3][6:0]};
   endtask
 
   // REGISTER MIRROR
@@ -402,8 +402,8 @@ module tb_ring_node;
     send_packet(7'h11, 1'b1, REG_CLIP, 32'h5A5A_5A5A, out_before);
     settle_ring();
     check_forward(out_before, out_before + 7, "packet after a read");
-    value = {out_log[first + 8][3:0], out_log[first + 7][6:0], out_log[first + 6][6:0],
-             out_log[first + 5][6:0], out_log[first + 4][6:0]};
+    value = {out_log[first + 7][3:0], out_log[first + 6][6:0], out_log[first + 5][6:0],
+             out_log[first + 4][6:0], out_log[first + 3][6:0]};
     if (value !== expected_read(REG_CLIP)) begin
       fail($sformatf("back-to-back read gives %h", value));
     end
@@ -447,11 +447,15 @@ module tb_ring_node;
     if (value !== 32'h0000_1234) begin
       fail($sformatf("COUNTERS reads %h", value));
     end
-    status.frame_count = 16'h0001;
-    #300;
-    ring_read(REG_STATUS, value);
-    if (value[31:16] !== 16'h0001) begin
-      fail("status not refreshed");
+    // A status change must reach a read whose OPADDR arrives 80 ns later.
+    for (int i = 0; i < 20; i++) begin
+      status.frame_count = 16'(i);
+      #($urandom_range(0, 10000) / 1000.0);
+      #40;
+      ring_read(REG_STATUS, value);
+      if (value[31:16] !== 16'(i)) begin
+        fail($sformatf("status not refreshed: frame_count %0d, read %0d", i, value[31:16]));
+      end
     end
 
     // Clear requests

@@ -68,9 +68,8 @@ packet's last byte. The clear works while the block is idle.
 Register ring
 -------------
 
-The block is station 0x2C on the ring. It registers the ring in and out, so it adds
-two ``ring_clk`` cycles between the previous station and the next, and it answers
-reads addressed to it in place. An access is one 8-byte packet, so
+The block is station 0x2C on the ring. It forwards every byte with one ``ring_clk``
+cycle of delay and answers reads addressed to it in place. An access is one 8-byte packet, so
 the ring carries at most one access every 80 ns.
 
 To program a frame, software writes the registers, then writes COMMIT, then polls

@@ -264,10 +264,9 @@ byte marks a control byte, and payload bytes carry 7 bits with bit 7 at 0.
      - D4
      - Bits 3 to 0 are data[31:28], bits 6 to 4 are 0.
 
-The station registers ``ring_in`` and ``ring_out``. A byte sampled from ``ring_in`` at
-one ``ring_clk`` edge is driven on ``ring_out`` from the next edge, so the next station
-samples it two edges after this one did. A read addressed to this station leaves with
-D0 to D4 replaced by the register's value. A packet is
+A byte on ``ring_in`` at one ``ring_clk`` edge is driven on ``ring_out`` from that edge
+on, so every station adds one cycle. A read addressed to this station leaves with D0
+to D4 replaced by the register's value. A packet is
 applied (a write) or answered (a read) only if its eight bytes arrive with no
 control byte among them. A control byte in the middle cuts the packet, which then has
 no effect here and is still forwarded as received, so that the stations downstream
@@ -366,8 +365,8 @@ Registers
   before it was sent still counts.
 - The overrun count in COUNTERS wraps at 2\ :sup:`16`.
 - STATUS, PASS_STATUS and COUNTERS are a copy of the compute side's status, which
-  crosses to the ring domain with the latest value winning. A read returns the last
-  copy that has arrived.
+  crosses to the ring domain with the latest value winning. A change reaches the
+  copy within about 70 ns.
 
 
 Result record

@@ -966,7 +966,10 @@ at the registers.
      - 7.47 ns
 
 The budget left inside the block must also cover the 5% OCV and the port register's
-offset from the mean arrival. Inputs are driven by ``BUFx4_ASAP7_75t_R``. Outputs see
+offset from the mean arrival. ``ring_in`` is the one input that passes more than one
+gate before a flop, because a byte must leave on ``ring_out`` one cycle after it
+arrives, with the read data and the idle code multiplexed in. Its 5.2 ns covers those
+few gates many times over. Inputs are driven by ``BUFx4_ASAP7_75t_R``. Outputs see
 5 fF, except the ``res_`` outputs, which see 15 fF because the mailbox is across the
 die. The path from ``rst_n`` through the reset gate to ``tpl_ready``, ``cur_ready`` and
 ``res_valid`` is asynchronous and is bounded rather than timed against a clock.

@@ -149,7 +149,8 @@ Ports
 
 Every input lands on a flop through at most one gate, and every output comes from a
 flop. The exceptions are ``tpl_ready``, ``cur_ready`` and ``res_valid``, which are
-ANDed with the raw ``rst_n`` after their flops, and the static ``scan_en`` and
+ANDed with the raw ``rst_n`` after their flops, ``ring_in``, which also reaches the
+``ring_out`` flop through the forwarding multiplexer, and the static ``scan_en`` and
 ``scan_mode``.
 
 A beat or word transfers on a rising ``clk`` edge at which both valid and ready are

@@ -48,15 +48,13 @@ Every frame produces one record of seven 64-bit words. Word 0 is the header, wit
 0xE7A5 in bits 63 to 48 and the frame number in bits 47 to 32, and ``res_last`` marks
 word 6. The mailbox frames records by the header word:
 
-- A header word always starts a new record.
-- A record that ends without ``res_last`` before the next header was cut by ``rst_n``
-  and must be discarded.
-- Frame numbers count from 0 after every ``rst_n``. A gap in them means that records
-  were replaced while the mailbox held ``res_ready`` low. COUNTERS gives the number
-  of replaced records.
-
-Whenever ``rst_n`` is asserted, the mailbox must restart its record framing and
-expect frame number 0 next.
+- Whenever ``rst_n`` is asserted, the mailbox discards a record that has not reached
+  ``res_last`` and expects a header word next, with frame number 0.
+- Outside a reset, the word after ``res_last`` is always a header. The mailbox must
+  check the mark there and must not hunt for it inside a record, because a data word
+  can hold the same bits.
+- A gap in the frame numbers means that records were replaced while the mailbox held
+  ``res_ready`` low. COUNTERS gives the number of replaced records.
 
 The block holds one record sending and one waiting, so the mailbox may stall for up
 to a frame without losing a record, and a stall never slows the block. ``res_done_irq``

@@ -99,6 +99,8 @@ module ne_array
 
   for (genvar strip = 0; strip < STRIPS; strip++) begin : g_strip
     logic strip_enable;
+    logic [COUNT_BITS-1:0] strip_count;
+    logic [TERMS-1:0][ACC_BITS-1:0] strip_accumulator;
 
     assign strip_enable = ne_clear | (product_accumulate & (product_strip == STRIP_BITS'(strip)));
 
@@ -112,18 +114,21 @@ module ne_array
 
     always_ff @(posedge strip_clk[strip]) begin
       if (reset | ne_clear) begin
-        count[strip] <= '0;
+        strip_count <= '0;
       end else begin
-        count[strip] <= count[strip] + 1'b1;
+        strip_count <= strip_count + 1'b1;
       end
     end
+
+    assign count[strip] = strip_count;
+    assign accumulator[strip] = strip_accumulator;
 
     for (genvar term = 0; term < TERMS; term++) begin : g_term
       always_ff @(posedge strip_clk[strip]) begin
         if (reset | ne_clear) begin
-          accumulator[strip][term] <= '0;
+          strip_accumulator[term] <= '0;
         end else begin
-          accumulator[strip][term] <= accumulator[strip][term] + {{(ACC_BITS - PRODUCT_BITS){product[term][PRODUCT_BITS-1]}}, product[term]};
+          strip_accumulator[term] <= strip_accumulator[term] + {{(ACC_BITS - PRODUCT_BITS){product[term][PRODUCT_BITS-1]}}, product[term]};
         end
       end
     end

@@ -78,6 +78,9 @@ module pass_ctrl
     logic [1:0] ahead;                  // passes ahead of the pipe pointer
   } stream_pointer_t;
 
+  // Inactive, on the first pass of a frame, level with the pipe.
+  localparam stream_pointer_t POINTER_START = {1'b0, 1'b0, FIRST_LEVEL, 2'd0, 2'd0};
+
   typedef enum logic [2:0] {
     PIPE_IDLE,
     PIPE_FRAME_START,
@@ -90,8 +93,26 @@ module pass_ctrl
   } pipe_state_t;
 
   // HELPERS
+  function automatic level_cfg_t level_of(input cfg_t set, input logic [1:0] level);
+    case (level)
+      2'd0: return set.level[0];
+      2'd1: return set.level[1];
+      default: return set.level[2];
+    endcase
+  endfunction
+
+  function automatic logic [STRIPS-1:0][7:0] strips_of(input strip_table_t strips, input logic [1:0] level);
+    case (level)
+      2'd0: return strips[0];
+      2'd1: return strips[1];
+      default: return strips[2];
+    endcase
+  endfunction
+
   function automatic logic level_done(input cfg_t set, input logic [1:0] level, input logic [1:0] iteration);
-    return iteration == set.level[level].iterations;
+    level_cfg_t geometry;
+    geometry = level_of(set, level);
+    return iteration == geometry.iterations;
   endfunction
 
   function automatic pass_t describe(
@@ -103,7 +124,7 @@ module pass_ctrl
   );
     pass_t pass;
     level_cfg_t geometry;
-    geometry = set.level[level];
+    geometry = level_of(set, level);
     pass.valid = valid;
     pass.frame_first = level == FIRST_LEVEL && iteration == 2'd0;
     pass.frame_last = level == 2'd0 && iteration == geometry.iterations;
@@ -114,7 +135,7 @@ module pass_ctrl
     pass.jshift = geometry.jshift;
     pass.rshift = geometry.rshift;
     pass.clip = set.clip;
-    pass.strip_start = strips[level];
+    pass.strip_start = strips_of(strips, level);
     return pass;
   endfunction
 
@@ -146,22 +167,18 @@ module pass_ctrl
   // ===================================================================
 
   // floor(s * H / STRIPS) is a multiply by a 16-bit reciprocal, exact for s * H below 2^11, in two stages.
-  logic [LEVELS-1:0][STRIPS-1:0][10:0] strip_product;
+  logic [10:0] strip_product [LEVELS][STRIPS];
   strip_table_t strip_live;
   logic strip_stage;
   logic strip_busy;
 
-  always_ff @(posedge clk) begin
-    if (cfg_update) begin
-      for (int level = 0; level < LEVELS; level++) begin
-        for (int s = 0; s < STRIPS; s++) begin
+  for (genvar level = 0; level < LEVELS; level++) begin : g_strip_level
+    for (genvar s = 0; s < STRIPS; s++) begin : g_strip
+      always_ff @(posedge clk) begin
+        if (cfg_update) begin
           strip_product[level][s] <= 11'(s) * ({3'b000, cfg_compute.level[level].height_m1} + 11'd1);
         end
-      end
-    end
-    if (strip_stage) begin
-      for (int level = 0; level < LEVELS; level++) begin
-        for (int s = 0; s < STRIPS; s++) begin
+        if (strip_stage) begin
           strip_live[level][s] <= 8'((28'(strip_product[level][s]) * STRIP_RECIPROCAL) >> 16);
         end
       end
@@ -297,8 +314,8 @@ module pass_ctrl
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      cur_pointer <= '{active: 1'b0, next_frame: 1'b0, level: FIRST_LEVEL, iteration: 2'd0, ahead: 2'd0};
-      tpl_pointer <= '{active: 1'b0, next_frame: 1'b0, level: FIRST_LEVEL, iteration: 2'd0, ahead: 2'd0};
+      cur_pointer <= POINTER_START;
+      tpl_pointer <= POINTER_START;
     end else begin
       cur_pointer <= cur_next;
       tpl_pointer <= tpl_next;
@@ -325,7 +342,7 @@ module pass_ctrl
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      port_pointer <= '{active: 1'b0, next_frame: 1'b0, level: FIRST_LEVEL, iteration: 2'd0, ahead: 2'd0};
+      port_pointer <= POINTER_START;
     end else begin
       port_pointer <= port_next;
     end
@@ -500,7 +517,11 @@ module pass_ctrl
           end
         end
         default: begin
-          pipe_state <= next_valid ? PIPE_FRAME_START : PIPE_IDLE;
+          if (next_valid) begin
+            pipe_state <= PIPE_FRAME_START;
+          end else begin
+            pipe_state <= PIPE_IDLE;
+          end
         end
       endcase
     end

@@ -124,8 +124,10 @@ module res_out (
       state[1] <= BUFFER_FREE;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (record_event && target == 1'(b)) begin
-          state[b] <= rec_commit ? BUFFER_WAIT : BUFFER_FILL;
+        if (record_event && target == 1'(b) && rec_commit) begin
+          state[b] <= BUFFER_WAIT;
+        end else if (record_event && target == 1'(b)) begin
+          state[b] <= BUFFER_FILL;
         end else if (start_send && next_sender == 1'(b)) begin
           state[b] <= BUFFER_SEND;
         end else if (record_sent && sender == 1'(b)) begin

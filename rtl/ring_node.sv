@@ -181,6 +181,41 @@ module ring_node
   assign write_strobe = payload && position == 3'd7 && station_match && is_write;
   assign write_value = {rx[3:0], write_data};
 
+  localparam logic [5:0] REG_LEVEL_GEOM1 = REG_LEVEL_GEOM0 + 6'd2;
+  localparam logic [5:0] REG_LEVEL_GEOM2 = REG_LEVEL_GEOM0 + 6'd4;
+  localparam logic [5:0] REG_LEVEL_SHIFT1 = REG_LEVEL_SHIFT0 + 6'd2;
+  localparam logic [5:0] REG_LEVEL_SHIFT2 = REG_LEVEL_SHIFT0 + 6'd4;
+
+  function automatic logic [7:0] legal_height(input logic [7:0] height_m1);
+    return (height_m1 < 8'd2) ? 8'd2 : height_m1;
+  endfunction
+
+  function automatic level_cfg_t with_geometry(input level_cfg_t level, input logic [31:0] value);
+    level_cfg_t result;
+    result = level;
+    result.width16_m1 = value[5:0];
+    result.height_m1 = legal_height(value[15:8]);
+    result.focal = value[17:16];
+    result.iterations = value[25:24];
+    return result;
+  endfunction
+
+  function automatic level_cfg_t with_shifts(input level_cfg_t level, input logic [31:0] value);
+    level_cfg_t result;
+    result = level;
+    result.jshift = value[4:0];
+    result.rshift = value[12:8];
+    return result;
+  endfunction
+
+  function automatic logic [31:0] geometry_word(input level_cfg_t level);
+    return {6'd0, level.iterations, 6'd0, level.focal, level.height_m1, 2'd0, level.width16_m1};
+  endfunction
+
+  function automatic logic [31:0] shift_word(input level_cfg_t level);
+    return {19'd0, level.rshift, 3'd0, level.jshift};
+  endfunction
+
   cfg_t registers;                      // as written, before the read rules
   logic commit_write;
   logic clear_write;
@@ -207,20 +242,14 @@ module ring_node
           registers.noise_r_pitch <= write_value[15:0];
           registers.noise_r_roll <= write_value[31:16];
         end
+        REG_LEVEL_GEOM0: registers.level[0] <= with_geometry(registers.level[0], write_value);
+        REG_LEVEL_GEOM1: registers.level[1] <= with_geometry(registers.level[1], write_value);
+        REG_LEVEL_GEOM2: registers.level[2] <= with_geometry(registers.level[2], write_value);
+        REG_LEVEL_SHIFT0: registers.level[0] <= with_shifts(registers.level[0], write_value);
+        REG_LEVEL_SHIFT1: registers.level[1] <= with_shifts(registers.level[1], write_value);
+        REG_LEVEL_SHIFT2: registers.level[2] <= with_shifts(registers.level[2], write_value);
         default: ;
       endcase
-      for (int level = 0; level < LEVELS; level++) begin
-        if (address == REG_LEVEL_GEOM0 + 6'(2 * level)) begin
-          registers.level[level].width16_m1 <= write_value[5:0];
-          registers.level[level].height_m1 <= (write_value[15:8] < 8'd2) ? 8'd2 : write_value[15:8];
-          registers.level[level].focal <= write_value[17:16];
-          registers.level[level].iterations <= write_value[25:24];
-        end
-        if (address == REG_LEVEL_SHIFT0 + 6'(2 * level)) begin
-          registers.level[level].jshift <= write_value[4:0];
-          registers.level[level].rshift <= write_value[12:8];
-        end
-      end
     end
   end
 
@@ -230,17 +259,16 @@ module ring_node
 
   always_comb begin
     register_view = registers;
-    for (int level = 0; level < LEVELS; level++) begin
-      if (registers.level[level].height_m1 < 8'd2) begin
-        register_view.level[level].height_m1 = 8'd2;
-      end
-    end
+    register_view.level[0].height_m1 = legal_height(registers.level[0].height_m1);
+    register_view.level[1].height_m1 = legal_height(registers.level[1].height_m1);
+    register_view.level[2].height_m1 = legal_height(registers.level[2].height_m1);
     if (registers.min_count == '0) begin
       register_view.min_count = 20'd1;
     end
   end
 
   // COMMIT SENDER
+  // A ring reset leaves a commit pending, so the defaults are loaded and sent like any other set.
   handshake_t commit_state;
   cfg_t commit_set;                     // held stable from request to acknowledge
   logic commit_req;
@@ -253,10 +281,9 @@ module ring_node
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       commit_state <= HANDSHAKE_IDLE;
-      commit_set <= '0;
       commit_req <= 1'b0;
-      commit_pending <= 1'b0;
-      resend_pending <= 1'b1;
+      commit_pending <= 1'b1;
+      resend_pending <= 1'b0;
     end else begin
       if (commit_write) begin
         commit_pending <= 1'b1;
@@ -386,20 +413,14 @@ module ring_node
       REG_SPEED: read_mux = registers.speed;
       REG_NOISE_Q: read_mux = {registers.noise_q_roll, registers.noise_q_pitch};
       REG_NOISE_R: read_mux = {registers.noise_r_roll, registers.noise_r_pitch};
+      REG_LEVEL_GEOM0: read_mux = geometry_word(registers.level[0]);
+      REG_LEVEL_GEOM1: read_mux = geometry_word(registers.level[1]);
+      REG_LEVEL_GEOM2: read_mux = geometry_word(registers.level[2]);
+      REG_LEVEL_SHIFT0: read_mux = shift_word(registers.level[0]);
+      REG_LEVEL_SHIFT1: read_mux = shift_word(registers.level[1]);
+      REG_LEVEL_SHIFT2: read_mux = shift_word(registers.level[2]);
       default: ;
     endcase
-    for (int level = 0; level < LEVELS; level++) begin
-      if (rx[5:0] == REG_LEVEL_GEOM0 + 6'(2 * level)) begin
-        read_mux[5:0] = registers.level[level].width16_m1;
-        read_mux[15:8] = registers.level[level].height_m1;
-        read_mux[17:16] = registers.level[level].focal;
-        read_mux[25:24] = registers.level[level].iterations;
-      end
-      if (rx[5:0] == REG_LEVEL_SHIFT0 + 6'(2 * level)) begin
-        read_mux[4:0] = registers.level[level].jshift;
-        read_mux[12:8] = registers.level[level].rshift;
-      end
-    end
   end
 
   // ===================================================================
@@ -453,7 +474,7 @@ module ring_node
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      cfg_compute <= '0;
+      cfg_compute.enable <= 1'b0;
     end else if (commit_capture) begin
       cfg_compute <= commit_set;
     end

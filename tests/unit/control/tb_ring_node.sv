@@ -409,9 +409,16 @@ module tb_ring_node;
     end
 
     // Commit and the compute copy
-    if (cfg_compute !== '0 || cfg_stale !== 1'b0) begin
-      fail("compute copy after the start-up resend");
-    end
+    clear_mirror();
+    write_all_random(1'b0);
+    clear_mirror();
+    ring_rst_n = 1'b0;
+    idle(4);
+    ring_rst_n = 1'b1;
+    idle(20);
+    #300;
+    check_compute(expected_cfg(), 1'b0, "resend of the defaults");
+    write_all_random(1'b1);
     update_count = 0;
     commit_and_wait("first commit");
     committed = expected_cfg();
@@ -487,7 +494,7 @@ module tb_ring_node;
       clear_mirror();
       idle(20);
       #300;
-      check_compute('0, 1'b0, $sformatf("ring reset after %0d transfers", transfers));
+      check_compute(expected_cfg(), 1'b0, $sformatf("ring reset after %0d transfers", transfers));
       check_all_reads("after ring reset");
       write_all_random(1'b1);
       commit_and_wait("after ring reset");
@@ -505,7 +512,9 @@ module tb_ring_node;
         pulse_compute_reset();
         begin
           #30;
-          check_compute('0, 1'b1, "during compute reset");
+          if (cfg_compute.enable !== 1'b0 || cfg_stale !== 1'b1) begin
+            fail("compute copy enabled or not stale during compute reset");
+          end
         end
       join
       #300;
@@ -523,7 +532,7 @@ module tb_ring_node;
     clear_mirror();
     idle(20);
     #300;
-    check_compute('0, 1'b0, "both resets");
+    check_compute(expected_cfg(), 1'b0, "both resets");
     check_all_reads("after both resets");
 
     // Resets at every phase of a commit transfer
@@ -548,7 +557,7 @@ module tb_ring_node;
         clear_mirror();
         idle(20);
         #400;
-        check_compute('0, 1'b0, $sformatf("ring reset at %0d", offset));
+        check_compute(expected_cfg(), 1'b0, $sformatf("ring reset at %0d", offset));
       end
     end
 

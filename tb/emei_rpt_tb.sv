@@ -146,8 +146,8 @@ module emei_rpt_tb;
   endfunction
 
   function automatic void finish_bench();
-    $display("summary: test %s, %0d records checked, %0d ring bytes forwarded, %0d compute resets, %0d ring resets",
-             test_name, records_checked, ring.forwarded_bytes, compute_resets, ring_resets);
+    $display("summary: test %s, %0d records checked, %0d cut by rst_n, %0d ring bytes forwarded, %0d compute resets, %0d ring resets",
+             test_name, records_checked, mailbox.cut_records, ring.forwarded_bytes, compute_resets, ring_resets);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -294,16 +294,19 @@ module emei_rpt_tb;
   localparam int FAULT_EARLY_EOL = 4;
   localparam int FAULT_LATE_EOL = 8;
 
-  // Every corrupted pass gets a fault on each stream, so three passes cover all eight kinds.
+  // Corrupted passes take faults from a plan, on one stream at a time so that the sticky bits can be
+  // told apart. Plan 0 puts all four kinds on tpl_ in the first two corrupted passes, plan 1 on cur_.
   localparam int FAULT_PLANS = 3;
-  localparam int TPL_FAULT_PLAN [FAULT_PLANS] = '{FAULT_SHORT, FAULT_LATE_EOL, FAULT_LONG | FAULT_EARLY_EOL};
-  localparam int CUR_FAULT_PLAN [FAULT_PLANS] = '{FAULT_EARLY_EOL, FAULT_SHORT, FAULT_LONG | FAULT_LATE_EOL};
+  localparam int PLAN_FAULTS [2][FAULT_PLANS] = '{'{FAULT_SHORT | FAULT_LATE_EOL, FAULT_LONG | FAULT_EARLY_EOL, FAULT_SHORT | FAULT_EARLY_EOL},
+                                                  '{FAULT_SHORT | FAULT_LATE_EOL, FAULT_LONG | FAULT_EARLY_EOL, FAULT_SHORT | FAULT_EARLY_EOL}};
+  localparam int PLAN_STREAM [2][FAULT_PLANS] = '{'{0, 0, 1}, '{1, 1, 0}};
+  int fault_plan = 0;
+  bit frame_tpl_faulted [MAX_FRAMES];
+  bit frame_cur_faulted [MAX_FRAMES];
 
   bit inject_faults = 0;
   int fault_count = 0;
   int faults_by_kind [8];              // tpl_ short, long, early, late, then cur_
-  bit tpl_faulted = 0;
-  bit cur_faulted = 0;
 
   int pass_tpl_start[$];
   int pass_width[$];
@@ -382,6 +385,8 @@ module emei_rpt_tb;
     end
     frame_tpl_start[frame] = tpl_source.beats.size();
     frame_cur_start[frame] = cur_source.beats.size();
+    frame_tpl_faulted[frame] = 0;
+    frame_cur_faulted[frame] = 0;
     for (int level = level_count - 1; level >= 0; level--) begin
       for (int iteration = 0; iteration < level_passes(frame, level); iteration++) begin
         int tpl_faults;
@@ -389,13 +394,16 @@ module emei_rpt_tb;
         tpl_faults = 0;
         cur_faults = 0;
         if (inject_faults && meta_mem[3 + frame][pass]) begin
-          tpl_faults = TPL_FAULT_PLAN[fault_count % FAULT_PLANS];
-          cur_faults = CUR_FAULT_PLAN[fault_count % FAULT_PLANS];
+          if (PLAN_STREAM[fault_plan][fault_count % FAULT_PLANS] == 0) begin
+            tpl_faults = PLAN_FAULTS[fault_plan][fault_count % FAULT_PLANS];
+            frame_tpl_faulted[frame] = 1;
+          end else begin
+            cur_faults = PLAN_FAULTS[fault_plan][fault_count % FAULT_PLANS];
+            frame_cur_faulted[frame] = 1;
+          end
           fault_count++;
           count_faults(0, tpl_faults);
           count_faults(1, cur_faults);
-          tpl_faulted = 1;
-          cur_faulted = 1;
           $display("frame %0d pass %0d (level %0d): tpl_ gets %s, cur_ gets %s", frame, pass, level,
                    fault_text(tpl_faults), fault_text(cur_faults));
         end
@@ -417,14 +425,14 @@ module emei_rpt_tb;
     string text;
     text = "";
     if (faults & FAULT_SHORT)
-      text = {text, " one line short"};
+      text = {text, ", one line short"};
     if (faults & FAULT_LONG)
-      text = {text, " one line long"};
+      text = {text, ", one line long"};
     if (faults & FAULT_EARLY_EOL)
-      text = {text, " an early eol"};
+      text = {text, ", an early eol"};
     if (faults & FAULT_LATE_EOL)
-      text = {text, " a late eol"};
-    return text;
+      text = {text, ", a late eol"};
+    return (text.len() == 0) ? "no fault" : text.substr(2, text.len() - 1);
   endfunction
 
 
@@ -556,17 +564,25 @@ module emei_rpt_tb;
   endfunction
 
   // PORT RULES
-  // No transfer while rst_n is low, sampled on every edge.
+  // No transfer while rst_n is low, nor on the two edges after it rises, which the reset
+  // synchronizer still holds.
+  int edges_since_reset = 0;
+
   always @(posedge clk) begin
-    if (checking && !rst_n) begin
+    edges_since_reset = rst_n ? edges_since_reset + 1 : 0;
+    if (checking && edges_since_reset <= 2) begin
       if (tpl_valid && tpl_ready)
-        fail("tpl_ beat accepted while rst_n is low");
+        fail($sformatf("tpl_ beat accepted %s", reset_edge_text(edges_since_reset)));
       if (cur_valid && cur_ready)
-        fail("cur_ beat accepted while rst_n is low");
+        fail($sformatf("cur_ beat accepted %s", reset_edge_text(edges_since_reset)));
       if (res_valid && res_ready)
-        fail("res_ word transferred while rst_n is low");
+        fail($sformatf("res_ word transferred %s", reset_edge_text(edges_since_reset)));
     end
   end
+
+  function automatic string reset_edge_text(int edges);
+    return (edges == 0) ? "while rst_n is low" : $sformatf("on edge %0d after rst_n rose", edges);
+  endfunction
 
   // res_done_irq: 0 must be low, 1 must be high, 2 either
   localparam int IRQ_LATENCY = 3;
@@ -700,7 +716,7 @@ module emei_rpt_tb;
   // Only at quiet times, so that the status crossing has settled.
   task automatic check_status_body(string when, int frame_count);
     logic [31:0] status;
-    repeat (4)
+    repeat (8)
       @(posedge ring_clk);
     read_status(status);
     if (status[ST_IRQ] !== res_done_irq)
@@ -955,12 +971,12 @@ module emei_rpt_tb;
       width_beats = pass_width[pass] / 8;
       height = pass_height[pass];
       first = pass_tpl_start[pass] + 3 * width_beats;
-      last = pass_tpl_start[pass] + height * width_beats - 1;
+      last = pass_tpl_start[pass] + (height - 1) * width_beats;
       if (height < 6 || last >= tpl_source.accepted_cycle.size() || pass_faulty[pass])
         continue;
       cycles = tpl_source.accepted_cycle[last] - tpl_source.accepted_cycle[first]
                - stalls_between(tpl_source.accepted_cycle[first], tpl_source.accepted_cycle[last]);
-      pixels = longint'(height - 3) * longint'(pass_width[pass] - 2);
+      pixels = longint'(height - 4) * longint'(pass_width[pass] - 2);
       kpixel = int'((cycles * 1000 + pixels - 1) / pixels);
       if (report)
         $display("pass %0d (frame %0d level %0d, %0dx%0d): %0d cycles for %0d pixels, %0d cycles per kpixel", pass,
@@ -969,7 +985,7 @@ module emei_rpt_tb;
         worst_kpixel = kpixel;
       if (pass_frame[pass] == busy_frame && pass_level[pass] == 0) begin
         busy_start = tpl_source.accepted_time[first];
-        busy_end = tpl_source.accepted_time[last];
+        busy_end = tpl_source.accepted_time[last + width_beats - 1];
       end
     end
   endfunction
@@ -1012,8 +1028,9 @@ module emei_rpt_tb;
     resume_cycle = tpl_source.accepted_cycle[resume];
     cycles = int'(resume_cycle - end_cycle - stalls_between(end_cycle, resume_cycle));
     if (report)
-      $display("turnaround after pass %0d (frame %0d level %0d): %0d cycles%s", pass, pass_frame[pass], pass_level[pass],
-               cycles, frame_end_text(pass_frame[pass + 1] != pass_frame[pass]));
+      $display("turnaround after pass %0d (frame %0d level %0d): %0d cycles%s, resuming at line %0d beat %0d after a %0d-cycle gap",
+               pass, pass_frame[pass], pass_level[pass], cycles, frame_end_text(pass_frame[pass + 1] != pass_frame[pass]),
+               (resume - next_start) / next_beats, (resume - next_start) % next_beats, largest_gap);
     return cycles;
   endfunction
 
@@ -1181,7 +1198,7 @@ module emei_rpt_tb;
     int passes;
     header = expect_mem[(frames - 1) * RECORD_WORDS];
     passes = frame_passes(frames - 1);
-    repeat (4)
+    repeat (8)
       @(posedge ring_clk);
     read_status(status);
     $display("%s: STATUS %08h, last frame %s", when, status, flag_text(header));
@@ -1216,10 +1233,12 @@ module emei_rpt_tb;
     check_pass_flags("pivot");
   endtask
 
-  // One trial: frames up to the switch frame, whose first cur_ beat is released a given number of
-  // cycles after the COMMIT packet starts. Returns 1 if the switch frame took the new set.
-  task automatic commit_trial(int delay, int last_frame, output int outcome);
+  // One trial: frames up to the switch frame. The switch frame's first cur_ beat is released, and the
+  // COMMIT packet starts a given number of cycles later (a negative count: the commit completes first).
+  // Returns 1 if the switch frame took the new set, and the cycles from release to its first tpl_ beat.
+  task automatic commit_trial(int delay, int last_frame, output int outcome, output int start_lag);
     int switch_frame;
+    longint released;
     switch_frame = regs2_from;
     #(0.41);
     compute_reset_pulse();
@@ -1233,69 +1252,78 @@ module emei_rpt_tb;
     queue_frames(0, last_frame + 1);
     cur_source.hold_at = frame_cur_start[switch_frame];
     wait_cur_beats(frame_cur_start[switch_frame], frame_limit(0, switch_frame), "commit trial");
-    @(posedge ring_clk);
+    if (delay < 0)
+      commit_and_wait();
+    @(posedge clk);
     #(0.2);
-    write_shadowed(REG_COMMIT, 32'h0);
-    repeat (delay)
-      @(posedge clk);
     cur_source.hold_at = 32'h7FFF_FFFF;
+    released = cycle;
+    if (delay >= 0) begin
+      repeat (delay)
+        @(posedge clk);
+      ring.write_register(REG_COMMIT, 32'h0);
+    end
+    wait_tpl_beats(frame_tpl_start[switch_frame] + 1, frame_limit(0, last_frame + 1), "commit trial, switch frame");
+    start_lag = int'(cycle - released);
     wait_records(last_frame + 1, frame_limit(0, last_frame + 1), $sformatf("commit trial at %0d cycles", delay));
     outcome = (candidates == 2'b01) ? 1 : (candidates == 2'b10) ? 0 : -1;
-    $display("commit %0d cycles before the switch frame's first beat: frame %0d ran on the %s set", delay, switch_frame,
-             pick(outcome == 1, "new", pick(outcome == 0, "old", "either")));
+    $display("COMMIT %0d cycles after the switch frame's first beat was offered: frame %0d ran on the %s set, its tpl_ began %0d cycles after the offer",
+             delay, switch_frame, pick(outcome == 1, "new", pick(outcome == 0, "old", "either")), start_lag);
   endtask
 
   task automatic test_commit();
     int outcome;
-    int early;
-    int late;
-    int boundary;
+    int lag;
+    int new_side;
+    int old_side;
     int trials;
+    int tried[$];
     load_case("commit");
     if (!has_regs2 || !has_late)
       fail("the commit case needs regs2.hex and expect_late.hex");
     power_on();
-    trials = 0;
 
     // ANCHORS
-    // The frame start may follow the port acceptance of its first beat, so the anchors are reported, not judged.
-    commit_trial(0, frames - 1, outcome);
-    late = outcome;
-    commit_trial(400, frames - 1, outcome);
-    early = outcome;
-    trials = 2;
-    if (late == -1 || early == -1)
+    // A commit that has completed before the frame is offered must be used. One sent after the frame's
+    // template beats have begun must not be.
+    commit_trial(-1, frames - 1, outcome, lag);
+    if (outcome == -1)
       fail("the commit case gives the switch frame one record for either set, so it cannot show a torn set");
-    if (late != 0 || early != 1) begin
-      $display("note: commits at 0 and 400 cycles gave the %s and the %s set, no boundary to search",
-               pick(late == 1, "new", "old"), pick(early == 1, "new", "old"));
-      return;
-    end
+    else if (outcome != 1)
+      fail("a commit completed before the switch frame was offered did not reach that frame");
+    old_side = lag + 200;
+    commit_trial(old_side, frames - 1, outcome, lag);
+    if (outcome == 1)
+      fail($sformatf("a commit sent %0d cycles after the switch frame's template began changed that frame", old_side - lag));
+    trials = 2;
 
     // SEARCH FOR THE BOUNDARY
-    late = 0;
-    early = 400;
-    while (early - late > 1) begin
-      int middle;
-      middle = (early + late) / 2;
-      commit_trial(middle, regs2_from, outcome);
-      trials++;
-      if (outcome == 1)
-        early = middle;
-      else
-        late = middle;
-    end
-    boundary = early;
+    new_side = 0;
+    commit_trial(new_side, regs2_from, outcome, lag);
+    trials++;
+    if (outcome == 1) begin
+      while (old_side - new_side > 1) begin
+        int middle;
+        middle = (old_side + new_side) / 2;
+        tried.push_back(middle);
+        commit_trial(middle, regs2_from, outcome, lag);
+        trials++;
+        if (outcome == 1)
+          new_side = middle;
+        else
+          old_side = middle;
+      end
 
-    // EVERY CYCLE AROUND IT
-    for (int delay = boundary - 2; delay <= boundary + 2; delay++) begin
-      if (delay == boundary || delay == late)
-        continue;
-      commit_trial(delay, regs2_from, outcome);
-      trials++;
+      // EVERY CYCLE AROUND IT
+      for (int delay = new_side - 2; delay <= old_side + 2; delay++) begin
+        if (delay < 0 || delay inside {tried})
+          continue;
+        commit_trial(delay, regs2_from, outcome, lag);
+        trials++;
+      end
     end
-    $display("commit: %0d trials, the switch frame takes the new set from %0d cycles after the COMMIT packet starts",
-             trials, boundary);
+    $display("commit: %0d trials, the switch frame took the new set up to %0d cycles and the old set from %0d cycles",
+             trials, new_side, old_side);
   endtask
 
   task automatic test_resize();
@@ -1314,23 +1342,36 @@ module emei_rpt_tb;
     load_case("markers");
     inject_faults = 1;
     power_on();
-    program_registers(0, 0);
-    queue_frames(0, frames);
-    wait_records(frames, frame_limit(0, frames), "marker faults");
+    for (int plan = 0; plan < 2; plan++) begin
+      if (plan > 0) begin
+        #(0.55);
+        compute_reset_pulse();
+        wait_ring_open();
+      end
+      fault_plan = plan;
+      fault_count = 0;
+      program_registers(0, 0);
+      for (int frame = 0; frame < frames; frame++) begin
+        clear_sticky();
+        queue_frames(frame, 1);
+        wait_records(frame + 1, frame_limit(frame, 1), $sformatf("marker faults, plan %0d frame %0d", plan, frame));
+        repeat (8)
+          @(posedge ring_clk);
+        read_status(status);
+        if (status[ST_TPL_MARKER] != frame_tpl_faulted[frame] || status[ST_CUR_MARKER] != frame_cur_faulted[frame])
+          fail($sformatf("STATUS %08h after frame %0d: marker errors tpl_ %0b cur_ %0b, faults injected tpl_ %0b cur_ %0b",
+                         status, frame, status[ST_TPL_MARKER], status[ST_CUR_MARKER], frame_tpl_faulted[frame],
+                         frame_cur_faulted[frame]));
+      end
+    end
     $display("faults: tpl_ short %0d long %0d early eol %0d late eol %0d, cur_ short %0d long %0d early eol %0d late eol %0d",
              faults_by_kind[0], faults_by_kind[1], faults_by_kind[2], faults_by_kind[3],
              faults_by_kind[4], faults_by_kind[5], faults_by_kind[6], faults_by_kind[7]);
     for (int kind = 0; kind < 8; kind++)
       if (faults_by_kind[kind] == 0)
         fail($sformatf("the markers case left %s fault kind %0d unexercised", pick(kind >= 4, "cur_", "tpl_"), kind % 4));
-    repeat (4)
-      @(posedge ring_clk);
-    read_status(status);
-    if (status[ST_TPL_MARKER] != tpl_faulted || status[ST_CUR_MARKER] != cur_faulted)
-      fail($sformatf("STATUS %08h: marker errors tpl_ %0b cur_ %0b, faults injected tpl_ %0b cur_ %0b", status,
-                     status[ST_TPL_MARKER], status[ST_CUR_MARKER], tpl_faulted, cur_faulted));
     clear_sticky();
-    repeat (6)
+    repeat (8)
       @(posedge ring_clk);
     read_status(status);
     if (status[ST_TPL_MARKER] || status[ST_CUR_MARKER] || status[ST_RESET_SEEN])

@@ -13,7 +13,7 @@ flags="--binary --timing --assert -j 2 -Wno-fatal -Wno-WIDTH -Wno-UNUSED -Wno-TI
 
 verilator $flags --top-module tb_tpl_frontend -Mdir obj_frontend -o tb_frontend $sources \
   "$root/tests/unit/frontend/tb_tpl_frontend.sv" > build.log 2>&1
-python3 "$root/tests/unit/frontend/frontend_vectors.py" frontend.hex --passes 40 --large
+python3 "$root/tests/unit/frontend/frontend_vectors.py" frontend.hex --passes 55 --large
 
 status=0
 run() {

@@ -995,6 +995,8 @@ module emei_rpt_tb;
   endfunction
 
   // From the pass's last template beat to the resumption of template beats for the next pass's row 1.
+  // The front end takes lines 0 and 1 and a few beats more while the solver runs, which covers all of
+  // line 2 when lines are two beats long, so the stall is looked for up to the end of line 3.
   function automatic int turnaround_after(int pass, bit report);
     int width_beats;
     int next_start;
@@ -1010,12 +1012,13 @@ module emei_rpt_tb;
     next_start = pass_tpl_start[pass + 1];
     next_beats = pass_width[pass + 1] / 8;
     end_beat = next_start - 1;
-    if (next_start + 3 * next_beats > tpl_source.accepted_cycle.size() || pass_faulty[pass] || pass_faulty[pass + 1])
+    if (pass_height[pass + 1] < 4 || next_start + 4 * next_beats > tpl_source.accepted_cycle.size() || pass_faulty[pass]
+        || pass_faulty[pass + 1])
       return -1;
     end_cycle = tpl_source.accepted_cycle[end_beat];
     largest_gap = -1;
     resume = next_start;
-    for (int index = next_start; index < next_start + 3 * next_beats; index++) begin
+    for (int index = next_start; index < next_start + 4 * next_beats; index++) begin
       longint gap;
       gap = tpl_source.accepted_cycle[index] - tpl_source.accepted_cycle[index - 1];
       if (gap > largest_gap) begin
@@ -1042,6 +1045,8 @@ module emei_rpt_tb;
       if (pass_frame[pass] < first_frame || pass_frame[pass] > last_frame)
         continue;
       cycles = turnaround_after(pass, report);
+      if (cycles >= 0 && cycles < 100)
+        fail($sformatf("turnaround after pass %0d reads %0d cycles, so the port view missed the stall", pass, cycles));
       if (cycles > worst)
         worst = cycles;
     end
@@ -1112,14 +1117,13 @@ module emei_rpt_tb;
         @(posedge ring_clk);
       if (background_reads) begin
         read_checked(random_below(2) ? REG_STATUS : REG_PASS_STATUS, value);
-        read_checked(REG_LEVEL_GEOM0_ADDRESS, value);
+        read_checked(REG_LEVEL_GEOM0, value);
         if (value != (shadow[8] & register_mask(6'h08)) && value[15:8] != 2)
           fail($sformatf("LEVEL_GEOM0 reads %08h during traffic, written %08h", value, shadow[8]));
       end
     end
   endtask
 
-  localparam logic [5:0] REG_LEVEL_GEOM0_ADDRESS = 6'h08;
 
   task automatic test_stalls();
     load_case("small");

@@ -13,6 +13,7 @@ package emei_rpt_tb_pkg;
   localparam logic [5:0] REG_STATUS = 6'h03;
   localparam logic [5:0] REG_PASS_STATUS = 6'h04;
   localparam logic [5:0] REG_COUNTERS = 6'h05;
+  localparam logic [5:0] REG_LEVEL_GEOM0 = 6'h08;
 
   // STATUS BITS
   localparam int ST_RESET_SEEN = 0;

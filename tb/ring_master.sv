@@ -14,20 +14,17 @@ module ring_master
 
   int errors = 0;
   int forwarded_bytes = 0;
-  int reopenings = 0;
 
   // SEND SIDE
   logic [7:0] send_queue[$];
   bit send_mark[$];
   bit mark_driven = 0;
   event mark_sampled;
-  realtime mark_time = 0;
 
   initial ring_in = RING_IDLE;
 
   always @(posedge ring_clk) begin
     if (mark_driven) begin
-      mark_time = $realtime;
       ->mark_sampled;
       mark_driven = 0;
     end
@@ -181,7 +178,6 @@ module ring_master
       end else if (blocked) begin
         if (ring_out == RING_FRAME && last_in == RING_FRAME) begin
           blocked = 0;
-          reopenings++;
         end else if (ring_out != RING_IDLE) begin
           errors++;
           $display("ERROR ring: ring_out = 0x%02h at %0t before the first frame byte after reset", ring_out, $realtime);

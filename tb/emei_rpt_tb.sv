@@ -1053,6 +1053,23 @@ module emei_rpt_tb;
     return worst;
   endfunction
 
+  // A zero minimum count is stored as 1 and a height code below 2 as 2. Nothing is committed here, and
+  // the written values are restored.
+  task automatic check_stored_limits();
+    logic [31:0] value;
+    ring.write_register(6'h12, 32'h0);
+    ring.write_register(6'h0C, shadow[12] & 32'hFFFF_00FF | 32'h0000_0100);
+    read_checked(6'h12, value);
+    if (value != 1)
+      fail($sformatf("MIN_COUNT written 0 reads %08h, expected 1", value));
+    read_checked(6'h0C, value);
+    if (value[15:8] != 2)
+      fail($sformatf("LEVEL_GEOM2 written with height code 1 reads %08h, expected height code 2", value));
+    ring.write_register(6'h12, shadow[18]);
+    ring.write_register(6'h0C, shadow[12]);
+    check_readback();
+  endtask
+
   // TESTS
   // Cases with a second register set switch at a known frame: the DMA holds that frame until the
   // previous one has started and the new set has been committed.
@@ -1079,6 +1096,7 @@ module emei_rpt_tb;
     ring.write_register(6'h3F, 32'hFFFF_FFFF);
     ring.write_register(REG_STATUS, 32'hFFFF_FFFF);
     check_readback();
+    check_stored_limits();
     queue_frames(0, frames);
     wait_records(frames, frame_limit(0, frames), "workload");
     measure_passes(frames / 2, 1);

@@ -11,7 +11,12 @@ run() {
   bench=$1
   shift
   verilator $flags --top-module "$bench" -Mdir "$out/$bench" -o "$bench" "$@" "$here/$bench.sv" > "$out/$bench.build.log" 2>&1
-  "$out/$bench/$bench" | tee "$out/$bench.log" | grep -E "^(ERROR|TEST)"
+  "$out/$bench/$bench" > "$out/$bench.log" 2>&1 || true
+  grep -E "^(ERROR|TEST)" "$out/$bench.log" || true
+  if ! grep -q "^TEST PASS" "$out/$bench.log" || grep -q -E "^(ERROR|TEST FAIL)" "$out/$bench.log"; then
+    echo "FAIL $bench"
+    exit 1
+  fi
 }
 
 mkdir -p "$out"

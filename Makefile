@@ -1,0 +1,115 @@
+DESIGN := emei_rpt
+SHELL := /bin/bash
+
+# SETTINGS
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD_DIR ?= build/$(DESIGN)
+LOG_DIR := $(BUILD_DIR)/logs
+REPORT_DIR := $(BUILD_DIR)/reports
+LIB_DIR := $(BUILD_DIR)/lib
+THREADS ?= 8
+CLOCK_PERIOD_PS := 941
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+
+export DESIGN FLOW_HOME PLATFORM_DIR BUILD_DIR REPORT_DIR LIB_DIR THREADS CLOCK_PERIOD_PS RTL_FILES FUNC_SDC SHIFT_SDC
+export FLOW_DIR := flow
+
+OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+FLOW_COMMON := flow/common.tcl flow/strict_sdc.tcl flow/settings.tcl
+
+.PHONY: flow synth floorplan scan pdn place congestion cell_table check_floorplan slvt_share clean_flow
+
+# IMPLEMENTATION
+flow: place
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+scan: $(BUILD_DIR)/3_scan.odb
+pdn: $(BUILD_DIR)/4_pdn.odb
+place: $(BUILD_DIR)/5_place.odb
+
+$(BUILD_DIR)/.dirs:
+	mkdir -p $(LOG_DIR) $(REPORT_DIR) $(LIB_DIR)
+	touch $@
+
+# ABC reads no compressed Liberty, so the kit's files are unpacked into the build.
+$(LIB_DIR)/.unpacked: | $(BUILD_DIR)/.dirs
+	for file in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SF][SF]_nldm_*.lib*; do \
+	  name=$$(basename $$file .gz); \
+	  case $$file in *.gz) zcat $$file > $(LIB_DIR)/$$name ;; *) cp $$file $(LIB_DIR)/$$name ;; esac; \
+	done
+	touch $@
+
+$(BUILD_DIR)/synth.v: $(RTL_FILES) flow/synth.tcl flow/abc_speed.script | $(LIB_DIR)/.unpacked
+	git log -1 --format=%h -- rtl design.json > $(REPORT_DIR)/rtl_commit.txt
+	git diff --quiet HEAD -- rtl design.json || echo modified >> $(REPORT_DIR)/rtl_commit.txt
+	yosys -c flow/synth.tcl -l $(LOG_DIR)/1_synth.log > /dev/null
+	python3 scripts/slvt_share.py $@ | tee $(REPORT_DIR)/synth_slvt.txt
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC) constraints/interfaces.tcl
+	$(OPENROAD) flow/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 || (tail -20 $(LOG_DIR)/2_floorplan.log; exit 1)
+
+$(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/2_floorplan.odb flow/scan_replace.tcl flow/common.tcl
+	$(OPENROAD) flow/scan_replace.tcl > $(LOG_DIR)/3_scan.log 2>&1 || (tail -20 $(LOG_DIR)/3_scan.log; exit 1)
+
+$(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/3_scan.odb flow/pdn.tcl flow/common.tcl
+	$(OPENROAD) flow/pdn.tcl > $(LOG_DIR)/4_pdn.log 2>&1 || (tail -20 $(LOG_DIR)/4_pdn.log; exit 1)
+
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_pdn.odb flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC) constraints/interfaces.tcl
+	$(OPENROAD) flow/place.tcl > $(LOG_DIR)/5_place.log 2>&1 || (tail -20 $(LOG_DIR)/5_place.log; exit 1)
+	python3 scripts/slvt_share.py $@ | tee $(REPORT_DIR)/place_slvt.txt
+
+# Global route of the placed design for its overflow figure; not part of the
+# placement checkpoint.
+congestion: $(BUILD_DIR)/5_place.odb
+	$(OPENROAD) flow/congestion.tcl > $(LOG_DIR)/5_congestion.log 2>&1 || (tail -20 $(LOG_DIR)/5_congestion.log; exit 1)
+	grep -A12 "Final congestion report" $(LOG_DIR)/5_congestion.log
+
+# Synthesis with the units kept apart, only for the cell count of each unit.
+cell_table: $(BUILD_DIR)/reports/synth_hier_stat.json
+	python3 scripts/cell_table.py $<
+
+$(BUILD_DIR)/reports/synth_hier_stat.json: $(RTL_FILES) flow/synth.tcl flow/abc_speed.script | $(LIB_DIR)/.unpacked
+	KEEP_HIERARCHY=1 yosys -c flow/synth.tcl -l $(LOG_DIR)/1_synth_hier.log > /dev/null
+
+check_floorplan: $(BUILD_DIR)/5_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORT_DIR)/check_floorplan.txt; exit $${PIPESTATUS[0]}
+
+slvt_share: $(BUILD_DIR)/5_place.odb
+	python3 scripts/slvt_share.py $<
+
+clean_flow:
+	rm -rf $(BUILD_DIR)
+
+# VERIFICATION
+SIGNOFF_CONFIG := signoff/emei_rpt.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: test test_model test_units bench mutants early
+
+test: test_model test_units bench mutants place check_floorplan early
+
+test_model:
+	python3 -m pytest -q model/test_model.py
+	python3 model/emei_model.py tests/cases
+	python3 scripts/gen_solver_rom.py --check
+
+test_units:
+	bash tests/unit/control/run.sh
+	bash tests/unit/frontend/run.sh
+	bash tests/unit/datapath/run.sh
+	bash tests/unit/window/run.sh
+	$(MAKE) -C tests/unit/solver test
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+early: $(BUILD_DIR)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_place.odb

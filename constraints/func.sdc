@@ -1,0 +1,70 @@
+# CLOCKS
+create_clock -name clk -period 941 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source constraints/interfaces.tcl
+
+# RESETS
+# Both resets are asserted asynchronously and released through their own
+# synchronizer. The input delay only registers the port with the timer, and
+# the bound of one period of its domain replaces the clocked check. The hold
+# check is dropped because the synchronizer absorbs the release.
+set_input_delay {*}$compute 0 [get_ports rst_n]
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+set_input_delay {*}$ring -max 4500 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# RING AND COMPUTE CROSSINGS
+# Control bits cross on the first stage of a sync_bit. The register set, the
+# clear request and the status are held stable from request to acknowledge,
+# and the capturing side takes them on its synchronized request. Each path is
+# bounded to one period of the capturing clock, and the hold check is dropped
+# because the handshake orders the capture.
+set ring_to_compute [get_cells {
+  u_ring_node.u_ring_reset_sync.first_stage*
+  u_ring_node.u_commit_req_sync.first_stage*
+  u_ring_node.u_clear_req_sync.first_stage*
+  u_ring_node.u_status_ack_sync.first_stage*
+  cfg_compute[*]*
+  clear_irq*
+  clear_sticky*
+}]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_compute
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_compute
+
+set compute_to_ring [get_cells {
+  u_ring_node.u_compute_reset_sync.first_stage*
+  u_ring_node.u_commit_ack_sync.first_stage*
+  u_ring_node.u_status_req_sync.first_stage*
+  u_ring_node.u_clear_ack_sync.first_stage*
+  u_ring_node.status_ring[*]*
+}]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to $compute_to_ring
+set_false_path -hold -from [get_clocks clk] -to $compute_to_ring
+
+# SCAN PORTS
+# scan_in reaches only SI pins, which scan_en = 0 deselects in this mode. The
+# delay registers the ports with the timer.
+set_input_delay {*}$compute 0 [get_ports {scan_in[*]}]
+set_false_path -from [get_ports {scan_in[*]}]
+
+# scan_out is read by the tester in shift mode only, and the SoC leaves it open.
+set_output_delay {*}$compute 0 [get_ports {scan_out[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

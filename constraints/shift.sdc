@@ -1,0 +1,32 @@
+# CLOCKS
+# Both clocks shift at 10 ns in phase, so a chain that passes from ring_clk
+# flops to clk flops through a lockup latch is timed as one synchronous pair.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+source constraints/interfaces.tcl
+
+# RESETS
+# The reset synchronizers are bypassed in this mode, and the tester drives
+# both resets as ordinary test inputs.
+set_input_delay {*}$compute -max 2500 [get_ports rst_n]
+set_input_delay {*}$compute -min 0 [get_ports rst_n]
+set_input_delay {*}$ring -max 4500 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+
+# SCAN PORTS
+set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
+set_input_delay {*}$compute -max 2500 $scan_inputs
+set_input_delay {*}$compute -min 0 $scan_inputs
+set_output_delay {*}$compute -max 2500 [get_ports {scan_out[*]}]
+set_output_delay {*}$compute -min 0 [get_ports {scan_out[*]}]

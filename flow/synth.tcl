@@ -1,0 +1,88 @@
+yosys -import
+
+set top $::env(DESIGN)
+set build $::env(BUILD_DIR)
+set lib_dir $::env(LIB_DIR)
+set kit_lib $::env(PLATFORM_DIR)/lib/NLDM
+set keep_hierarchy [expr {[info exists ::env(KEEP_HIERARCHY)] && $::env(KEEP_HIERARCHY)}]
+
+# LIBRARIES
+# LVT is named first, so flops and ties come from it. ABC may pick SLVT or RVT
+# on any path, and the share of SLVT is counted after every synthesis.
+set cell_libs {}
+foreach vt {LVT SLVT RVT} {
+  foreach group {SIMPLE AO OA INVBUF SEQ} {
+    lappend cell_libs [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_*.lib] 0]
+  }
+}
+set seq_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set macro_libs [list $kit_lib/fakeram_256x128.lib $kit_lib/fakeregfile_128x64.lib]
+
+set dont_use {}
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* TIE*} {
+  lappend dont_use -dont_use $pattern
+}
+set liberty_args {}
+foreach lib $cell_libs {
+  lappend liberty_args -liberty $lib
+}
+
+read_liberty -lib -overwrite {*}$cell_libs {*}$macro_libs
+
+# ELABORATION
+# Arrays stay registers. An inferred memory written under two gated clocks is
+# left unmapped by memory_map, and element names help the equivalence check.
+read_slang --top $top --keep-hierarchy --ignore-assertions --no-implicit-memories {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# COARSE
+if {$keep_hierarchy} {
+  synth -top $top -noabc -run :fine
+} else {
+  synth -top $top -flatten -noabc -run :fine
+}
+
+# CLOCK GATES
+# A gate for fewer than four flops costs more area and tree load than the
+# enable multiplexers it removes.
+clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+
+# FINE
+synth -top $top -noabc -run fine:check
+opt -purge
+
+# REGISTER NAMES
+splitnets
+yosys rename -wire t:*DFF*
+
+# FLOPS
+dfflibmap -liberty $seq_lib {*}$dont_use
+opt
+setundef -zero
+
+# LOGIC
+set constraints [open $build/abc.constr w]
+puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constraints "set_load 3.9"
+close $constraints
+abc -script $::env(FLOW_DIR)/abc_speed.script -D $::env(CLOCK_PERIOD_PS) \
+  -constr $build/abc.constr {*}$liberty_args {*}$dont_use
+
+# CLEAN UP
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+check -assert -mapped
+
+# OUTPUTS
+if {$keep_hierarchy} {
+  tee -o $build/reports/synth_hier_stat.json stat -json {*}$liberty_args
+  write_verilog -noattr -noexpr -nohex -nodec $build/synth_hier.v
+} else {
+  foreach lib $macro_libs {
+    lappend liberty_args -liberty $lib
+  }
+  tee -o $build/reports/synth_stat.txt stat {*}$liberty_args
+  write_verilog -noattr -noexpr -nohex -nodec $build/synth.v
+}

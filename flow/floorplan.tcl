@@ -176,7 +176,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # PINS
 # clk enters at the middle of the south edge, under the tree's root.
 set clk_x [expr {$die_width / 2}]
-set_io_pin_constraint -region bottom:[expr {$clk_x - 1.0}]-[expr {$clk_x + 1.0}] -pin_names clk
+set_io_pin_constraint -region bottom:[expr {$clk_x - 10.0}]-[expr {$clk_x + 10.0}] -pin_names clk
 
 proc port_names {patterns} {
   set names {}

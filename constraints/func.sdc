@@ -12,7 +12,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
+# Functional mode holds the scan enable low.
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds the test mode low, so the reset synchronizers are in use.
 set_case_analysis 0 [get_ports scan_mode]
 
 source constraints/interfaces.tcl
@@ -23,12 +25,16 @@ source constraints/interfaces.tcl
 # the bound of one period of its domain replaces the clocked check. The hold
 # check is dropped because the synchronizer absorbs the release.
 set_input_delay {*}$compute 0 [get_ports rst_n]
+# The compute reset is asynchronous and only needs to settle within one clk period.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+# The reset synchronizer absorbs the release, so no hold check applies.
 set_false_path -hold -from [get_ports rst_n]
 
 set_input_delay {*}$ring -max 4500 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+# The ring reset is asynchronous and only needs to settle within one ring_clk period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# The ring reset synchronizer absorbs the release, so no hold check applies.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # RING AND COMPUTE CROSSINGS
@@ -46,7 +52,9 @@ set ring_to_compute [get_cells {
   clear_irq*
   clear_sticky*
 }]
+# Ring-to-compute data is held stable until acknowledged, bounded to one clk period.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_compute
+# The request and acknowledge handshake orders the capture, so no hold check applies.
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_compute
 
 set compute_to_ring [get_cells {
@@ -56,15 +64,21 @@ set compute_to_ring [get_cells {
   u_ring_node.u_clear_ack_sync.first_stage*
   u_ring_node.status_ring[*]*
 }]
+# Compute-to-ring data is held stable until acknowledged, bounded to one ring_clk period.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to $compute_to_ring
+# The status handshake orders the capture, so no hold check applies.
 set_false_path -hold -from [get_clocks clk] -to $compute_to_ring
 
 # SCAN PORTS
-# scan_in reaches only SI pins, which scan_en = 0 deselects in this mode. The
-# delay registers the ports with the timer.
+# The delays register the ports with the timer. Until the chains are stitched
+# scan_in drives nothing and scan_out is tied low, so the exceptions below are
+# made only once scan_in has loads and there are paths for them to cover.
 set_input_delay {*}$compute 0 [get_ports {scan_in[*]}]
-set_false_path -from [get_ports {scan_in[*]}]
-
-# scan_out is read by the tester in shift mode only, and the SoC leaves it open.
 set_output_delay {*}$compute 0 [get_ports {scan_out[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+set scan_in_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}] -filter {direction == input}]
+if {[llength $scan_in_loads]} {
+  # scan_in reaches only SI pins, which scan_en = 0 deselects in this mode.
+  set_false_path -from [get_ports {scan_in[*]}]
+  # scan_out is read by the tester in shift mode only, and the SoC leaves it open.
+  set_false_path -to [get_ports {scan_out[*]}]
+}

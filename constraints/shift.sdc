@@ -11,16 +11,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
+# Shift mode holds the scan enable high, so every flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the test mode high, which bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
 
 source constraints/interfaces.tcl
 
 # RESETS
-# The reset synchronizers are bypassed in this mode, and the tester drives
-# both resets as ordinary test inputs.
-set_input_delay {*}$compute -max 2500 [get_ports rst_n]
-set_input_delay {*}$compute -min 0 [get_ports rst_n]
+# The reset synchronizers are bypassed in this mode. Both resets are applied
+# after shifting and held static while the chains shift.
+set_input_delay {*}$compute 0 [get_ports rst_n]
+# The tester holds rst_n static during shift, so it only needs to settle within one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n does not change during shift, so no hold check applies.
+set_false_path -hold -from [get_ports rst_n]
 set_input_delay {*}$ring -max 4500 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 

@@ -30,7 +30,7 @@ is recorded in `runs/001_first_placement.rst` (RTL 4551322, identical to this co
 | Global-route overflow after placement | 0 | 0 | run 001 | met |
 | Placed cells | planned 52,000 (ceiling 104,000) | 104,457 | run 001 | open: over plan and over the ceiling |
 | Mutants | 26 of 30, 14 of 20 in control | passed the bars (10 survivors listed) | `signoff --only mutants` | met, survivors open |
-| Coverage | 90% lines and branches | 99.5% lines, 98.9% branches (one earlier bench version) | `signoff --only coverage` | measured, not yet in CI |
+| Coverage | 90% lines and branches | 99.45% lines, 98.93% branches | `signoff --only coverage` at 1bf8e91 | met, in CI |
 | Hold at FF, clocks, routing, IR drop, DRC, LVS, power | as locked | not run | | open |
 
 ## What is closed and what is open
@@ -67,7 +67,7 @@ make test
 ```
 
 It runs the model self-checks and the committed cases, the unit benches, the sign-off
-bench and mutants, the flow through global placement (which stops on an unconstrained
+bench with coverage and mutants, the flow through global placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
 `scripts/check_floorplan.tcl` on the placed database, and `signoff run --early` on it.
 On 8 threads the flow takes about 50 minutes, most of it in timing-driven placement.

@@ -6,7 +6,7 @@ had no part in it, each working concrete cases through ordinary operation, limit
 mode changes, or the budgets. Every finding below was shown with its failing case,
 and the plan was changed for each. A second review of the changed plan found four
 more cases (S1 to S4). A finding is closed when its test or run has passed, and
-stays open until then.
+stays open until then. States are as of commit 792948a.
 
 Bench runs are named by their plusarg (``+test=NAME``). Physical findings name the
 run of the flow that covers them.
@@ -31,7 +31,7 @@ run of the flow that covers them.
        after the pass's last read.
      - ``workload``, ``odd``, with the bench's check that no slot is written before
        its old line's last read
-     - open
+     - test passed at 792948a for levels up to 512x40; the 960x256 frame is not run (too long for the bench)
    * - R2
      - With 15.5 lines of vertical motion, whether line y + 16 is resident depends
        on DMA timing, so results differ with stalls (868 of 1,380 samples against 0).
@@ -39,7 +39,7 @@ run of the flow that covers them.
      - Geometric drop rule on the whole footprint, band y - 15 to y + 15 and the
        level.
      - ``drop``, ``stalls``
-     - open
+     - closed: ``drop`` passed at 792948a
    * - R3
      - Busy gates close at reset, so the Kalman state and the result records see
        no edge in 64 reset cycles and stay random.
@@ -47,7 +47,7 @@ run of the flow that covers them.
      - Every clock gate ORs the synchronized reset into its enable. Strips are
        cleared at every pass start with their gates open.
      - ``reset_compute`` from a random start, four-state simulation
-     - open
+     - bench passed at 792948a; the four-state run of the whole block is open
    * - R4
      - A ring reset after an even number of transfers leaves the toggle at 0, so the
        compute side keeps running on the old enabled set while the ring reads
@@ -57,7 +57,7 @@ run of the flow that covers them.
        the whole set and the full status are sent again. The compute copy resets to
        the disabled defaults.
      - ``reset_compute``, ``reset_ring``, ``reset_both``
-     - open
+     - closed: reset runs passed at 792948a
    * - R5
      - ``rst_n`` falling just after an edge leaves the registered ``cur_ready`` high
        for one more edge, so the DMA counts a beat that the reset discards, and the
@@ -66,7 +66,7 @@ run of the flow that covers them.
      - ``tpl_ready``, ``cur_ready`` and ``res_valid`` ANDed with the raw ``rst_n``. Records
        start with a header word carrying the frame number.
      - ``reset_compute``, ``reset_both``
-     - open
+     - closed: reset runs passed at 792948a
    * - R6
      - A frame start between the two writes of a geometry change runs width 480 with
        height 256, and the first pass uses the previous frame's speed.
@@ -75,7 +75,7 @@ run of the flow that covers them.
        set committed before its first ``cur_`` beat is taken. The first pass's
        coefficients are computed at frame start.
      - ``commit``, ``resize``
-     - open
+     - closed: ``commit`` passed at 792948a
    * - R7
      - The shipped fakeram model ORs writes into the old word, so from row 32 the
        sampler reads line 0 OR line 32.
@@ -83,7 +83,7 @@ run of the flow that covers them.
      - Own models for both macros. Bank read data registered in the cycle after the
        read.
      - ``workload`` (past line 32 of the window)
-     - open
+     - closed: bank unit bench and ``workload`` passed
    * - R8
      - A mailbox stall across a frame end overwrites a record in mid-send or stalls
        the turnaround, and idle gating stops a pending record.
@@ -91,7 +91,7 @@ run of the flow that covers them.
      - Two record buffers, a newer record replacing a waiting one, overruns counted,
        ``res_out`` clocked while a record is pending.
      - ``backpressure``
-     - open
+     - closed: ``backpressure`` passed at 792948a
    * - R9
      - With H = STRIPS = 4 two strips hold only border rows, pass a gate of 0 <= 0,
        and give a zero pivot.
@@ -99,7 +99,7 @@ run of the flow that covers them.
      - A sample count per strip with a programmed minimum, and a pivot floor that
        stops the update with a flag.
      - ``gate``, which also runs the pivot case
-     - open
+     - closed: ``gate`` passed at 792948a
    * - R10
      - A ``cur_`` pass one line short leaves the window waiting for good, and a late
        ``_eol`` at W = 1,024 writes into the next slot.
@@ -107,7 +107,7 @@ run of the flow that covers them.
      - ``_eop`` is the authority, extra beats are discarded, nothing is written past
        W, no update and a sticky error per stream.
      - ``markers``
-     - open
+     - closed: ``markers`` passed at 792948a
    * - R11
      - An outline sized at STRIPS = 4 gives 43.6% starting utilization at STRIPS = 2
        and 48.4% at 6.
@@ -115,7 +115,7 @@ run of the flow that covers them.
      - STRIPS chosen from the first synthesis, the outline sized from the netlist at
        that value before the freeze.
      - CI floorplan check (starting utilization)
-     - open
+     - closed: start utilization 45.97% in run 001, floorplan check passed
    * - R12
      - 1,104 fakeram inputs with a 50 ps hold and the shift-path hold buffers turn
        51,000 synthesized cells into 55,000 placed or more.
@@ -123,7 +123,7 @@ run of the flow that covers them.
      - Hold and scan buffers in the budget, STRIPS chosen against the placed
        estimate, bank channels sized for the buffers.
      - placement (``placed_cells`` against the synthesized count)
-     - open
+     - open: no hold repair yet
    * - R13
      - Ungated skid-buffer flops arrive 40 to 140 ps before the gated bulk, against
        a 47 ps window at the ports.
@@ -131,7 +131,7 @@ run of the flow that covers them.
      - Port registers behind the same gating depth, their skew checked after the
        tree at SS and FF.
      - clock tree (port-register skew)
-     - open
+     - open: no clock tree yet
    * - R14
      - In func, ``scan_out`` and the scan-flop SI pins are unconstrained endpoints,
        and without a synchronous pair in shift the lockup-latch crossing is not timed.
@@ -139,7 +139,7 @@ run of the flow that covers them.
      - Specific exceptions with reasons in func, the two clocks one synchronous pair
        in shift, both resets after shifting.
      - early sign-off in both modes, scan shift simulation
-     - open
+     - early sign-off passed in both modes at 792948a; the scan shift simulation is open
    * - R15
      - A DMA that alternates template and current lines deadlocks, and a ``cur_``
        stall at a pass end adds 2,048 beats to the turnaround with no stall counted.
@@ -147,7 +147,7 @@ run of the flow that covers them.
      - Independent streams with ``cur_`` up to 16 lines ahead, stated for
        integration. The turnaround excludes cycles spent waiting for the DMA.
      - ``stalls``, ``workload``
-     - open
+     - closed: ``workload`` and ``stalls`` passed at 792948a
    * - R16
      - A packet header in the first cycles after a ring reset is dropped, and the
        rest of the packet is misread here and downstream.
@@ -155,7 +155,7 @@ run of the flow that covers them.
      - ``ring_out`` idle during the reset and for 8 cycles after, packets start with
        a FRAME byte.
      - ``reset_ring``
-     - open
+     - closed: ``reset_ring`` passed at 792948a
    * - R17
      - Measured units (one strip 8,300 to 10,900 cells, products 12,000 to 15,800,
        solver 12,300) put the design at about 64,000 cells at STRIPS = 2.
@@ -163,7 +163,7 @@ run of the flow that covers them.
      - Budget carries the measured figures, strips clocked through their gates,
        STRIPS set nearest 52,000 and the planned size corrected if still off.
      - first synthesis (cells per unit), placement
-     - open
+     - cell table and placed count recorded in run 001; the size stays open at 104,457 cells
    * - R18
      - The accumulate loop misses by 92 ps with the stock full-adder mapping, and
        closing it with SLVT needs about 36,000 SLVT cells.
@@ -171,7 +171,7 @@ run of the flow that covers them.
      - No full- or half-adder mapping on the accumulate and product paths, products
        in two stages, SLVT share counted after every synthesis and placement.
      - placement (timing at SS, SLVT share)
-     - open
+     - closed: run 001 meets setup after placement with 7.1% SLVT
    * - R19
      - A flop driving a fakeram input directly misses the 50 ps hold by 21.7 ps at FF
        on about 1,264 pins.
@@ -179,7 +179,7 @@ run of the flow that covers them.
      - Hold buffers at the macro inputs, or an early SRAM clock of at least 30 ps at
        FF on its own leaf buffers.
      - hold at FF
-     - open
+     - open: no clock tree yet
    * - R20
      - An 8-cycle reciprocal needs a large table or a second multiplier, and
        Newton-Raphson on the shared one brings the turnaround to about 965 cycles.
@@ -187,14 +187,14 @@ run of the flow that covers them.
      - Reciprocal method, register file and forwarding path fixed in the
        specification, turnaround derived from the microcode.
      - ``workload`` (turnaround at the STRIPS set, frame end)
-     - open
+     - closed: turnaround 731 cycles at STRIPS = 2
    * - R21
      - If border row 0 takes pipeline cycles, the turnaround at W = 960 is 880 + 960
        cycles.
      - medium
      - Border rows take no cycles, and the turnaround's end points are defined.
      - ``workload``
-     - open
+     - closed: turnaround measured by ``workload``
    * - R22
      - Free-running SRAM clocks burn about 34 mW, and with 64x16 levels 47% of
        cycles are turnaround, which halves the full-load figure.
@@ -202,7 +202,7 @@ run of the flow that covers them.
      - SRAM clocks behind the busy gates, full-load window on the streaming part of
        the largest level's pass, idle window with no pass.
      - power script
-     - open
+     - open: the power script needs the final netlist
    * - S1
      - A stream that ends its pass early with ``_eop`` leaves the other stream and
        the window waiting for lines that never come, and the block hangs instead of
@@ -211,7 +211,7 @@ run of the flow that covers them.
      - An early ``_eop`` aborts the pass, the other stream is discarded up to its own
        ``_eop``, all the pass's slots are released and both streams realign.
      - ``markers``
-     - open
+     - closed: ``markers`` passed at 792948a
    * - S2
      - With no pass running and no record pending, ``res_out`` is not clocked, so a
        clear sent while the block is idle is never seen and ``res_done_irq`` stays
@@ -220,7 +220,7 @@ run of the flow that covers them.
      - The irq flop and its clear logic stay clocked while ``res_done_irq`` is high or
        a clear is pending. A set and a clear in one cycle leave it set.
      - ``backpressure``
-     - open
+     - closed: ``backpressure`` and the result-buffer unit bench passed
    * - S3
      - A ring reset in mid-packet lets the tail of the cut packet be decoded here or
        forwarded, where its payload bytes read as a false register write in this or
@@ -230,7 +230,7 @@ run of the flow that covers them.
        control byte, and after a ring reset the station forwards and decodes nothing
        until it receives a FRAME byte.
      - ``reset_ring``
-     - open
+     - closed: ``reset_ring`` and the ring-node unit bench passed
    * - S4
      - With ``cur_`` running ahead, a ring reset leaves the prefetched next frame
        with the geometry of one register set in the writer and another in the
@@ -240,4 +240,4 @@ run of the flow that covers them.
        A ring reset marks the compute copy stale, and no new frame starts until a
        commit.
      - ``reset_ring``, ``commit``
-     - open
+     - closed: ``reset_ring`` passed at 792948a

@@ -16,7 +16,7 @@ run have not been done yet.
 
 ## Targets and results
 
-Figures come from commit 21fa78c and earlier as named. "Bench" is
+Figures come from the commits named in each row, all with the RTL of commit 4551322. "Bench" is
 `signoff run signoff/emei_rpt.toml --only lock,design,bench` on that commit's RTL. Run 001
 is recorded in `runs/001_first_placement.rst` (RTL 4551322, identical to this commit's RTL).
 
@@ -28,6 +28,7 @@ is recorded in `runs/001_first_placement.rst` (RTL 4551322, identical to this co
 | SLVT share of cells | 25% | 12.1% synthesized, 7.1% placed | run 001 | met |
 | Starting utilization, outline | 46%, 1.6:1 | 45.97%, core 300.672 x 187.920 um | run 001 | met |
 | Global-route overflow after placement | 0 | 0 | run 001 | met |
+| Early sign-off (constraints, exceptions, taps) in both modes | pass | PASS (lock, placement, sdc, constrained, exceptions) | `signoff run --early` on the run 001 database at 792948a | met |
 | Placed cells | planned 52,000 (ceiling 104,000) | 104,457 | run 001 | open: over plan and over the ceiling |
 | Mutants | 26 of 30, 14 of 20 in control | passed the bars (10 survivors listed) | `signoff --only mutants` | met, survivors open |
 | Coverage | 90% lines and branches | 99.45% lines, 98.93% branches | `signoff --only coverage` at 1bf8e91 | met, in CI |

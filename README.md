@@ -17,13 +17,13 @@ run have not been done yet.
 ## Targets and results
 
 Figures come from the commits named in each row, all with the RTL of commit 4551322. "Bench" is
-`signoff run signoff/emei_rpt.toml --only lock,design,bench` on that commit's RTL. Run 001
+`signoff run signoff/emei_rpt.toml --only lock,design,bench` in a clean checkout. Run 001
 is recorded in `runs/001_first_placement.rst` (RTL 4551322, identical to this commit's RTL).
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Throughput | 1,020 cycles per kpixel | 1,000 | bench, `+test=workload` | met |
-| Pass turnaround | 1,024 cycles | 731 (frame end), 608 within a frame | bench, `+test=workload` | met |
+| Throughput | 1,020 cycles per kpixel | 1,001 | bench `+test=workload` at 82ed064 | met |
+| Pass turnaround | 1,024 cycles | 730 (frame end), 605 to 607 within a frame | bench `+test=workload` at 82ed064 | met |
 | Setup at SS, after placement | WNS >= 0 at 941 ps | +11.6 ps (-23.6 ps before repair), ideal clocks | run 001 | met at placement |
 | SLVT share of cells | 25% | 12.1% synthesized, 7.1% placed | run 001 | met |
 | Starting utilization, outline | 46%, 1.6:1 | 45.97%, core 300.672 x 187.920 um | run 001 | met |

@@ -873,6 +873,14 @@ estimate lies 14% to 41% above 52,000. If the first synthesis confirms it, the
 planned size in this specification is corrected to the measured count. The design is
 never padded and no function is cut to meet it.
 
+The first synthesis at STRIPS = 2 (run 001, RTL 4551322) confirmed it and went
+further: 105,891 synthesized cells and 104,457 placed cells before the clock tree,
+hold repair and scan stitching. The normal-equation array (32,060), the solver
+(22,558), the linearize lane (18,410) and the warp sampler (17,320) are each two to
+three times their estimate. The flow's clock-gate inference still leaves enable
+multiplexers on many wide registers, and we correct the planned size only after that
+step has been taken, so that the corrected figure is not inflated by it.
+
 Outline
 ~~~~~~~
 

@@ -54,6 +54,11 @@ Open (each listed in `signoff/pending`):
   IR drop, DRC, LVS).
 - Mutant survivors: clock-gate enables, a window-writer discard condition, a front-end
   skid condition, sampler store conditions and the reset synchronizer's scan path.
+- `tpl_ready` passes a second gate after its flop (the template port opening between
+  frames) besides the reset gate, which the port rule does not allow.
+- One Jacobian shift serves all six terms, so the translation, pitch and roll terms come
+  out small and the small test levels often fail the pivot test. With SPEED = 0 the
+  system is singular and the pass makes no update.
 
 ## Running
 

@@ -175,8 +175,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # PINS
 # clk enters at the middle of the south edge, under the tree's root.
-set clk_x [expr {$die_width / 2}]
-set_io_pin_constraint -region bottom:[expr {$clk_x - 10.0}]-[expr {$clk_x + 10.0}] -pin_names clk
+# The pin is fixed before the others, since a window on the edge left it
+# outside its constraint when the template group crowded the west sections.
+set clk_x [snap [expr {$die_width / 2}] 0.048]
+place_pin -pin_name clk -layer [lindex $pin_layers 1] -location [list $clk_x 0] -pin_size {0.024 0.096} \
+  -force_to_die_boundary
 
 proc port_names {patterns} {
   set names {}

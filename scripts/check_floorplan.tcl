@@ -70,6 +70,7 @@ set centre_x [expr {($die_x0 + $die_x1) / 2}]
 set core_centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
 # MACROS
+set macro_misses $misses
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -144,7 +145,9 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     }
   }
 }
-pass "[llength $macros] macros checked for side, orientation, channel and overlap"
+if {$misses == $macro_misses} {
+  pass "[llength $macros] macros inside the core, upright, on their side and clear of each other"
+}
 
 # KEEP-OUTS
 # No row may enter the halo around a macro.

@@ -2,3 +2,5 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 001,4551322,working tree before 03b8483,synthesis,,,,,,25973,105891,flat netlist; SLVT 12.1% of cells
 001,4551322,working tree before 03b8483,global placement before repair,-23.6,-119.2,39.9,,,,,ideal clocks at SS with 5% OCV and 28 ps uncertainty
 001,4551322,working tree before 03b8483,global placement after repair,11.6,0.0,34.5,0,,27174,104457,area is cells plus macros; utilization 48.1%; SLVT 7.1%
+002,4551322,5bf5615,global placement before repair,-69.1,-874.2,40.2,,,,,channels snapped outward and clk fixed at the middle of the south edge
+002,4551322,5bf5615,global placement after repair,9.3,0.0,40.3,,,27177,104465,utilization 48.1%; SLVT 7.0%; floorplan check passes; shift mode +4879 ps setup and +40.8 ps hold

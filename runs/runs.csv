@@ -4,3 +4,5 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 001,4551322,working tree before 03b8483,global placement after repair,11.6,0.0,34.5,0,,27174,104457,area is cells plus macros; utilization 48.1%; SLVT 7.1%
 002,4551322,5bf5615,global placement before repair,-69.1,-874.2,40.2,,,,,channels snapped outward and clk fixed at the middle of the south edge
 002,4551322,5bf5615,global placement after repair,9.3,0.0,40.3,,,27177,104465,utilization 48.1%; SLVT 7.0%; floorplan check passes; shift mode +4879 ps setup and +40.8 ps hold
+003,4551322,a5eedd0,global placement before repair,-91.4,-336.4,40.2,,,,,clean checkout through .ci/run (make test); channels snapped outward and clk in a 20 um window
+003,4551322,a5eedd0,global placement after repair,12.8,0.0,40.3,,,27164,104359,utilization 48.1%; SLVT 7.0%; floorplan check and early sign-off pass

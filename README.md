@@ -24,7 +24,7 @@ is recorded in `runs/001_first_placement.rst` (RTL 4551322, identical to this co
 |---|---|---|---|---|
 | Throughput | 1,020 cycles per kpixel | 1,001 | bench `+test=workload` at 82ed064 | met |
 | Pass turnaround | 1,024 cycles | 730 (frame end), 605 to 607 within a frame | bench `+test=workload` at 82ed064 | met |
-| Setup at SS, after placement | WNS >= 0 at 941 ps | +11.6 ps (-23.6 ps before repair), ideal clocks | run 001 | met at placement |
+| Setup at SS, after placement | WNS >= 0 at 941 ps | +11.6 ps (run 001), +9.3 ps (run 002), +12.8 ps (run 003, clean checkout); ideal clocks | runs/ | met at placement |
 | SLVT share of cells | 25% | 12.1% synthesized, 7.1% placed | run 001 | met |
 | Starting utilization, outline | 46%, 1.6:1 | 45.97%, core 300.672 x 187.920 um | run 001 | met |
 | Global-route overflow after placement | 0 | 0 | run 001 | met |

@@ -21,10 +21,10 @@ export FLOW_DIR := flow
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 FLOW_COMMON := flow/common.tcl flow/strict_sdc.tcl flow/settings.tcl
 
-.PHONY: flow synth floorplan scan pdn place congestion cell_table check_floorplan slvt_share clean_flow
+.PHONY: flow synth floorplan scan pdn place shift_check congestion cell_table check_floorplan slvt_share clean_flow
 
 # IMPLEMENTATION
-flow: place
+flow: place shift_check
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -44,7 +44,7 @@ $(LIB_DIR)/.unpacked: | $(BUILD_DIR)/.dirs
 	done
 	touch $@
 
-$(BUILD_DIR)/synth.v: $(RTL_FILES) flow/synth.tcl flow/abc_speed.script | $(LIB_DIR)/.unpacked
+$(BUILD_DIR)/synth.v: $(RTL_FILES) flow/synth.tcl flow/abc_speed.script flow/enable_over_reset.v | $(LIB_DIR)/.unpacked
 	git log -1 --format=%h -- rtl design.json > $(REPORT_DIR)/rtl_commit.txt
 	git diff --quiet HEAD -- rtl design.json || echo modified >> $(REPORT_DIR)/rtl_commit.txt
 	yosys -c flow/synth.tcl -l $(LOG_DIR)/1_synth.log > /dev/null
@@ -63,6 +63,11 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_pdn.odb flow/place.tcl $(FLOW_COMMON) $
 	$(OPENROAD) flow/place.tcl > $(LOG_DIR)/5_place.log 2>&1 || (tail -20 $(LOG_DIR)/5_place.log; exit 1)
 	python3 scripts/slvt_share.py $@ | tee $(REPORT_DIR)/place_slvt.txt
 
+# The same placement in shift mode, where every gate is held open.
+shift_check: $(BUILD_DIR)/5_place.odb
+	$(OPENROAD) flow/shift_check.tcl > $(LOG_DIR)/5_shift_check.log 2>&1 || (tail -20 $(LOG_DIR)/5_shift_check.log; exit 1)
+	grep "Shift timing" $(LOG_DIR)/5_shift_check.log
+
 # Global route of the placed design for its overflow figure; not part of the
 # placement checkpoint.
 congestion: $(BUILD_DIR)/5_place.odb
@@ -71,9 +76,9 @@ congestion: $(BUILD_DIR)/5_place.odb
 
 # Synthesis with the units kept apart, only for the cell count of each unit.
 cell_table: $(BUILD_DIR)/reports/synth_hier_stat.json
-	python3 scripts/cell_table.py $<
+	python3 scripts/cell_table.py $< --liberty $(LIB_DIR)/*_SS_*.lib
 
-$(BUILD_DIR)/reports/synth_hier_stat.json: $(RTL_FILES) flow/synth.tcl flow/abc_speed.script | $(LIB_DIR)/.unpacked
+$(BUILD_DIR)/reports/synth_hier_stat.json: $(RTL_FILES) flow/synth.tcl flow/abc_speed.script flow/enable_over_reset.v | $(LIB_DIR)/.unpacked
 	KEEP_HIERARCHY=1 yosys -c flow/synth.tcl -l $(LOG_DIR)/1_synth_hier.log > /dev/null
 
 check_floorplan: $(BUILD_DIR)/5_place.odb

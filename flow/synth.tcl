@@ -42,14 +42,21 @@ if {$keep_hierarchy} {
   synth -top $top -flatten -noabc -run :fine
 }
 
-# CLOCK GATES
-# A gate for fewer than four flops costs more area and tree load than the
-# enable multiplexers it removes.
-clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+# A synchronous reset that overrides an enable is folded into the enable, so
+# that the register can go behind an inferred gate. Clock gates in the RTL
+# open on reset in the same way.
+techmap -map $::env(FLOW_DIR)/enable_over_reset.v
+opt_clean
 
 # FINE
 synth -top $top -noabc -run fine:check
 opt -purge
+
+# CLOCK GATES
+# Gates are inferred on single bits, so that the group size counts flops. A
+# gate for fewer than four flops costs more area and tree load than the
+# enable multiplexers it removes.
+clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 
 # REGISTER NAMES
 splitnets

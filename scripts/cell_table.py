@@ -11,6 +11,24 @@ FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 MACRO = re.compile(r"^fake")
 
 
+def cell_areas(paths):
+    areas = {}
+    cell = re.compile(r"^\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)")
+    area = re.compile(r"^\s*area\s*:\s*([0-9.eE+-]+)")
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                match = cell.match(line)
+                if match:
+                    name = match.group(1)
+                    continue
+                match = area.match(line)
+                if match and name and name not in areas:
+                    areas[name] = float(match.group(1))
+    return areas
+
+
 def load(path):
     with open(path) as handle:
         text = handle.read()
@@ -31,9 +49,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("stat_json")
     parser.add_argument("--top", default="emei_rpt")
+    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with the cell areas")
     args = parser.parse_args()
 
     modules = load(args.stat_json)["modules"]
+    areas = cell_areas(args.liberty)
     rows = collections.defaultdict(collections.Counter)
     for name, module in modules.items():
         name = name.lstrip("\\")
@@ -47,11 +67,11 @@ def main():
                 rows[unit]["macros"] += count
                 continue
             rows[unit]["cells"] += count
+            rows[unit]["area"] += count * areas.get(cell.lstrip("\\"), 0.0)
             if FLOP.match(cell):
                 rows[unit]["flops"] += count
             elif BUFFER.match(cell):
                 rows[unit]["buffers"] += count
-        rows[unit]["area"] += float(module.get("area", 0.0))
 
     if not rows:
         sys.exit(f"{args.stat_json}: no units of {args.top} found")

@@ -6,3 +6,6 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 002,4551322,5bf5615,global placement after repair,9.3,0.0,40.3,,,27177,104465,utilization 48.1%; SLVT 7.0%; floorplan check passes; shift mode +4879 ps setup and +40.8 ps hold
 003,4551322,a5eedd0,global placement before repair,-91.4,-336.4,40.2,,,,,clean checkout through .ci/run (make test); channels snapped outward and clk in a 20 um window
 003,4551322,a5eedd0,global placement after repair,12.8,0.0,40.3,,,27164,104359,utilization 48.1%; SLVT 7.0%; floorplan check and early sign-off pass
+004,4551322,89b2848,synthesis,,,,,,24757,95654,reset folded into enables and clock gates inferred on single bits: 203 gates; SLVT 11.6%
+004,4551322,89b2848,global placement before repair,-89.0,-2064.5,23.1,,,,,
+004,4551322,89b2848,global placement after repair,12.0,0.0,23.3,0,,26307,95623,utilization 48.5%; SLVT 6.7%; floorplan check passes; shift mode +4925 ps setup and +23.3 ps hold

@@ -9,3 +9,5 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 004,4551322,89b2848,synthesis,,,,,,24757,95654,reset folded into enables and clock gates inferred on single bits: 203 gates; SLVT 11.6%
 004,4551322,89b2848,global placement before repair,-89.0,-2064.5,23.1,,,,,
 004,4551322,89b2848,global placement after repair,12.0,0.0,23.3,0,,26307,95623,utilization 48.5%; SLVT 6.7%; floorplan check passes; shift mode +4925 ps setup and +23.3 ps hold
+005,4551322,89b2848,global placement without timing before repair,-710.3,-654385.6,22.9,,,,,same power-grid database as run 004; placement stage 13.5 minutes against 24.6
+005,4551322,89b2848,global placement without timing after repair,-143.1,-5489.2,23.2,,,26489,97624,setup not met: timing-driven placement kept

@@ -29,9 +29,9 @@ everything. We placed the power-grid database of run 004 again with
      - 95,623
      - 97,624
 
-Without the timing weights the placer spreads the product and strip nets of the
-normal-equation array across the centre, and repair resized 3,150 cells (2,434 of
-them to a faster Vt) without closing the accumulate loop::
+Without the timing weights repair resized 3,150 cells (2,434 of them to a faster
+Vt) and still left 295 endpoints failing, the worst at the accumulator read
+register of the normal-equation array::
 
    final | 10 | 3150 | 107 | 5 | 321 | +0.1% | -123.254 | -1937.9 | -4364.3 | 295 | acc_rd_data\[28\]$_DFF_P_/D
    [WARNING RSZ-0062] Unable to repair all setup violations.

@@ -11,3 +11,5 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 004,4551322,89b2848,global placement after repair,12.0,0.0,23.3,0,,26307,95623,utilization 48.5%; SLVT 6.7%; floorplan check passes; shift mode +4925 ps setup and +23.3 ps hold
 005,4551322,89b2848,global placement without timing before repair,-710.3,-654385.6,22.9,,,,,same power-grid database as run 004; placement stage 13.5 minutes against 24.6
 005,4551322,89b2848,global placement without timing after repair,-143.1,-5489.2,23.2,,,26489,97624,setup not met: timing-driven placement kept
+006,4551322,89b2848 without ABC buffering,global placement before repair,-151.1,-8570.8,23.0,,,,,synthesized 89395 cells; ABC buffering kept after this run
+006,4551322,89b2848 without ABC buffering,global placement after repair,5.2,0.0,23.2,,,26300,95491,utilization 49.3%; no gain in placed cells or area

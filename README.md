@@ -29,7 +29,7 @@ is recorded in `runs/001_first_placement.rst` (RTL 4551322, identical to this co
 | Starting utilization, outline | 46%, 1.6:1 | 45.97%, core 300.672 x 187.920 um | run 001 | met |
 | Global-route overflow after placement | 0 | 0 | run 001 | met |
 | Early sign-off (constraints, exceptions, taps) in both modes | pass | PASS (lock, placement, sdc, constrained, exceptions) | `signoff run --early` on the run 001 database at 792948a | met |
-| Placed cells | planned 52,000 (ceiling 104,000) | 104,457 | run 001 | open: over plan and over the ceiling |
+| Placed cells | planned 52,000 (ceiling 104,000) | 95,623 (run 004, single-bit clock gates); 104,457 in run 001 | runs 001, 004 | open: over plan, under the ceiling |
 | Mutants | 26 of 30, 14 of 20 in control | passed the bars (10 survivors listed) | `signoff --only mutants` | met, survivors open |
 | Coverage | 90% lines and branches | 99.45% lines, 98.93% branches | `signoff --only coverage` at 1bf8e91 | met, in CI |
 | Hold at FF, clocks, routing, IR drop, DRC, LVS, power | as locked | not run | | open |
@@ -45,7 +45,7 @@ Closed:
   placement (`flow/`, `Makefile`), with placed WNS at SS inside the 47 ps allowance.
 
 Open (each listed in `signoff/pending`):
-- Size: 104,457 placed cells against the planned 52,000. The per-unit table in
+- Size: 95,623 placed cells in run 004 (104,457 in run 001) against the planned 52,000. The per-unit table in
   `runs/001_cell_table.txt` shows every large unit two to three times its estimate. The
   planned size in the specification is to be corrected, and the flow's clock-gate
   inference on multi-bit registers is the first size step.

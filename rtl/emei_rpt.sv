@@ -84,7 +84,10 @@ module emei_rpt
   logic tpl_port_eop;
 
   assign tpl_ready = tpl_port_ready && tpl_port_open;
-  assign tpl_port_eop = tpl_valid && tpl_ready && tpl_eop;
+  // The eop is counted from the buffer's own acceptance, which leaves out the
+  // raw reset pin: while rst_n is low the whole compute domain is held in reset.
+  logic tpl_port_taken;
+  assign tpl_port_eop = tpl_port_taken && tpl_eop;
 
   skid_buffer #(.WIDTH(66), .PORT_ON_OUTPUT(1'b0)) u_skid_tpl (
     .clk       (stream_clk),
@@ -93,6 +96,7 @@ module emei_rpt
     .in_valid  (tpl_valid && tpl_port_open),
     .in_data   ({tpl_eop, tpl_eol, tpl_data}),
     .in_ready  (tpl_port_ready),
+    .in_taken  (tpl_port_taken),
     .out_valid (tpl_beat_valid),
     .out_data  ({tpl_beat_eop, tpl_beat_eol, tpl_beat_data}),
     .out_ready (tpl_beat_ready)
@@ -111,6 +115,7 @@ module emei_rpt
     .in_valid  (cur_valid),
     .in_data   ({cur_eop, cur_eol, cur_data}),
     .in_ready  (cur_ready),
+    .in_taken  (),
     .out_valid (cur_beat_valid),
     .out_data  ({cur_beat_eop, cur_beat_eol, cur_beat_data}),
     .out_ready (cur_beat_ready)
@@ -632,6 +637,7 @@ module emei_rpt
     .in_valid  (record_valid),
     .in_data   ({record_last, record_data}),
     .in_ready  (record_ready),
+    .in_taken  (),
     .out_valid (res_valid),
     .out_data  ({res_last, res_data}),
     .out_ready (res_ready)

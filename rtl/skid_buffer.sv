@@ -9,6 +9,7 @@ module skid_buffer #(
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
+  output logic             in_taken,      // a beat is taken this cycle, without the raw reset pin
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
   input  logic             out_ready
@@ -18,6 +19,7 @@ module skid_buffer #(
   logic in_fire;
 
   assign in_fire = in_valid & ready_q;
+  assign in_taken = in_fire;
 
   if (!PORT_ON_OUTPUT) begin : g_port_in
 

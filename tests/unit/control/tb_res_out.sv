@@ -66,6 +66,7 @@ module tb_res_out;
     .pin_rst_n (!reset),
     .in_valid (out_valid),
     .in_ready (out_ready),
+    .in_taken (),
     .in_data  ({out_last, out_data}),
     .out_valid(skid_valid),
     .out_ready(res_ready),

@@ -36,6 +36,7 @@ module tb_tpl_frontend;
     .in_valid  (dma_valid),
     .in_data   (dma_beat),
     .in_ready  (dma_ready),
+    .in_taken  (),
     .out_valid (beat_valid),
     .out_data  (beat),
     .out_ready (beat_ready)

@@ -24,7 +24,9 @@ source constraints/interfaces.tcl
 # synchronizer. The input delay only registers the port with the timer, and
 # the bound of one period of its domain replaces the clocked check. The hold
 # check is dropped because the synchronizer absorbs the release.
-set_input_delay {*}$compute 0 [get_ports rst_n]
+# The bound below leaves clock latency out, so the reset's input delay counts
+# from the clock source and not from the registers' mean arrival.
+set_input_delay -clock clk 0 [get_ports rst_n]
 # The compute reset is asynchronous and only needs to settle within one clk period.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 # The reset synchronizer absorbs the release, so no hold check applies.

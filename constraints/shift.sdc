@@ -21,7 +21,9 @@ source constraints/interfaces.tcl
 # RESETS
 # The reset synchronizers are bypassed in this mode. Both resets are applied
 # after shifting and held static while the chains shift.
-set_input_delay {*}$compute 0 [get_ports rst_n]
+# The bound below leaves clock latency out, so the reset's input delay counts
+# from the clock source and not from the registers' mean arrival.
+set_input_delay -clock clk 0 [get_ports rst_n]
 # The tester holds rst_n static during shift, so it only needs to settle within one shift period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n does not change during shift, so no hold check applies.

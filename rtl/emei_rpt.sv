@@ -97,6 +97,7 @@ module emei_rpt
     .in_data   ({tpl_eop, tpl_eol, tpl_data}),
     .in_ready  (tpl_port_ready),
     .in_taken  (tpl_port_taken),
+    .out_pending(),
     .out_valid (tpl_beat_valid),
     .out_data  ({tpl_beat_eop, tpl_beat_eol, tpl_beat_data}),
     .out_ready (tpl_beat_ready)
@@ -116,6 +117,7 @@ module emei_rpt
     .in_data   ({cur_eop, cur_eol, cur_data}),
     .in_ready  (cur_ready),
     .in_taken  (),
+    .out_pending(),
     .out_valid (cur_beat_valid),
     .out_data  ({cur_beat_eop, cur_beat_eol, cur_beat_data}),
     .out_ready (cur_beat_ready)
@@ -608,6 +610,8 @@ module emei_rpt
   logic [63:0] record_data;
   logic record_last;
 
+  logic res_pending;
+
   res_out u_res_out (
     .clk          (result_clk),
     .reset        (reset),
@@ -621,7 +625,7 @@ module emei_rpt
     .out_ready    (record_ready),
     .out_data     (record_data),
     .out_last     (record_last),
-    .port_valid   (res_valid),
+    .port_valid   (res_pending),
     .port_ready   (res_ready),
     .port_last    (res_last),
     .clear_irq    (clear_irq),
@@ -638,6 +642,7 @@ module emei_rpt
     .in_data   ({record_last, record_data}),
     .in_ready  (record_ready),
     .in_taken  (),
+    .out_pending(res_pending),
     .out_valid (res_valid),
     .out_data  ({res_last, res_data}),
     .out_ready (res_ready)

@@ -11,6 +11,7 @@ module skid_buffer #(
   output logic             in_ready,
   output logic             in_taken,      // a beat is taken this cycle, without the raw reset pin
   output logic             out_valid,
+  output logic             out_pending,   // out_valid without the raw reset pin
   output logic [WIDTH-1:0] out_data,
   input  logic             out_ready
 );
@@ -34,6 +35,7 @@ module skid_buffer #(
     logic [1:0] entry_valid_next;
 
     assign out_valid = entry_valid[read_pointer];
+    assign out_pending = out_valid;
     assign out_data = entry_data[read_pointer];
     assign out_fire = out_valid & out_ready;
 
@@ -111,6 +113,7 @@ module skid_buffer #(
 
     assign in_ready = ready_q;
     assign out_valid = main_valid & pin_rst_n;
+    assign out_pending = main_valid;
     assign out_data = main_data;
 
   end

@@ -67,6 +67,7 @@ module tb_res_out;
     .in_valid (out_valid),
     .in_ready (out_ready),
     .in_taken (),
+    .out_pending(),
     .in_data  ({out_last, out_data}),
     .out_valid(skid_valid),
     .out_ready(res_ready),

@@ -37,6 +37,7 @@ module tb_tpl_frontend;
     .in_data   (dma_beat),
     .in_ready  (dma_ready),
     .in_taken  (),
+    .out_pending(),
     .out_valid (beat_valid),
     .out_data  (beat),
     .out_ready (beat_ready)

@@ -21,10 +21,10 @@ export FLOW_DIR := flow
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 FLOW_COMMON := flow/common.tcl flow/strict_sdc.tcl flow/settings.tcl
 
-.PHONY: flow synth floorplan scan pdn place shift_check congestion cell_table check_floorplan slvt_share clean_flow
+.PHONY: flow synth floorplan scan pdn place stitch cts hold grt route final gds shift_check congestion cell_table check_floorplan slvt_share clean_flow
 
 # IMPLEMENTATION
-flow: place shift_check
+flow: gds
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -63,6 +63,45 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_pdn.odb flow/place.tcl $(FLOW_COMMON) $
 	$(OPENROAD) flow/place.tcl > $(LOG_DIR)/5_place.log 2>&1 || (tail -20 $(LOG_DIR)/5_place.log; exit 1)
 	python3 scripts/slvt_share.py $@ | tee $(REPORT_DIR)/place_slvt.txt
 
+stitch: $(BUILD_DIR)/6_stitch.odb
+cts: $(BUILD_DIR)/7_cts.odb
+hold: $(BUILD_DIR)/8_hold.odb
+grt: $(BUILD_DIR)/9_grt.odb
+route: $(BUILD_DIR)/10_route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+
+POST_PLACE := flow/post_place.tcl $(FLOW_COMMON)
+
+$(BUILD_DIR)/6_stitch.odb: $(BUILD_DIR)/5_place.odb flow/scan_stitch.tcl flow/common.tcl
+	$(OPENROAD) flow/scan_stitch.tcl > $(LOG_DIR)/6_stitch.log 2>&1 || (tail -20 $(LOG_DIR)/6_stitch.log; exit 1)
+	cat $(REPORT_DIR)/6_scan_chains.txt
+
+$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/6_stitch.odb flow/cts.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/7_cts.log 2>&1 || (tail -20 $(LOG_DIR)/7_cts.log; exit 1)
+	grep "^Timing\|Clock gate clones" $(LOG_DIR)/7_cts.log
+
+$(BUILD_DIR)/8_hold.odb: $(BUILD_DIR)/7_cts.odb flow/hold_shift.tcl $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
+	$(OPENROAD) flow/hold_shift.tcl > $(LOG_DIR)/8_hold.log 2>&1 || (tail -20 $(LOG_DIR)/8_hold.log; exit 1)
+	grep "^Timing" $(LOG_DIR)/8_hold.log
+
+$(BUILD_DIR)/9_grt.odb: $(BUILD_DIR)/8_hold.odb flow/global_route.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+	$(OPENROAD) flow/global_route.tcl > $(LOG_DIR)/9_grt.log 2>&1 || (tail -20 $(LOG_DIR)/9_grt.log; exit 1)
+	grep "^Timing" $(LOG_DIR)/9_grt.log
+
+$(BUILD_DIR)/10_route.odb: $(BUILD_DIR)/9_grt.odb flow/detail_route.tcl $(POST_PLACE)
+	$(OPENROAD) flow/detail_route.tcl > $(LOG_DIR)/10_route.log 2>&1 || (tail -20 $(LOG_DIR)/10_route.log; exit 1)
+	grep "Total wire length\|violations" $(LOG_DIR)/10_route.log | tail -3
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/10_route.odb flow/final.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+	$(OPENROAD) flow/final.tcl > $(LOG_DIR)/11_final.log 2>&1 || (tail -20 $(LOG_DIR)/11_final.log; exit 1)
+	grep "^Timing" $(LOG_DIR)/11_final.log
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb scripts/def2gds.py
+	klayout -zz -r scripts/def2gds.py -rd def_file=$(BUILD_DIR)/final.def -rd out_file=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd top=$(DESIGN) > $(LOG_DIR)/12_gds.log 2>&1 || (tail -20 $(LOG_DIR)/12_gds.log; exit 1)
+	tail -1 $(LOG_DIR)/12_gds.log
+
 # The same placement in shift mode, where every gate is held open.
 shift_check: $(BUILD_DIR)/5_place.odb
 	$(OPENROAD) flow/shift_check.tcl > $(LOG_DIR)/5_shift_check.log 2>&1 || (tail -20 $(LOG_DIR)/5_shift_check.log; exit 1)
@@ -93,8 +132,32 @@ clean_flow:
 # VERIFICATION
 SIGNOFF_CONFIG := signoff/emei_rpt.toml
 SIGNOFF_OUT := build/signoff
+OWN_OUT := $(BUILD_DIR)/own
 
-.PHONY: test test_model test_units bench mutants early
+# Port-register skew and insertion delay after the tree, one corner a session.
+port_skew: $(BUILD_DIR)/final.odb
+	CORNER=SS $(OPENROAD) scripts/port_skew.tcl > $(LOG_DIR)/port_skew_SS.log 2>&1 || (tail -5 $(LOG_DIR)/port_skew_SS.log; exit 1)
+	CORNER=FF $(OPENROAD) scripts/port_skew.tcl > $(LOG_DIR)/port_skew_FF.log 2>&1 || (tail -5 $(LOG_DIR)/port_skew_FF.log; exit 1)
+	cat $(REPORT_DIR)/port_skew_SS.rpt $(REPORT_DIR)/port_skew_FF.rpt
+
+# The whole sign-off: every check of the configuration, then the project's own.
+# Each own check runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_ARGS ?=
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $(REPORT_DIR)/signoff.log; \
+	for check in own_slvt own_floorplan port_skew own_scan own_reset own_power; do \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
+	done; \
+	tail -1 $(REPORT_DIR)/signoff.log; exit $$status
+
+own_slvt: $(BUILD_DIR)/final.odb
+	python3 scripts/slvt_share.py $< | tee $(REPORT_DIR)/final_slvt.txt
+
+own_floorplan: $(BUILD_DIR)/final.odb
+	PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORT_DIR)/final_floorplan.txt; exit $${PIPESTATUS[0]}
+
+.PHONY: test test_model test_units bench mutants early signoff port_skew own_slvt own_floorplan own_scan own_reset own_power
 
 test: test_model test_units bench mutants place check_floorplan early
 

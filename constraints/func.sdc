@@ -84,3 +84,9 @@ if {[llength $scan_in_loads]} {
   # scan_out is read by the tester in shift mode only, and the SoC leaves it open.
   set_false_path -to [get_ports {scan_out[*]}]
 }
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+  # The lockup latch drives only the SI pin of the first clk flop of its chain,
+  # which scan_en = 0 deselects in this mode; shift mode times the pair.
+  set_false_path -from $lockup_latches
+}

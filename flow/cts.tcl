@@ -1,0 +1,324 @@
+source $::env(FLOW_DIR)/post_place.tcl
+
+read_db $build/6_stitch.odb
+read_signoff_corners
+load_sdc $::env(FUNC_SDC)
+set_wire_parasitics_routed_clock
+set block [ord::get_db_block]
+
+# NESTED CLOCK GATES
+# A gate clocked from another gate's output sits a whole subtree deeper than
+# the rest. Each such gate takes the upper gate's clock instead, and its enable
+# becomes the AND of both enables: both latches are open in the same phase and
+# share the test enable, so the gated clock is unchanged, and every register
+# ends up one gate below the root.
+proc gate_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_SL]
+set lifted 0
+set moved 1
+while {$moved} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set upper [gate_driver [[$inst findITerm CLK] getNet]]
+    if {$upper eq "" || [gate_driver [[$upper findITerm CLK] getNet]] ne ""} {
+      continue
+    }
+    set enable_pin [$inst findITerm ENA]
+    set own_enable [$enable_pin getNet]
+    set joint [odb::dbInst_create $block $and_master "[$inst getName]_joint_enable"]
+    [$joint findITerm A] connect $own_enable
+    [$joint findITerm B] connect [[$upper findITerm ENA] getNet]
+    set joint_net [odb::dbNet_create $block "[$inst getName]_joint_enable"]
+    [$joint findITerm Y] connect $joint_net
+    $enable_pin disconnect
+    $enable_pin connect $joint_net
+    lassign [$inst getLocation] x y
+    $joint setLocation $x $y
+    $joint setPlacementStatus PLACED
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$upper findITerm CLK] getNet]
+    incr lifted
+    set moved 1
+  }
+}
+utl::report "Nested clock gates lifted to the root: $lifted"
+
+# CLOCK GATE CLONES
+# Synthesis gives each enable one gate, and some gates clock over a thousand
+# registers spread over the whole core. Built from one point, such a gate's
+# subtree took 400 ps beyond the registers on the free clock. Each gate with
+# more than 64 sinks is split by k-means over its sinks' places into clones of
+# about 64 sinks, each on the same clock, enable and test enable, placed at its
+# sinks' centre. Gates under a gate are split first, so that the gate above
+# clusters them where they finally stand. Every gate then takes the x4 SLVT
+# cell, whose delay into a subtree is about a third of the x1's.
+set sinks_per_gate 64
+
+proc gate_sinks {gate} {
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc iterm_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc kmeans {points k} {
+  # Seeds spread along the points' order by x, then ten rounds of assignment.
+  set order [lsort -integer -index 0 [lmap p $points {lindex $p}]]
+  set centres {}
+  for {set j 0} {$j < $k} {incr j} {
+    lappend centres [lindex $order [expr {int(($j + 0.5) * [llength $order] / $k)}]]
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set labels {}
+    foreach p $points {
+      lassign $p x y
+      set best 0
+      set best_distance inf
+      set j 0
+      foreach c $centres {
+        lassign $c cx cy
+        set d [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$d < $best_distance} {
+          set best $j
+          set best_distance $d
+        }
+        incr j
+      }
+      lappend labels $best
+    }
+    set sums [lrepeat $k {0 0 0}]
+    foreach p $points label $labels {
+      lassign [lindex $sums $label] sx sy n
+      lset sums $label [list [expr {$sx + [lindex $p 0]}] [expr {$sy + [lindex $p 1]}] [expr {$n + 1}]]
+    }
+    set j 0
+    foreach sum $sums {
+      lassign $sum sx sy n
+      if {$n > 0} {
+        lset centres $j [list [expr {$sx / $n}] [expr {$sy / $n}]]
+      }
+      incr j
+    }
+  }
+  return [list $labels $centres]
+}
+
+proc split_gate {gate} {
+  global block sinks_per_gate
+  set sinks [gate_sinks $gate]
+  set k [expr {int(ceil(double([llength $sinks]) / $sinks_per_gate))}]
+  if {$k < 2} {
+    return 0
+  }
+  set points [lmap iterm $sinks {iterm_point $iterm}]
+  lassign [kmeans $points $k] labels centres
+  set master [$gate getMaster]
+  set nets {}
+  foreach pin {CLK ENA SE} {
+    dict set nets $pin [[$gate findITerm $pin] getNet]
+  }
+  set clones [list $gate]
+  for {set j 1} {$j < $k} {incr j} {
+    set clone [odb::dbInst_create $block $master "[$gate getName]_clone_$j"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [dict get $nets $pin]
+    }
+    set net [odb::dbNet_create $block "[$gate getName]_clone_$j"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    lappend clones $clone
+  }
+  foreach iterm $sinks label $labels {
+    if {$label != 0} {
+      $iterm disconnect
+      $iterm connect [[[lindex $clones $label] findITerm GCLK] getNet]
+    }
+  }
+  foreach clone $clones centre $centres {
+    lassign $centre x y
+    $clone setLocation [expr {int($x)}] [expr {int($y)}]
+    $clone setPlacementStatus PLACED
+  }
+  return [expr {$k - 1}]
+}
+
+# Depth of a gate below the clock port, in gates.
+proc gate_depth {gate} {
+  set depth 0
+  set net [[$gate findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+      return $depth
+    }
+    incr depth
+    set net [[$driver findITerm CLK] getNet]
+  }
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates [list [gate_depth $inst] $inst]
+  }
+}
+set clones 0
+set split 0
+foreach entry [lsort -integer -decreasing -index 0 $gates] {
+  set added [split_gate [lindex $entry 1]]
+  if {$added} {
+    incr split
+    incr clones $added
+  }
+}
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+global_connect
+utl::report "Clock gate clones: $split gates split into $clones more"
+detailed_placement
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# before the registers. Their clock pins leave their nets for the build and
+# are hung on the register tree of the same net afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
+    }
+    lappend sram_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+utl::report "SRAM clock pins held out of the tree: [llength $sram_clocks]"
+
+# CLOCK TREE
+# The clk root is the port at the middle of the south edge. SLVT buffers keep
+# the insertion delay short; the flops keep their own flavour. The builder is
+# told to leave the gates' subtrees out of its balancing. With them in, it
+# padded branches with delay buffers, ten registers came out near 700 ps, and
+# the worst hold before repair was -488 ps against -166 ps without.
+# The tree gets no dummy loads, since the builder finds no layout for the
+# inverter it picks for them.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -sink_clustering_enable -no_insertion_delay -repair_clock_nets -dont_use_dummy_load
+
+# Each SRAM clock pin joins the leaf net of its own clock nearest to it: the
+# leaves are the nets below the pin's former net that drive registers.
+proc leaf_nets {net} {
+  set leaves {}
+  set drives_sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUF} $master] && [string match clk* [$inst getName]]} {
+      lappend leaves {*}[leaf_nets [[$inst findITerm Y] getNet]]
+    } else {
+      set drives_sinks 1
+    }
+  }
+  if {$drives_sinks || ![llength $leaves]} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+foreach entry $sram_clocks {
+  lassign $entry iterm net
+  lassign [[$iterm getInst] getLocation] mx my
+  set best $net
+  set best_distance inf
+  foreach leaf [leaf_nets $net] {
+    set location [driver_location $leaf]
+    if {$location eq ""} {
+      continue
+    }
+    lassign $location x y
+    set distance [expr {abs($x - $mx) + abs($y - $my)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+}
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+write_stage 7_cts_tree
+
+# TIMING WITH THE TREE
+# The SDC is read again with the tree built, so the port budgets take the
+# registers' mean clock arrival.
+set ::clock_tree_built 1
+load_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1 > $reports/7_cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $reports/7_cts_skew.rpt
+report_clock_min_period >> $reports/7_cts_skew.rpt
+set before [timing_figures before_repair $reports/7_cts_before_repair.rpt]
+
+# REPAIR
+# Setup first at ss, then hold at both corners with 10 ps beyond the cells'
+# own hold, which for the SRAM inputs is 50 ps.
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+set after [timing_figures after_repair $reports/7_cts_after_repair.rpt]
+
+write_figures $reports/7_cts_metrics.txt [concat [lmap {k v} $before {list before_$k $v}] $after]
+write_stage 7_cts

@@ -1,0 +1,18 @@
+source $::env(FLOW_DIR)/post_place.tcl
+
+read_db $build/9_grt.odb
+set block [ord::get_db_block]
+
+# DETAILED ROUTE
+# On the global route's guides, M2 to M7.
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+  -output_drc $reports/10_route_drc.rpt -verbose 1
+
+# FILL
+# Filler cells close the rows; they carry only the supply rails.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+check_antennas -report_file $reports/10_route_antenna.rpt
+
+write_stage 10_route

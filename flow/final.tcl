@@ -1,0 +1,24 @@
+source $::env(FLOW_DIR)/post_place.tcl
+
+read_db $build/10_route.odb
+read_signoff_corners
+set ::clock_tree_built 1
+load_sdc $::env(FUNC_SDC)
+set block [ord::get_db_block]
+
+# FINAL VIEWS
+# The database, DEF and netlist are written before extraction.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# EXTRACTED TIMING
+# The kit's extraction rules at both corners, as the flow's own last look;
+# sign-off extracts and times the layout afresh.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set figures [timing_figures final $reports/11_final_timing.rpt]
+report_clock_skew -setup -digits 1 > $reports/11_final_skew.rpt
+report_clock_skew -hold -digits 1 >> $reports/11_final_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_final_electrical.rpt
+write_figures $reports/11_final_metrics.txt $figures

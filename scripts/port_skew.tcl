@@ -1,0 +1,71 @@
+# Port-register skew against the mean clock arrival, and the tree's insertion
+# delay, at one corner (env CORNER: SS or FF) on the final database.
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/strict_sdc.tcl
+
+set corner $::env(CORNER)
+set limit_ps [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 47.0}]
+read_db $build/final.odb
+read_corner_libraries $corner
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# PORT REGISTERS
+# Registers that take a compute-clock input's data with no register between,
+# and registers that drive a compute-clock output.
+set inputs [get_ports {tpl_valid tpl_data[*] tpl_eol tpl_eop cur_valid cur_data[*] cur_eol cur_eop res_ready}]
+set outputs [get_ports {tpl_ready cur_ready res_valid res_data[*] res_last res_done_irq}]
+set registers {}
+foreach cell [all_fanout -from $inputs -endpoints_only -flat -only_cells] {
+  dict set registers [get_full_name $cell] 1
+}
+foreach cell [all_fanin -to $outputs -startpoints_only -flat -only_cells] {
+  dict set registers [get_full_name $cell] 1
+}
+
+# ARRIVALS
+set mean [mean_clock_arrival clk]
+set low inf
+set high -inf
+set worst 0.0
+set worst_name ""
+set counted 0
+dict for {name _} $registers {
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {![llength $clock_pin]} {
+    continue
+  }
+  set arrival [get_property $clock_pin arrival_max_rise]
+  set low [expr {min($low, $arrival)}]
+  set high [expr {max($high, $arrival)}]
+  if {abs($arrival - $mean) > $worst} {
+    set worst [expr {abs($arrival - $mean)}]
+    set worst_name $name
+  }
+  incr counted
+}
+set all_low inf
+set all_high -inf
+foreach pin [sta::all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1e5} {
+    continue
+  }
+  set all_low [expr {min($all_low, $arrival)}]
+  set all_high [expr {max($all_high, $arrival)}]
+}
+
+set report [open $reports/port_skew_$corner.rpt w]
+puts $report [format "corner %s\nregisters_insertion_ps %.1f to %.1f\nmean_arrival_ps %.1f" $corner $all_low $all_high $mean]
+puts $report [format "port_registers %d\nport_registers_arrival_ps %.1f to %.1f" $counted $low $high]
+puts $report [format "port_skew_ps %.1f (%s)\nlimit_ps %.1f" $worst $worst_name $limit_ps]
+close $report
+if {$counted == 0} {
+  utl::error FLW 60 "No port registers found"
+}
+if {$worst > $limit_ps} {
+  utl::error FLW 61 [format "Port-register skew %.1f ps at %s exceeds %.1f ps (%s)" $worst $corner $limit_ps $worst_name]
+}
+utl::report [format "Port-register skew at %s: %.1f ps over %d registers, limit %.1f ps" $corner $worst $counted $limit_ps]

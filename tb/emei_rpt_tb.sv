@@ -293,20 +293,27 @@ module emei_rpt_tb;
   localparam int FAULT_LONG = 2;
   localparam int FAULT_EARLY_EOL = 4;
   localparam int FAULT_LATE_EOL = 8;
+  localparam int FAULT_STUB = 16;
+  localparam int FAULT_KINDS = 5;
 
   // Corrupted passes take faults from a plan, on one stream at a time so that the sticky bits can be
   // told apart. Plan 0 puts all four kinds on tpl_ in the first two corrupted passes, plan 1 on cur_.
+  // Plan 2 cuts every corrupted pass to two lines with the eol fault on the eop line. Its tpl_ pass
+  // then has no interior row, so the front end offers its end item while the sampler is still
+  // between passes, and a clean pass that updates follows it.
+  localparam int PLANS = 3;
   localparam int FAULT_PLANS = 3;
-  localparam int PLAN_FAULTS [2][FAULT_PLANS] = '{'{FAULT_SHORT | FAULT_LATE_EOL, FAULT_LONG | FAULT_EARLY_EOL, FAULT_SHORT | FAULT_EARLY_EOL},
-                                                  '{FAULT_SHORT | FAULT_LATE_EOL, FAULT_LONG | FAULT_EARLY_EOL, FAULT_SHORT | FAULT_EARLY_EOL}};
-  localparam int PLAN_STREAM [2][FAULT_PLANS] = '{'{0, 0, 1}, '{1, 1, 0}};
+  localparam int PLAN_FAULTS [PLANS][FAULT_PLANS] = '{'{FAULT_SHORT | FAULT_LATE_EOL, FAULT_LONG | FAULT_EARLY_EOL, FAULT_SHORT | FAULT_EARLY_EOL},
+                                                      '{FAULT_SHORT | FAULT_LATE_EOL, FAULT_LONG | FAULT_EARLY_EOL, FAULT_SHORT | FAULT_EARLY_EOL},
+                                                      '{FAULT_STUB | FAULT_LATE_EOL, FAULT_STUB | FAULT_EARLY_EOL, FAULT_STUB | FAULT_EARLY_EOL}};
+  localparam int PLAN_STREAM [PLANS][FAULT_PLANS] = '{'{0, 0, 1}, '{1, 1, 0}, '{1, 0, 1}};
   int fault_plan = 0;
   bit frame_tpl_faulted [MAX_FRAMES];
   bit frame_cur_faulted [MAX_FRAMES];
 
   bit inject_faults = 0;
   int fault_count = 0;
-  int faults_by_kind [8];              // tpl_ short, long, early, late, then cur_
+  int faults_by_kind [2 * FAULT_KINDS];    // tpl_ short, long, early, late, two lines, then cur_
 
   int pass_tpl_start[$];
   int pass_width[$];
@@ -322,22 +329,31 @@ module emei_rpt_tb;
     int width_beats;
     int height;
     int lines;
+    int early_line;
+    int late_line;
     beat_t beat;
     width_beats = level_width(frame, level) / 8;
     height = level_height(frame, level);
     lines = height;
+    early_line = height / 2;
+    late_line = (height - 1) / 2;
     if (faults & FAULT_SHORT)
       lines = height - 1;
     if (faults & FAULT_LONG)
       lines = height + 1;
+    if (faults & FAULT_STUB) begin
+      lines = 2;
+      early_line = 1;
+      late_line = 1;
+    end
     for (int line = 0; line < lines; line++) begin
       int line_beats;
       int source_line;
       line_beats = width_beats;
       source_line = (line < height) ? line : height - 1;
-      if (line == height / 2 && (faults & FAULT_EARLY_EOL))
+      if (line == early_line && (faults & FAULT_EARLY_EOL))
         line_beats = width_beats - 1;
-      if (line == (height - 1) / 2 && (faults & FAULT_LATE_EOL))
+      if (line == late_line && (faults & FAULT_LATE_EOL))
         line_beats = width_beats + 1;
       for (int index = 0; index < line_beats; index++) begin
         beat = '0;
@@ -361,9 +377,9 @@ module emei_rpt_tb;
   endfunction
 
   function automatic void count_faults(int stream, int faults);
-    for (int kind = 0; kind < 4; kind++)
+    for (int kind = 0; kind < FAULT_KINDS; kind++)
       if (faults & (1 << kind))
-        faults_by_kind[4 * stream + kind]++;
+        faults_by_kind[FAULT_KINDS * stream + kind]++;
   endfunction
 
   // Levels run coarse first. Frame f takes its template from image f and its current level from image f+1,
@@ -432,6 +448,8 @@ module emei_rpt_tb;
       text = {text, ", an early eol"};
     if (faults & FAULT_LATE_EOL)
       text = {text, ", a late eol"};
+    if (faults & FAULT_STUB)
+      text = {text, ", two lines only"};
     return (text.len() == 0) ? "no fault" : text.substr(2, text.len() - 1);
   endfunction
 
@@ -565,12 +583,13 @@ module emei_rpt_tb;
 
   // PORT RULES
   // No transfer while rst_n is low, nor on the two edges after it rises, which the reset
-  // synchronizer still holds.
+  // synchronizer still holds. With scan_mode high the synchronizer is bypassed, so only the
+  // first edge is held.
   int edges_since_reset = 0;
 
   always @(posedge clk) begin
     edges_since_reset = rst_n ? edges_since_reset + 1 : 0;
-    if (checking && edges_since_reset <= 2) begin
+    if (checking && edges_since_reset <= (scan_mode ? 1 : 2)) begin
       if (tpl_valid && tpl_ready)
         fail($sformatf("tpl_ beat accepted %s", reset_edge_text(edges_since_reset)));
       if (cur_valid && cur_ready)
@@ -755,9 +774,13 @@ module emei_rpt_tb;
     irq_clearing = 0;
   endtask
 
+  // The clear takes effect a few clk cycles after its last byte, so the task waits for it. A pass
+  // that starts and fails sooner would otherwise lose its sticky bit to this clear.
   task automatic clear_sticky();
     ring.write_register(REG_CLEAR, 32'h2);
     ring.wait_sent();
+    repeat (8)
+      @(posedge ring_clk);
     reset_seen_expected = 0;
   endtask
 
@@ -1364,7 +1387,7 @@ module emei_rpt_tb;
     load_case("markers");
     inject_faults = 1;
     power_on();
-    for (int plan = 0; plan < 2; plan++) begin
+    for (int plan = 0; plan < PLANS; plan++) begin
       if (plan > 0) begin
         #(0.55);
         compute_reset_pulse();
@@ -1386,12 +1409,13 @@ module emei_rpt_tb;
                          frame_cur_faulted[frame]));
       end
     end
-    $display("faults: tpl_ short %0d long %0d early eol %0d late eol %0d, cur_ short %0d long %0d early eol %0d late eol %0d",
-             faults_by_kind[0], faults_by_kind[1], faults_by_kind[2], faults_by_kind[3],
-             faults_by_kind[4], faults_by_kind[5], faults_by_kind[6], faults_by_kind[7]);
-    for (int kind = 0; kind < 8; kind++)
+    $display("faults: tpl_ short %0d long %0d early eol %0d late eol %0d two lines %0d, cur_ short %0d long %0d early eol %0d late eol %0d two lines %0d",
+             faults_by_kind[0], faults_by_kind[1], faults_by_kind[2], faults_by_kind[3], faults_by_kind[4],
+             faults_by_kind[5], faults_by_kind[6], faults_by_kind[7], faults_by_kind[8], faults_by_kind[9]);
+    for (int kind = 0; kind < 2 * FAULT_KINDS; kind++)
       if (faults_by_kind[kind] == 0)
-        fail($sformatf("the markers case left %s fault kind %0d unexercised", pick(kind >= 4, "cur_", "tpl_"), kind % 4));
+        fail($sformatf("the markers case left %s fault kind %0d unexercised", pick(kind >= FAULT_KINDS, "cur_", "tpl_"),
+                       kind % FAULT_KINDS));
     clear_sticky();
     repeat (8)
       @(posedge ring_clk);
@@ -1624,6 +1648,22 @@ module emei_rpt_tb;
         fail($sformatf("CTRL reads %08h after both resets", value));
       poll_reset_seen($sformatf("both resets at offset %0d", offset));
     end
+
+    // CAPTURE STATE
+    // scan_mode high with scan_en low is the capture state of scan test. Both resets then act
+    // straight from their pins, and the block must still run frames.
+    #(0.7);
+    scan_mode = 1;
+    fork
+      compute_reset_pulse();
+      ring_reset_pulse();
+    join
+    wait_ring_open();
+    program_registers(0, 1);
+    queue_frames(0, 2);
+    wait_records(2, frame_limit(0, 2), "frames with scan_mode high");
+    check_status("after frames with scan_mode high", 2);
+    scan_mode = 0;
 
     // FRAMES AFTER BOTH
     #(0.7);

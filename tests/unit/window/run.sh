@@ -37,5 +37,7 @@ run markers-lag obj_window/tb_window +case=cases/markers +lag=600 +curdelay=300
 run residency-ahead obj_window/tb_window +case=cases/residency +ahead=2
 run markers-ahead-stalls obj_window/tb_window +case=cases/markers +ahead=2 +stall=1 +seed=11
 run throughput obj_window/tb_window +case=cases/throughput +rate=1
+run held obj_window/tb_window +case=cases/held
+run roll obj_window/tb_window +case=cases/roll +rate=1
 run throughput-stalls obj_window/tb_window +case=cases/throughput +stall=1 +seed=3
 exit $status

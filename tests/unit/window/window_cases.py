@@ -172,12 +172,46 @@ def case_markers(rng):
     return passes
 
 
+def case_held(rng):
+    # Once the window is full the writer writes line N while the sampler works on row N - 16, whose
+    # line N - 16 is in the same bank, so a word waits in the holding register now and then. A late
+    # eol one beat long, or an early eol one beat short, puts a second word right behind the line's
+    # last full word, and the passes move that pair over lines 16 to 39, the eop line included.
+    passes = []
+    for line in range(16, 40):
+        item = Pass(rng, 64, 40, smooth(rng, 0.3))
+        if line % 2:
+            item.short_line = (line, 7)
+        else:
+            item.late_line = (line, 1)
+        passes.append(item)
+    for line in (38, 39):
+        item = Pass(rng, 64, 40, smooth(rng, 0.3))
+        item.late_line = (line, 1)
+        passes.append(item)
+    passes[-1].frame_last = True
+    return passes
+
+
+def case_roll(rng):
+    # A roll moves the footprint to the next line every 12 to 25 pixels along a row, so the store
+    # must keep the old line's words, the new line's word and a straddle at once without slowing.
+    passes = []
+    for slope in (0.04, 0.06, 0.08, -0.06):
+        for scale in (0.0, 0.02):
+            coef = [fixed(0.5) + rng.randrange(FRACTION), fixed(scale), 0, fixed(0.3), fixed(slope), 0, 0, 0]
+            passes.append(Pass(rng, 256, 24, coef))
+    passes[-1].frame_last = True
+    return passes
+
+
 def case_throughput(rng):
     return [Pass(rng, 1024, 20, smooth(rng, 0.3)), Pass(rng, 256, 40, smooth(rng, 1.0), True)]
 
 
 CASES = dict(basic=case_basic, positions=case_positions, drop=case_drop, residency=case_residency,
-             markers=case_markers, throughput=case_throughput)
+             markers=case_markers, held=case_held, roll=case_roll,
+             throughput=case_throughput)
 
 
 def write_case(name, directory, seed):

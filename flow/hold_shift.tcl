@@ -13,7 +13,10 @@ set_wire_parasitics_routed_clock
 estimate_parasitics -placement
 set before [timing_figures shift_before_repair $reports/8_hold_shift_before.rpt]
 
+# scan_en is constant in func, so only this mode's repair sees its 16,000
+# loads and gives it a buffer tree.
 set_repair_cells
+repair_design
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose

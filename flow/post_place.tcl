@@ -37,19 +37,21 @@ proc set_wire_parasitics_routed_clock {} {
 # corners and the late one the greatest, which is pessimistic at each corner.
 proc clock_open_gates_built {} {
   clock_open_gates
+  # All arrivals are read before any latency is set, so timing is updated once.
+  set latencies {}
   foreach clock [get_clocks -quiet open_gate_*] {
-    set gate_clock_pin ""
     foreach source [get_property $clock sources] {
-      set gate [get_cells -of_objects $source]
-      set gate_clock_pin [get_pins [get_full_name $gate]/CLK]
+      set gate_clock_pin [get_pins [get_full_name [get_cells -of_objects $source]]/CLK]
     }
-    set early [get_property $gate_clock_pin arrival_min_rise]
-    set late [get_property $gate_clock_pin arrival_max_rise]
+    lappend latencies $clock [get_property $gate_clock_pin arrival_min_rise] \
+      [get_property $gate_clock_pin arrival_max_rise]
+  }
+  foreach {clock early late} $latencies {
     set_clock_latency -source -early $early $clock
     set_clock_latency -source -late $late $clock
     set_propagated_clock $clock
-    utl::report [format "Open gate %s: source latency %.1f to %.1f ps" [get_name $clock] $early $late]
   }
+  utl::report "Open gates given source latency: [expr {[llength $latencies] / 3}]"
 }
 
 proc load_sdc {sdc} {

@@ -36,7 +36,23 @@ proc set_wire_parasitics_routed_clock {} {
 # pin. The early figure is the least arrival at the gate's clock pin over both
 # corners and the late one the greatest, which is pessimistic at each corner.
 proc clock_open_gates_built {} {
-  clock_open_gates
+  # The gates are found before any clock is made: each new clock would make
+  # OpenSTA propagate constants again, which took minutes for 360 gates.
+  set open {}
+  foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+    set name [get_full_name $gate]
+    if {[sta::pin_sim_logic_value [get_pins $name/ENA]] eq "1" || [sta::pin_sim_logic_value [get_pins $name/SE]] eq "1"} {
+      lappend open $name [lindex [get_property [get_pins $name/CLK] clocks] 0]
+    }
+  }
+  set opened 0
+  foreach {name master} $open {
+    create_generated_clock -name open_gate_$opened -source [get_property $master sources] \
+      -master_clock $master -divide_by 1 [get_pins $name/GCLK]
+    incr opened
+  }
+  utl::report "Clock gates held open: $opened"
+
   # All arrivals are read before any latency is set, so timing is updated once.
   set latencies {}
   foreach clock [get_clocks -quiet open_gate_*] {

@@ -81,9 +81,13 @@ $(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/6_stitch.odb flow/cts.tcl $(POST_PLACE) $(F
 	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/7_cts.log 2>&1 || (tail -20 $(LOG_DIR)/7_cts.log; exit 1)
 	grep "^Timing\|Clock gate clones" $(LOG_DIR)/7_cts.log
 
-$(BUILD_DIR)/8_hold.odb: $(BUILD_DIR)/7_cts.odb flow/hold_shift.tcl $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
-	$(OPENROAD) flow/hold_shift.tcl > $(LOG_DIR)/8_hold.log 2>&1 || (tail -20 $(LOG_DIR)/8_hold.log; exit 1)
-	grep "^Timing" $(LOG_DIR)/8_hold.log
+$(BUILD_DIR)/8_hold_ss.odb: $(BUILD_DIR)/7_cts.odb flow/hold_shift.tcl $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
+	CORNER=SS $(OPENROAD) flow/hold_shift.tcl > $(LOG_DIR)/8_hold_ss.log 2>&1 || (tail -20 $(LOG_DIR)/8_hold_ss.log; exit 1)
+	grep "^Timing" $(LOG_DIR)/8_hold_ss.log
+
+$(BUILD_DIR)/8_hold.odb: $(BUILD_DIR)/8_hold_ss.odb
+	CORNER=FF $(OPENROAD) flow/hold_shift.tcl > $(LOG_DIR)/8_hold_ff.log 2>&1 || (tail -20 $(LOG_DIR)/8_hold_ff.log; exit 1)
+	grep "^Timing" $(LOG_DIR)/8_hold_ff.log
 
 $(BUILD_DIR)/9_grt.odb: $(BUILD_DIR)/8_hold.odb flow/global_route.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
 	$(OPENROAD) flow/global_route.tcl > $(LOG_DIR)/9_grt.log 2>&1 || (tail -20 $(LOG_DIR)/9_grt.log; exit 1)

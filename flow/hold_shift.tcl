@@ -3,25 +3,44 @@ source $::env(FLOW_DIR)/post_place.tcl
 # SHIFT-MODE HOLD
 # The scan links run from one flop's QN straight to its neighbour's SI and are
 # timed only in shift mode, where scan_en holds every flop on its scan input
-# and every clock gate open. This session reads the shift SDC alone and repairs
-# hold at both corners; setup at the 10 ns shift clock is not at risk.
-read_db $build/7_cts.odb
-read_signoff_corners
+# and every clock gate open. Each open gate's clock takes the tree's latency up
+# to the gate as source latency, which is exact only with one corner loaded,
+# so this session repairs one corner (CORNER), ss first and then ff. Hold
+# buffers only add delay, so the ff round keeps ss clean.
+set corner $::env(CORNER)
+set stage_in [dict get {SS 7_cts FF 8_hold_ss} $corner]
+set stage_out [dict get {SS 8_hold_ss FF 8_hold} $corner]
+read_db $build/$stage_in.odb
+read_corner_libraries $corner
 set ::clock_tree_built 1
 load_sdc $::env(SHIFT_SDC)
 set_wire_parasitics_routed_clock
 estimate_parasitics -placement
-set before [timing_figures shift_before_repair $reports/8_hold_shift_before.rpt]
 
-# scan_en is constant in func, so only this mode's repair sees its 16,000
-# loads and gives it a buffer tree.
+proc shift_figures {tag} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  utl::report [format "Timing %s at %s: worst setup %.1f ps, worst hold %.1f ps" $tag $::corner $setup $hold]
+  return [list setup_ps [format %.1f $setup] hold_ps [format %.1f $hold]]
+}
+set before [shift_figures shift_before_repair]
+
+# SCAN ENABLE TREE
+# Both modes hold scan_en constant, so repair never sees its 16,000 loads.
+# The constant is lifted for one repair_design, which gives the net its tree.
 set_repair_cells
-repair_design
+if {$corner eq "SS"} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 1 [get_ports scan_en]
+}
+
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-set after [timing_figures shift_after_repair $reports/8_hold_shift_after.rpt]
+set after [shift_figures shift_after_repair]
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${stage_out}_shift.rpt
 
-write_figures $reports/8_hold_shift_metrics.txt [concat [lmap {k v} $before {list before_$k $v}] $after]
-write_stage 8_hold
+write_figures $reports/${stage_out}_metrics.txt [concat [lmap {k v} $before {list before_$k $v}] $after]
+write_stage $stage_out

@@ -23,6 +23,36 @@ proc shift_figures {tag} {
   utl::report [format "Timing %s at %s: worst setup %.1f ps, worst hold %.1f ps" $tag $::corner $setup $hold]
   return [list setup_ps [format %.1f $setup] hold_ps [format %.1f $hold]]
 }
+
+# SCAN OUTPUTS
+# In func the last flop of a chain is a functional flop, often without reset,
+# so scan_out would show unknown data after reset. Each scan_out is ANDed with
+# scan_mode ahead of its port buffer, which holds it low in func as in the RTL.
+if {$corner eq "SS"} {
+  set block [ord::get_db_block]
+  set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set scan_mode_net [[$block findBTerm scan_mode] getNet]
+  for {set chain 0} {$chain < 12} {incr chain} {
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+    set buffer_input [$port_buffer findITerm A]
+    set chain_net [$buffer_input getNet]
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect $scan_mode_net
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $gated_net
+    $buffer_input disconnect
+    $buffer_input connect $gated_net
+    lassign [$port_buffer getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set before [shift_figures shift_before_repair]
 
 # SCAN ENABLE TREE

@@ -155,6 +155,12 @@ signoff: gds
 	done; \
 	tail -1 $(REPORT_DIR)/signoff.log; exit $$status
 
+own_scan: $(BUILD_DIR)/final.odb
+	python3 tests/gate/scan_shift.py $(BUILD_DIR)/final.v $(BUILD_DIR)/6_scan_chains.txt $(OWN_OUT)/scan_shift
+
+own_reset: $(BUILD_DIR)/final.odb
+	python3 tests/gate/reset_xcheck.py $(BUILD_DIR)/final.v $(OWN_OUT)/reset_xcheck
+
 own_slvt: $(BUILD_DIR)/final.odb
 	python3 scripts/slvt_share.py $< | tee $(REPORT_DIR)/final_slvt.txt
 

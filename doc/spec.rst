@@ -697,7 +697,8 @@ stream skid buffers and the pass sequencer's wake logic stay clocked, together w
 or a clear is pending. The SRAM clock pins sit behind the busy gates of the window
 and the front end, because the fakeram views charge 1.345 pJ on every clock edge
 whatever ``ce_in`` does (about 34 mW if left running). The wrapper ``clock_gate`` uses
-``ICGx1_ASAP7_75t_L``, with ``scan_en`` on its test enable.
+``ICGx1_ASAP7_75t_L``, with ``scan_en`` on its test enable. The layout flow lifts,
+clones and resizes the gates (see Clock tree).
 
 Modes and scan
 ~~~~~~~~~~~~~~
@@ -724,6 +725,15 @@ The block has full scan in 12 chains, balanced to within one flop. The reset
 synchronizer flops have asynchronous reset and are left out of the chains. A chain
 that passes from ``ring_clk`` flops to ``clk`` flops does so through a lockup latch.
 In func the scan ports carry specific exceptions, each with its written reason.
+
+The flow stitches the chains after placement in the order of a Hilbert curve over the
+core, ``ring_clk`` flops first, so that each link runs between neighbours. Chain 0
+takes the 731 ``ring_clk`` flops and then a lockup latch (``DLLx1``, open while
+``ring_clk`` is low) before its ``clk`` flops. No chain ends on the first stage of a
+synchronizer. Every scan flop is an ``SDFH`` with only ``QN``, so each flop inverts the
+chain's data. Each ``scan_out`` passes an AND with ``scan_mode``, which holds it low
+outside shift mode as the RTL's tie-off does. The chain order is written to
+``build/emei_rpt/6_scan_chains.txt`` for the shift simulation.
 
 After shifting, the handshake flops hold scan data, so both resets must be applied,
 each for at least its minimum length, before functional operation resumes. A capture
@@ -800,12 +810,29 @@ whole 3% static IR-drop limit at its M9 pins, with 6 mW for each 256x128 macro a
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the middle of the south edge and the tree's root is at the centre.
-Port registers sit behind the same depth of clock gating as the rest of the design,
-so that they arrive near the mean clock arrival that the port budgets count from.
-Their skew is checked after the tree is built, against the sign-off window of 5% of
-the period (47 ps). The SRAM clock pins (25 fF each, about 50 flop clock pins) join
-the tree after it is built.
+``clk`` enters at the middle of the south edge and the tree's root buffer stands near
+the centre. Port registers sit behind the same depth of clock gating as the rest of the
+design, so that they arrive near the mean clock arrival that the port budgets count
+from. Their skew is checked after the tree is built, against the sign-off window of 5%
+of the period (47 ps).
+
+Synthesis maps each enable to one gate, and some gates clock over a thousand
+registers spread over the whole core, while the window and front-end busy gates feed
+further gates below them. Before the tree is built, the flow changes the gating
+structure in two ways that leave every gated clock unchanged:
+
+- A gate clocked from another gate's output takes the upper gate's clock instead, with
+  the AND of both enables on its enable. Both latches are open in the same phase and
+  share ``scan_en``, so the product is the same, and every register ends up exactly one
+  gate below the root.
+- A gate with more than 64 sinks is split by location into clones of about 64 sinks,
+  each on the same enable and test enable, placed at its sinks' centre.
+
+Every gate then takes ``ICGx4_ASAP7_75t_SL``. The tree is built from SLVT buffers
+without balancing the gates' subtrees against each other, which gave the tighter spread
+of register latencies. The SRAM clock pins (25 fF each, about 50 flop clock pins) are
+held out of the build and are then connected to the nearest leaf net of their own gated
+clock.
 
 The block is flat, so timing across a hierarchy does not apply.
 

@@ -161,6 +161,9 @@ own_scan: $(BUILD_DIR)/final.odb
 own_reset: $(BUILD_DIR)/final.odb
 	python3 tests/gate/reset_xcheck.py $(BUILD_DIR)/final.v $(OWN_OUT)/reset_xcheck
 
+own_power: $(BUILD_DIR)/final.odb
+	POWER_WORK=$(OWN_OUT)/power_work tests/power/run.sh $(BUILD_DIR)/final.v $(OWN_OUT)/power
+
 own_slvt: $(BUILD_DIR)/final.odb
 	python3 scripts/slvt_share.py $< | tee $(REPORT_DIR)/final_slvt.txt
 

@@ -6,6 +6,23 @@ set ::clock_tree_built 1
 load_sdc $::env(FUNC_SDC)
 set block [ord::get_db_block]
 
+# NET NAMES
+# The gate clones and joint enables made in the clock-tree stage share their
+# names with their output nets, which makes the written netlist unreadable for
+# Yosys. Such nets take a suffix.
+set instance_names {}
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+utl::report "Nets renamed apart from instances: $renamed"
+
 # FINAL VIEWS
 # The database, DEF and netlist are written before extraction.
 write_db $build/final.odb

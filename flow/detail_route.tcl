@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 
 # DETAILED ROUTE
 # On the global route's guides, M2 to M7.
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -output_drc $reports/10_route_drc.rpt -verbose 1
+set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
+detailed_route -output_drc $reports/10_route_drc.rpt -verbose 1
 
 # FILL
 # Filler cells close the rows; they carry only the supply rails.

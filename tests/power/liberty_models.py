@@ -264,9 +264,12 @@ def main():
     parser.add_argument('output')
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--macro', nargs='*', default=[], help='cells modelled elsewhere')
+    parser.add_argument('--also', nargs='*', default=[], help='cells that the RTL instantiates')
     options = parser.parse_args()
 
     used = netlist_cells(options.netlist)
+    for kind in options.also:
+        used[kind] = True
     cells = {}
     for path in options.liberty:
         for library in read_liberty(path).find('library'):

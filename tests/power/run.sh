@@ -40,7 +40,8 @@ for vt in LVT SLVT RVT; do
   done
 done
 python3 tests/power/liberty_models.py "$netlist" "$work/cell_models.v" --liberty $libraries \
-  --macro fakeram_256x128 fakeregfile_128x64 > "$out/models.log" || fail "cell models, see $out/models.log"
+  --macro fakeram_256x128 fakeregfile_128x64 --also ICGx1_ASAP7_75t_L \
+  > "$out/models.log" || fail "cell models, see $out/models.log"
 
 # BUILDS
 # The gate-level model is converted on one thread while the RTL bench is built and run on

@@ -144,16 +144,22 @@ port_skew: $(BUILD_DIR)/final.odb
 	CORNER=FF $(OPENROAD) scripts/port_skew.tcl > $(LOG_DIR)/port_skew_FF.log 2>&1 || (tail -5 $(LOG_DIR)/port_skew_FF.log; exit 1)
 	cat $(REPORT_DIR)/port_skew_SS.rpt $(REPORT_DIR)/port_skew_FF.rpt
 
-# The whole sign-off: every check of the configuration, then the project's own.
-# Each own check runs even when an earlier one fails, and the target fails if any did.
+# The whole sign-off: every check of the configuration, with the project's own
+# checks running beside it. Each own check runs even when another fails, its log
+# goes to the reports, and the target fails if any own check does.
 SIGNOFF_ARGS ?=
+OWN_CHECKS := own_slvt own_floorplan port_skew own_scan own_reset own_power
 signoff: gds
-	status=0; \
+	rm -f $(REPORT_DIR)/own_checks.txt
+	( for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > $(REPORT_DIR)/$$check.log 2>&1; \
+	    then echo "PASS $$check" >> $(REPORT_DIR)/own_checks.txt; \
+	    else echo "FAIL $$check" >> $(REPORT_DIR)/own_checks.txt; fi; \
+	  done ) & \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $(REPORT_DIR)/signoff.log; \
-	for check in own_slvt own_floorplan port_skew own_scan own_reset own_power; do \
-	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
-	done; \
-	tail -1 $(REPORT_DIR)/signoff.log; exit $$status
+	wait; \
+	cat $(REPORT_DIR)/own_checks.txt; tail -1 $(REPORT_DIR)/signoff.log; \
+	test $$(grep -c '^PASS' $(REPORT_DIR)/own_checks.txt) -eq $(words $(OWN_CHECKS))
 
 own_scan: $(BUILD_DIR)/final.odb
 	python3 tests/gate/scan_shift.py $(BUILD_DIR)/final.v $(BUILD_DIR)/6_scan_chains.txt $(OWN_OUT)/scan_shift

@@ -1,28 +1,95 @@
 # Port-register skew against the mean clock arrival, and the tree's insertion
 # delay, at one corner (env CORNER: SS or FF) on the final database.
-source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/strict_sdc.tcl
+source $::env(FLOW_DIR)/post_place.tcl
 
 set corner $::env(CORNER)
 set limit_ps [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 47.0}]
 read_db $build/final.odb
 read_corner_libraries $corner
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+load_sdc $::env(FUNC_SDC)
+# A database without wires (ESTIMATE=1) takes the placement estimate instead.
+if {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE)} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 
 # PORT REGISTERS
 # Registers that take a compute-clock input's data with no register between,
-# and registers that drive a compute-clock output.
-set inputs [get_ports {tpl_valid tpl_data[*] tpl_eol tpl_eop cur_valid cur_data[*] cur_eol cur_eop res_ready}]
-set outputs [get_ports {tpl_ready cur_ready res_valid res_data[*] res_last res_done_irq}]
-set registers {}
-foreach cell [all_fanout -from $inputs -endpoints_only -flat -only_cells] {
-  dict set registers [get_full_name $cell] 1
+# and registers that drive a compute-clock output, found by walking the netlist.
+set block [ord::get_db_block]
+proc is_register {inst} {
+  expr {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]}
 }
-foreach cell [all_fanin -to $outputs -startpoints_only -flat -only_cells] {
-  dict set registers [get_full_name $cell] 1
+
+set registers {}
+set visited {}
+set frontier {}
+foreach name {tpl_valid tpl_data tpl_eol tpl_eop cur_valid cur_data cur_eol cur_eop res_ready} {
+  foreach bterm [$block getBTerms] {
+    if {[regsub {\[[0-9]+\]$} [$bterm getName] {}] eq $name} {
+      lappend frontier [$bterm getNet]
+    }
+  }
+}
+while {[llength $frontier]} {
+  set net [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  if {[dict exists $visited [$net getId]]} {
+    continue
+  }
+  dict set visited [$net getId] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      dict set registers [$inst getName] 1
+    } elseif {![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+}
+
+set visited {}
+set frontier {}
+foreach name {tpl_ready cur_ready res_valid res_data res_last res_done_irq} {
+  foreach bterm [$block getBTerms] {
+    if {[regsub {\[[0-9]+\]$} [$bterm getName] {}] eq $name} {
+      lappend frontier [$bterm getNet]
+    }
+  }
+}
+while {[llength $frontier]} {
+  set net [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  if {[dict exists $visited [$net getId]]} {
+    continue
+  }
+  dict set visited [$net getId] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      dict set registers [$inst getName] 1
+    } elseif {![[$inst getMaster] isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ni {POWER GROUND}} {
+          lappend frontier [$input getNet]
+        }
+      }
+    }
+  }
 }
 
 # ARRIVALS
@@ -33,7 +100,7 @@ set worst 0.0
 set worst_name ""
 set counted 0
 dict for {name _} $registers {
-  set clock_pin [get_pins -quiet $name/CLK]
+  set clock_pin [get_pins -quiet [string map {\\ {}} $name]/CLK]
   if {![llength $clock_pin]} {
     continue
   }

@@ -99,6 +99,7 @@ set high -inf
 set worst 0.0
 set worst_name ""
 set counted 0
+set outside 0
 dict for {name _} $registers {
   set clock_pin [get_pins -quiet [string map {\\ {}} $name]/CLK]
   if {![llength $clock_pin]} {
@@ -107,6 +108,9 @@ dict for {name _} $registers {
   set arrival [get_property $clock_pin arrival_max_rise]
   set low [expr {min($low, $arrival)}]
   set high [expr {max($high, $arrival)}]
+  if {abs($arrival - $mean) > $limit_ps} {
+    incr outside
+  }
   if {abs($arrival - $mean) > $worst} {
     set worst [expr {abs($arrival - $mean)}]
     set worst_name $name
@@ -127,7 +131,7 @@ foreach pin [sta::all_registers -clock_pins] {
 set report [open $reports/port_skew_$corner.rpt w]
 puts $report [format "corner %s\nregisters_insertion_ps %.1f to %.1f\nmean_arrival_ps %.1f" $corner $all_low $all_high $mean]
 puts $report [format "port_registers %d\nport_registers_arrival_ps %.1f to %.1f" $counted $low $high]
-puts $report [format "port_skew_ps %.1f (%s)\nlimit_ps %.1f" $worst $worst_name $limit_ps]
+puts $report [format "port_skew_ps %.1f (%s)\nlimit_ps %.1f\nport_registers_outside %d" $worst $worst_name $limit_ps $outside]
 close $report
 if {$counted == 0} {
   utl::error FLW 60 "No port registers found"

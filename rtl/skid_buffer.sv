@@ -100,12 +100,19 @@ module skid_buffer #(
       end
     end
 
+    // The output word is reset as well, so that no bit at the port is unknown
+    // after reset.
     always_ff @(posedge clk) begin
-      if (main_free && skid_valid) begin
+      if (!rst_sync_n) begin
+        main_data <= '0;
+      end else if (main_free && skid_valid) begin
         main_data <= skid_data;
       end else if (main_free && in_fire) begin
         main_data <= in_data;
       end
+    end
+
+    always_ff @(posedge clk) begin
       if (!main_free && in_fire) begin
         skid_data <= in_data;
       end

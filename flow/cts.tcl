@@ -42,7 +42,7 @@ while {$moved} {
     set joint [odb::dbInst_create $block $and_master "[$inst getName]_joint_enable"]
     [$joint findITerm A] connect $own_enable
     [$joint findITerm B] connect [[$upper findITerm ENA] getNet]
-    set joint_net [odb::dbNet_create $block "[$inst getName]_joint_enable"]
+    set joint_net [odb::dbNet_create $block "[$inst getName]_joint_enable_net"]
     [$joint findITerm Y] connect $joint_net
     $enable_pin disconnect
     $enable_pin connect $joint_net
@@ -146,7 +146,7 @@ proc split_gate {gate} {
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [dict get $nets $pin]
     }
-    set net [odb::dbNet_create $block "[$gate getName]_clone_$j"]
+    set net [odb::dbNet_create $block "[$gate getName]_clone_${j}_clock"]
     $net setSigType CLOCK
     [$clone findITerm GCLK] connect $net
     lappend clones $clone
@@ -320,5 +320,5 @@ check_placement -verbose
 estimate_parasitics -placement
 set after [timing_figures after_repair $reports/7_cts_after_repair.rpt]
 
-write_figures $reports/7_cts_metrics.txt [concat [lmap {k v} $before {list before_$k $v}] $after]
+write_figures $reports/7_cts_metrics.txt [concat {*}[lmap {k v} $before {list before_$k $v}] $after]
 write_stage 7_cts

@@ -32,5 +32,5 @@ estimate_parasitics -global_routing
 set after [timing_figures grt_after_repair $reports/9_grt_after_repair.rpt]
 
 check_antennas -report_file $reports/9_grt_antenna.rpt
-write_figures $reports/9_grt_metrics.txt [concat [lmap {k v} $before {list before_$k $v}] $after]
+write_figures $reports/9_grt_metrics.txt [concat {*}[lmap {k v} $before {list before_$k $v}] $after]
 write_stage 9_grt

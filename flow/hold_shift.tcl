@@ -72,5 +72,5 @@ estimate_parasitics -placement
 set after [shift_figures shift_after_repair]
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${stage_out}_shift.rpt
 
-write_figures $reports/${stage_out}_metrics.txt [concat [lmap {k v} $before {list before_$k $v}] $after]
+write_figures $reports/${stage_out}_metrics.txt [concat {*}[lmap {k v} $before {list before_$k $v}] $after]
 write_stage $stage_out

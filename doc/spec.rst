@@ -1038,10 +1038,54 @@ cycles is turnaround. Idle power is taken over a stretch with no pass running. B
 use the testbench's activity.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit f6ebbba, the RTL of layout run 007, with STRIPS = 2. The
+outline was sized from that run's synthesized netlist (24,982 um\ :sup:`2` of cells
+and macros) at 46% starting utilization and 1.6:1, and is frozen with the RTL. The
+margin between die and core is 4.32 um on every side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 18
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um\ :sup:`2`)
+   * - Die
+     - 303.264
+     - 192.780
+     - 58,463
+   * - Core
+     - 294.624
+     - 184.140
+     - 54,252
+
+A later RTL change needs a reason from a report, a review or a failing test, and is
+listed here with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Change
+     - Reason
+     - In a layout run
+   * - The output word of ``skid_buffer`` with the port on its output is reset with
+       the synchronized reset.
+     - The four-state reset simulation of run 007 finds ``res_last`` unknown after
+       reset, because the output register of the result skid buffer had no reset. With
+       the change it passes on the synthesized netlist.
+     - not yet
+
+
 Not yet measured
 ----------------
 
-No figure in this document has been measured on the project's own netlist or layout
-yet. Open are the cell count per unit and STRIPS confirmation, the outline, the
-turnaround and ``cycles_per_kpixel`` from the bench, timing at SS and FF, the port-register skew, the SLVT share, static IR
-drop, and the idle and full-load power.
+Layout run 007 has measured the cell counts, the outline, the throughput and
+turnaround from the bench, the SLVT share, timing at SS and FF after global routing
+with estimated wires, the port-register skew and the idle and full-load power on
+estimated wires. The routed layout is still open, and with it extracted timing,
+static IR drop and the power on extracted wires.

@@ -13,3 +13,12 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 005,4551322,89b2848,global placement without timing after repair,-143.1,-5489.2,23.2,,,26489,97624,setup not met: timing-driven placement kept
 006,4551322,89b2848 without ABC buffering,global placement before repair,-151.1,-8570.8,23.0,,,,,synthesized 89395 cells; ABC buffering kept after this run
 006,4551322,89b2848 without ABC buffering,global placement after repair,5.2,0.0,23.2,,,26300,95491,utilization 49.3%; no gain in placed cells or area
+007,f6ebbba,5564428 to 82152b0,synthesis,,,,,,,95821,flat netlist; SLVT 10.5%
+007,f6ebbba,5564428 to 82152b0,global placement before repair,-76.6,-2049.4,23.3,,,,,ideal clocks at SS
+007,f6ebbba,5564428 to 82152b0,global placement after repair,9.1,0.0,23.5,,,26424,97533,utilization 48.7%; SLVT 5.5%
+007,f6ebbba,5564428 to 82152b0,clock tree before repair,-798.4,-102544.0,-108.7,,,,,hold -87.6 ps at FF; 102 gates lifted and 154 clones
+007,f6ebbba,5564428 to 82152b0,clock tree after repair,-2.8,-6.7,-24.7,,,,,hold is the worst over SS and FF
+007,f6ebbba,5564428 to 82152b0,shift-mode hold after repair,,,9.6,,,,,SS; +10.0 ps at FF
+007,f6ebbba,5564428 to 82152b0,global route before repair,-128.5,-7409.0,-89.5,0,,,,
+007,f6ebbba,5564428 to 82152b0,global route after repair,-1.5,-1.5,10.0,0,,,109850,hold is the worst over SS and FF; SLVT 8.5%
+007,f6ebbba,5564428 to 82152b0,detailed route,,,,,30530,,,stopped at 40% of the second pass (22451 violations)

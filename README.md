@@ -36,8 +36,8 @@ there is no routed layout, GDS or sign-off of one yet. The figures below come fr
 | Placed cells | planned 52,000 (ceiling 104,000 synthesized) | 95,821 synthesized, 97,533 placed, 109,850 after the tree and repairs | run 007 | open: over plan, synthesized count under the ceiling |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | `signoff --only mutants` at e3bf9e0 | met, survivors listed in `tb/README.md` |
 | Coverage | 90% lines and branches | 99.53% lines, 99.06% branches | `signoff --only coverage` at b55515a | met, in CI |
-| Logic checks on the final netlist | pass | structure, crossings, equiv and gatesim pass; rtl fails (array register names) | `signoff --only` on the run 007 database after shift-mode hold | open: rtl |
-| Routing, antenna, DRC, LVS, extracted timing, IR drop, sign-off power | as locked | not run on a routed layout | | open |
+| Whole sign-off, global-route database with fill | SIGNOFF PASS | SIGNOFF FAIL: 14 checks pass (design, bench, coverage, mutants, size, structure, crossings, equiv, gatesim, placement, macros, grid, drc, goals); rtl fails (array register names); routing and lvs fail and the extracting checks stop, as there are no detailed routes | `signoff run` on run 007, `runs/007_signoff_global_route.txt` | open |
+| Routing, LVS, extracted timing, IR drop, sign-off power | as locked | not run on a routed layout | | open |
 
 ## What is closed and what is open
 
@@ -64,7 +64,8 @@ Open (each listed in `signoff/pending`):
   them (routing, antenna, DRC, LVS, parasitics, extracted timing in both modes at both
   corners, electrical, clocks, power and IR drop) follow it.
 - `make signoff` has not yet run to a verdict on a routed design. A whole sign-off run
-  on the global-route database with fill (no detailed routes) is recorded in run 007.
+  on the global-route database with fill (no detailed routes) is recorded in run 007:
+  SIGNOFF FAIL with 14 checks passed, DRC among them on the placed cells, grid and fill.
 - Port-register skew: the port registers reach from 187 to 407 ps at SS against a mean
   of 356 ps, because the always-open stream gate's own registers sit high in the tree
   and the SRAM clock pins load some leaves.

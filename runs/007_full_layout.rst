@@ -91,8 +91,57 @@ with 22,451 violations, and it was stopped there, because the passes still to co
 would not have ended in the time left for the run. A 16 GB swap file was added to the
 machine during the first pass, when the router's memory came within 10 GB of the
 48 GB. Global routing had left every layer at 35% or less (M2 35%, M3 23%, M4 22%,
-M6 14%, M5 and M7 under 4%), so the violations do not come from congestion, and their
-kinds are not yet read. 720 clock nets carry the tree's non-default rule.
+M6 14%, M5 and M7 under 4%), so the violations do not come from overall congestion.
+720 clock nets carry the tree's non-default rule.
+
+A repeat of the first pass alone on 8 threads (78 minutes) gave the same 30,530
+violations and its table by layer. Most lie on M2, where the cells' pins are reached
+and the M2 supply rails run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - M2
+     - M3
+     - M4
+     - Other layers
+   * - eolKeepOut
+     - 9,915
+     - 915
+     - 529
+     - 66
+   * - Recheck
+     - 5,260
+     - 3,212
+     - 631
+     - 106
+   * - Short
+     - 2,970
+     - 463
+     - 332
+     - 177 (vias and M5, M6)
+   * - EOL
+     - 1,894
+     - 267
+     - 122
+     - 20
+   * - Metal spacing
+     - 765
+     - 1,565
+     - 518
+     - 277 (M1 179)
+   * - Cut spacing
+     -
+     -
+     -
+     - 526 (V3 315, V4 193)
+
+The wire sits low: 220 mm on M2, 227 mm on M3, 176 mm on M4, 75 mm on M6, and only
+22 mm on M5 and 0.4 mm on M7. The next run should keep more of M2 back in global
+routing (an adjustment near 0.5 against the flat 0.25 used here) and less of M5 to M7,
+so that the router lifts wire off the pin layer, and judge the change at global route
+by the layer usage before starting the detailed router.
 
 Writing the fill for a trial final database showed a fault in the fill stage that the
 stopped run had not reached: fillers of the R flavour alone stop on the LVT rows

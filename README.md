@@ -59,7 +59,7 @@ Closed:
 Open (each listed in `signoff/pending`):
 - Detailed routing. In run 007 the first pass took 45 minutes on 12 threads and left
   30,530 violations, with a peak of 37.9 GB, and the second pass was stopped at 40%
-  (22,451 violations) because the run could not finish in the time left. 62% of the
+  (22,451 violations) because the run could not finish in the time left. 68% of the
   first pass's violations lie on M2, where global routing left most of the wire (M5
   and M7 carry under 4%), so the next run keeps more of M2 back in global routing. Fill, the routed GDS, and every check that needs
   them (routing, antenna, DRC, LVS, parasitics, extracted timing in both modes at both

@@ -11,7 +11,14 @@ set block [ord::get_db_block]
 # Signals on M2 to M7 and the clock tree on M4 to M7, where its wires were
 # estimated; M8 and M9 carry the SoC grid only.
 set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+# Capacity kept back per layer. With one figure of 0.25 on every layer (run
+# 007), global routing filled M2 to 35% and left M5 at 3.5% and M7 at 0.1%; the
+# detailed router's first pass then left 68% of its 30,530 violations on M2,
+# most of them end-of-line keep-outs beside the cells' pins. More is kept back
+# on M2 and M3, where the pins are reached, and less on M5 to M7.
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 100 -congestion_report_file $reports/9_grt_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

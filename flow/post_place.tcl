@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/strict_sdc.tcl
 source $::env(FLOW_DIR)/settings.tcl
 
 # Global-route capacity kept back on each signal layer.
-set routing_adjustment 0.25
+set grt_layer_adjustments {M2 0.55 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 
 # CORNERS
 # ss and ff, each with its own Liberty; the SRAM views exist only at the

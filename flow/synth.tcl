@@ -30,9 +30,15 @@ foreach lib $cell_libs {
 read_liberty -lib -overwrite {*}$cell_libs {*}$macro_libs
 
 # ELABORATION
-# Arrays stay registers. An inferred memory written under two gated clocks is
-# left unmapped by memory_map, and element names help the equivalence check.
-read_slang --top $top --keep-hierarchy --ignore-assertions --no-implicit-memories {*}$::env(RTL_FILES)
+# Arrays that the reader infers as memories are mapped to registers by
+# memory_map, which names each bit ARRAY[word][bit]: the names that the RTL
+# gets when it is read for the comparison with the final netlist. Read with
+# --no-implicit-memories (run 007), the same registers came out as ARRAY[bit]
+# with one flat index, and 1,053 registers of the RTL, nearly all in the
+# sampler's tag, store and queue arrays, found no partner in that comparison.
+# A memory that memory_map leaves unmapped stops synthesis at the check of the
+# mapped netlist below.
+read_slang --top $top --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # COARSE

@@ -293,16 +293,30 @@ foreach entry $sram_clocks {
   utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
 }
 
-# LEGALIZATION
-detailed_placement
-check_placement -verbose
-write_stage 7_cts_tree
-
 # TIMING WITH THE TREE
 # The SDC is read again with the tree built, so the port budgets take the
 # registers' mean clock arrival.
 set ::clock_tree_built 1
 load_sdc $::env(FUNC_SDC)
+
+# PORT-REGISTER ARRIVALS
+# Early port registers get clock buffers (flow/port_balance.tcl). BUFx2 LVT
+# adds about 20 ps at SS on a short clock net.
+source $::env(FLOW_DIR)/port_registers.tcl
+source $::env(FLOW_DIR)/port_balance.tcl
+set balanced {}
+foreach name [port_registers $block] {
+  if {![string match ICG* [[[$block findInst $name] getMaster] getName]]} {
+    lappend balanced $name
+  }
+}
+balance_port_registers $balanced BUFx2_ASAP7_75t_L 25.0 20.0 6
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+write_stage 7_cts_tree
+
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1 > $reports/7_cts_skew.rpt
 report_clock_skew -hold -digits 1 >> $reports/7_cts_skew.rpt

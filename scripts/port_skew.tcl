@@ -19,77 +19,13 @@ if {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE)} {
 
 # PORT REGISTERS
 # Registers that take a compute-clock input's data with no register between,
-# and registers that drive a compute-clock output, found by walking the netlist.
+# and registers that drive a compute-clock output (flow/port_registers.tcl),
+# clock gates among them.
+source $::env(FLOW_DIR)/port_registers.tcl
 set block [ord::get_db_block]
-proc is_register {inst} {
-  expr {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]}
-}
-
 set registers {}
-set visited {}
-set frontier {}
-foreach name {tpl_valid tpl_data tpl_eol tpl_eop cur_valid cur_data cur_eol cur_eop res_ready} {
-  foreach bterm [$block getBTerms] {
-    if {[regsub {\[[0-9]+\]$} [$bterm getName] {}] eq $name} {
-      lappend frontier [$bterm getNet]
-    }
-  }
-}
-while {[llength $frontier]} {
-  set net [lindex $frontier end]
-  set frontier [lrange $frontier 0 end-1]
-  if {[dict exists $visited [$net getId]]} {
-    continue
-  }
-  dict set visited [$net getId] 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      dict set registers [$inst getName] 1
-    } elseif {![[$inst getMaster] isBlock]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend frontier [$output getNet]
-        }
-      }
-    }
-  }
-}
-
-set visited {}
-set frontier {}
-foreach name {tpl_ready cur_ready res_valid res_data res_last res_done_irq} {
-  foreach bterm [$block getBTerms] {
-    if {[regsub {\[[0-9]+\]$} [$bterm getName] {}] eq $name} {
-      lappend frontier [$bterm getNet]
-    }
-  }
-}
-while {[llength $frontier]} {
-  set net [lindex $frontier end]
-  set frontier [lrange $frontier 0 end-1]
-  if {[dict exists $visited [$net getId]]} {
-    continue
-  }
-  dict set visited [$net getId] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      dict set registers [$inst getName] 1
-    } elseif {![[$inst getMaster] isBlock]} {
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ni {POWER GROUND}} {
-          lappend frontier [$input getNet]
-        }
-      }
-    }
-  }
+foreach name [port_registers $block] {
+  dict set registers $name 1
 }
 
 # ARRIVALS

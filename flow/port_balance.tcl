@@ -5,7 +5,8 @@
 # 007 the port registers behind the always-open stream gates were clocked from
 # 187 ps against a mean of 356 ps at SS. Each group of early port registers on
 # one clock net gets a chain of buffers on its clock pins, placed at the
-# group's centre, until its mean arrival is within the target of the mean.
+# group's centre, until its mean arrival is within the target of the mean at
+# the slow corner (arrivals are the latest over the loaded corners).
 # A chain gets about one buffer for each step of its shortfall, and the rounds
 # correct what the estimate missed. Late port registers cannot be moved
 # earlier here and are only reported.
@@ -18,7 +19,7 @@ proc balance_port_registers {registers buffer_cell target_ps step_ps rounds} {
   set inserted 0
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
-    set mean [mean_clock_arrival clk]
+    set mean [mean_clock_arrival clk ss]
     # Early registers grouped by the net on their clock pin.
     set groups {}
     set low inf

@@ -834,6 +834,18 @@ of register latencies. The SRAM clock pins (25 fF each, about 50 flop clock pins
 held out of the build and are then connected to the nearest leaf net of their own gated
 clock.
 
+The tree builder balances only inside each gate's subtree, so registers behind the
+always-open stream gates, and a few others near the root, come out early: in run 007
+the port registers reached from 187 ps against a mean arrival of 316 ps at SS right
+after the tree. After the SRAM pins are hung, the flow finds the port registers by
+walking the netlist from the compute-clock ports (``flow/port_registers.tcl``), groups
+the early ones by the net on their clock pin, and gives each group a chain of
+``BUFx2_ASAP7_75t_L`` on its clock pins, placed at the group's centre, until each
+group lies within 25 ps of the mean at SS (``flow/port_balance.tcl``). Clock gates on
+port paths are left out, since a buffer ahead of a gate delays every register below
+it. Late port registers cannot be moved earlier by this step; they are counted in the
+stage log.
+
 The block is flat, so timing across a hierarchy does not apply.
 
 

@@ -26,15 +26,18 @@ set before [timing_figures grt_before_repair $reports/9_grt_before_repair.rpt]
 
 # REPAIR ON GLOBAL ROUTES
 # What the routes' parasitics show beyond the placement estimate is repaired
-# here, with the changed nets routed again incrementally.
+# here. Routing the changed nets incrementally stopped run 008 in its first
+# setup move (GRT-0228, an edge usage of 65535, an underflow), so the whole
+# design is routed again after the repair instead. The repaired database is
+# written first.
 set_repair_cells
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/9_grt_congestion_after.rpt
+write_stage 9_grt_repaired
+global_route -congestion_iterations 100 -congestion_report_file $reports/9_grt_congestion_after.rpt -verbose
 estimate_parasitics -global_routing
 set after [timing_figures grt_after_repair $reports/9_grt_after_repair.rpt]
 

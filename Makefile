@@ -77,9 +77,13 @@ $(BUILD_DIR)/6_stitch.odb: $(BUILD_DIR)/5_place.odb flow/scan_stitch.tcl flow/co
 	$(OPENROAD) flow/scan_stitch.tcl > $(LOG_DIR)/6_stitch.log 2>&1 || (tail -20 $(LOG_DIR)/6_stitch.log; exit 1)
 	cat $(REPORT_DIR)/6_scan_chains.txt
 
-$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/6_stitch.odb flow/cts.tcl flow/port_registers.tcl flow/port_balance.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+$(BUILD_DIR)/7_cts_tree.odb: $(BUILD_DIR)/6_stitch.odb flow/cts.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
 	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/7_cts.log 2>&1 || (tail -20 $(LOG_DIR)/7_cts.log; exit 1)
-	grep "^Timing\|Clock gate clones" $(LOG_DIR)/7_cts.log
+	grep "Clock gate clones" $(LOG_DIR)/7_cts.log
+
+$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts_tree.odb flow/cts_repair.tcl flow/port_registers.tcl flow/port_balance.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+	$(OPENROAD) flow/cts_repair.tcl > $(LOG_DIR)/7_cts_repair.log 2>&1 || (tail -20 $(LOG_DIR)/7_cts_repair.log; exit 1)
+	grep "^Timing\|^Port registers" $(LOG_DIR)/7_cts_repair.log
 
 $(BUILD_DIR)/8_hold_ss.odb: $(BUILD_DIR)/7_cts.odb flow/hold_shift.tcl $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
 	CORNER=SS $(OPENROAD) flow/hold_shift.tcl > $(LOG_DIR)/8_hold_ss.log 2>&1 || (tail -20 $(LOG_DIR)/8_hold_ss.log; exit 1)

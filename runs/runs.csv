@@ -22,3 +22,11 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 007,f6ebbba,5564428 to 82152b0,global route before repair,-128.5,-7409.0,-89.5,0,,,,
 007,f6ebbba,5564428 to 82152b0,global route after repair,-1.5,-1.5,10.0,0,,,109850,hold is the worst over SS and FF; SLVT 8.5%
 007,f6ebbba,5564428 to 82152b0,detailed route,,,,,30530,,,stopped at 40% of the second pass (22451 violations)
+008,7edd933,936c124 to d694246,synthesis,,,,,,,95174,arrays named ARRAY[word][bit] by memory_map; SLVT 12.2%
+008,7edd933,936c124 to d694246,global placement before repair,-9.6,-39.7,23.1,,,,,ideal clocks at SS
+008,7edd933,936c124 to d694246,global placement after repair,9.8,0.0,23.2,,,26260,95398,area is cells plus macros; SLVT 7.3%
+008,7edd933,936c124 to d694246,clock tree before repair,-926.5,-108539.0,-116.7,,,,,hold -89.6 ps at FF; 6 port-register clock buffers
+008,7edd933,936c124 to d694246,clock tree after repair,-4.7,-4.7,-30.8,,,,,hold is the worst over SS and FF
+008,7edd933,936c124 to d694246,shift-mode hold after repair,,,9.7,,,,,SS; +9.9 ps at FF
+008,7edd933,936c124 to d694246,global route before repair,-167.3,-7021.6,-82.9,0,,,,layer adjustments M2 0.55 M3 0.40 M4 0.25 M5-M7 0.15
+008,7edd933,936c124 to d694246,global route after repair,-7.6,-16.1,4.9,0,,,,hold is the worst over SS and FF; whole design routed again after repair

@@ -1,0 +1,103 @@
+Run 008: the full design from synthesis to the routed layout
+============================================================
+
+The RTL of commit 7edd933 (the frozen RTL with the reset of the result skid buffer's
+output word) taken from synthesis to detailed routing, in a clean clone. The clone
+started at commit 936c124 and was brought forward with ``git pull`` three times, each
+time touching only files of stages that had not yet run (the clock-tree stage twice,
+the global-route stage once), so make rebuilt nothing that had been built. The last
+flow commit in the run is d694246. Synthesis to global routing ran on 8 threads and
+detailed routing on 14.
+
+Changes against run 007
+-----------------------
+
+- Synthesis reads the RTL without ``--no-implicit-memories``, so the arrays that the
+  reader infers as memories are mapped by ``memory_map`` and their registers are named
+  ``ARRAY[word][bit]``, as the RTL reader names them for the comparison with the RTL.
+  On the RTL of 7edd933 the register names of the sampler's store, tag and queue
+  arrays then equal the reader's, and no memory cell is left.
+- Global routing keeps 0.55 of M2 back, 0.40 of M3, 0.25 of M4 and 0.15 of M5 to M7,
+  against 0.25 on every layer in run 007.
+- After the tree, early port registers get clock buffers (``flow/port_balance.tcl``).
+- The repair after global routing is followed by a whole new global route instead of
+  an incremental one (see below).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at SS / FF (ps)
+     - Cells
+     - Note
+   * - Synthesis
+     -
+     -
+     - 95,174
+     - SLVT 12.2%
+   * - Placement, before / after repair
+     - -9.6 / +9.8
+     - +23.2 (ideal clocks)
+     - 95,398
+     - SLVT 7.3%, 7,006 taps
+   * - Scan stitching
+     -
+     -
+     -
+     - 12 chains of 1,370 flops, one lockup latch (chain 0)
+   * - Clock tree, before repair
+     - -926.5
+     - -116.7 / -89.6
+     -
+     - 102 gates lifted, 42 gates split into 154 clones, 6 port-register clock buffers
+   * - Clock tree, after repair
+     - -4.7
+     - +15.2 / -30.8
+     -
+     -
+   * - Shift-mode hold, SS then FF
+     - (shift)
+     - +9.7 / +9.9
+     -
+     - 817 and 1,478 hold buffers, ``scan_en`` tree of 707 buffers
+   * - Global route, before / after repair
+     - -167.3 / -7.6
+     - +22.0 / +4.9
+     -
+     - overflow 0, 891,371 um after repair, setup TNS -16.1 ps
+
+Global route
+------------
+
+With the new layer adjustments the demand on M2 fell from 427,240 to 285,117 (35% to
+42% of the smaller capacity), and M4 to M6 took the wire (M3 28%, M4 29%, M5 5%, M6
+15%); M7 stays nearly empty (0.06%). On run 007's hold database, the same global route
+gave 24,785 violations after the detailed router's first pass, against 30,530 with the
+flat adjustment: 19% fewer (a trial on 6 threads, stopped after that pass).
+
+The first global-route stage of this run stopped in the first move of the setup repair
+with GRT-0228 (a horizontal edge usage of 65,535 against a limit of 3,300: the
+incremental router's usage count went below zero). The stage now repairs on the
+global routes' parasitics, writes the repaired database and routes the whole design
+again; the repeat took 45 seconds of routing.
+
+Port-register arrivals
+----------------------
+
+The balancing ran inside the clock-tree session, after the SDC had been read a second
+time with the tree built. There it saw the port registers from 261.4 ps and gave three
+early groups six buffers. A fresh session on the same tree database, with the SDC read
+once, reads the registers behind the always-open stream gates at 182.9 ps: the
+balancing in the tree's session did not see them, and they stayed early. The port-
+register skew check on the global-route database with the placement estimate reads
+182.7 to 418.7 ps against a mean of 360.8 ps at SS (178.2 ps worst, 144 of 352
+outside 47 ps) and 117.3 to 306.8 ps against 257.6 ps at FF (140.3 ps).
+
+The stage has since been split (commit 6394ea7): the tree in one session, and the
+balancing and repair in a fresh one that reads the SDC once. On this run's tree
+database that session balances the port registers to 300.9 to 356.7 ps against a
+mean of 318.9 ps with 12 buffers. That flow has not yet been run through a layout.

@@ -69,6 +69,11 @@ Results
      - +22.0 / +4.9
      -
      - overflow 0, 891,371 um after repair, setup TNS -16.1 ps
+   * - Detailed route
+     -
+     -
+     -
+     - 0 violations after 7 passes, 698,453 um, 1,065,855 vias, 2 h 04 min on 14 threads
 
 Global route
 ------------
@@ -84,6 +89,17 @@ with GRT-0228 (a horizontal edge usage of 65,535 against a limit of 3,300: the
 incremental router's usage count went below zero). The stage now repairs on the
 global routes' parasitics, writes the repaired database and routes the whole design
 again; the repeat took 45 seconds of routing.
+
+Detailed route
+--------------
+
+The router ended with no violation after seven passes, in 2 h 04 min on 14 threads
+(pin access 4.7 min), at a peak of 42.0 GB with a 16 GB swap file on the 48 GB
+machine. Violations after each pass: 24,015, 2,749, 1,612, 40, 2, 2 and 0. Run 007's
+first pass had left 30,530, and its second pass was at 22,451 when it was stopped.
+Wire by layer: M2 155.8 mm, M3 205.9 mm, M4 206.9 mm, M5 37.3 mm, M6 92.1 mm, M7
+0.4 mm (run 007's first pass: 220, 227, 176, 22, 75 and 0.4 mm). The antenna check
+after fill found no violation.
 
 Port-register arrivals
 ----------------------

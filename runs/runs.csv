@@ -30,3 +30,4 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 008,7edd933,936c124 to d694246,shift-mode hold after repair,,,9.7,,,,,SS; +9.9 ps at FF
 008,7edd933,936c124 to d694246,global route before repair,-167.3,-7021.6,-82.9,0,,,,layer adjustments M2 0.55 M3 0.40 M4 0.25 M5-M7 0.15
 008,7edd933,936c124 to d694246,global route after repair,-7.6,-16.1,4.9,0,,,,hold is the worst over SS and FF; whole design routed again after repair
+008,7edd933,936c124 to d694246,detailed route,,,,,0,,,7 passes (24015 2749 1612 40 2 2 0); 698453 um; 14 threads 2 h 04 min; peak 42.0 GB

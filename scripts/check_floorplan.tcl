@@ -220,22 +220,42 @@ if {!$pin_misses} {
 }
 
 # SCAN FLOPS
-# Every flop is a scan flop, apart from the asynchronous reset synchronizers,
-# and every scan enable is driven by scan_en.
-set scan_net [[$block findBTerm scan_en] getNet]
+# Every flop is a scan flop, apart from the asynchronous reset synchronizers
+# and the lockup latches that stitching inserts (scan_lockup_*), and every scan
+# enable is driven by scan_en, directly or through the buffer tree that
+# shift-mode repair builds on it (the nets below scan_en through buffers only).
+set scan_nets {}
+set frontier [list [[$block findBTerm scan_en] getNet]]
+while {[llength $frontier]} {
+  set net [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  if {[dict exists $scan_nets $net]} {
+    continue
+  }
+  dict set scan_nets $net 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend frontier [[$inst findITerm Y] getNet]
+    }
+  }
+}
 set scan_flops 0
+set lockups 0
 set plain_flops {}
 set loose_enables 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^SDF[HL]x} $master]} {
     incr scan_flops
-    if {[[$inst findITerm SE] getNet] ne $scan_net} {
+    if {![dict exists $scan_nets [[$inst findITerm SE] getNet]]} {
       incr loose_enables
     }
+  } elseif {[regexp {^DLL} $master] && [string match scan_lockup_* [$inst getName]]} {
+    incr lockups
   } elseif {[regexp {^(DFF|DHL|DLL)} $master] && ![regexp {^DFFASRHQN} $master]} {
     lappend plain_flops [$inst getName]
-  } elseif {[regexp {^ICG} $master] && [[$inst findITerm SE] getNet] ne $scan_net} {
+  } elseif {[regexp {^ICG} $master] && ![dict exists $scan_nets [[$inst findITerm SE] getNet]]} {
     incr loose_enables
   }
 }
@@ -248,7 +268,7 @@ if {$loose_enables} {
 if {!$scan_flops} {
   miss "no scan flops"
 } elseif {![llength $plain_flops] && !$loose_enables} {
-  pass "$scan_flops scan flops, every SE on scan_en"
+  pass "$scan_flops scan flops and $lockups lockup latches, every SE on scan_en or its buffer tree"
 }
 
 # ROUTING LAYERS

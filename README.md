@@ -8,14 +8,19 @@ ASAP7 block, `emei_rpt`, with a 1.0625 GHz compute clock (941 ps at SS), a 100 M
 register ring and ten SRAM macros (eight `fakeram_256x128` window banks, two
 `fakeregfile_128x64` template line buffers).
 
-![Run 007 after global routing: cell outlines, macros and the M6 and M7 grid](runs/007_layout.png)
+![Run 008, routed and filled: cell outlines, macros and the M6 and M7 grid](runs/008_layout.png)
 
-The design is **not signed off**. The full-size design is stitched, clock-tree built, hold-repaired in
-both modes and globally routed with setup met at SS to within 1.5 ps and hold met at SS
-and FF (run 007). Detailed routing was started and stopped unfinished (see run 007), so
-there is no routed layout, GDS or sign-off of one yet. The figures below come from run
-007, whose RTL is the frozen RTL of commit f6ebbba and whose flow is that of commit
-82152b0, unless a row says otherwise.
+The design is **not signed off**. The full-size design of RTL 7edd933 is stitched,
+clock-tree built, hold-repaired in both modes, routed with no detailed-routing
+violation, filled and streamed to GDS (run 008), and `make signoff` has run the whole
+sign-off on it once (recorded in `runs/008_full_layout.rst` and `runs/signoff.csv`).
+SIGNOFF FAIL. In functional mode setup and hold are met at every corner on the
+extracted layout; shift-mode hold, clock-pin slew at the SRAM-loaded leaves, the
+slew at two joint-enable nets, two constraint findings, the rtl comparison and the
+port-register skew are open. The figures below come from run 008 (RTL 7edd933, flow
+commits 936c124 to d694246) unless a row says otherwise. Later commits change the
+clock-tree stage (6394ea7) and one own check, and have not yet been run through a
+layout.
 
 ## Targets and results
 
@@ -23,21 +28,25 @@ there is no routed layout, GDS or sign-off of one yet. The figures below come fr
 |---|---|---|---|---|
 | Throughput | 1,020 cycles per kpixel | 1,001 | bench `+test=workload` | met |
 | Pass turnaround | 1,024 cycles | 730 (frame end) | bench `+test=workload` | met |
-| Setup at SS, 941 ps | WNS >= 0 | -1.5 ps after global-route repair (TNS -1.5 ps), estimated wires | run 007 | open: no extracted timing |
-| Hold at SS and FF, func | >= 0 | +26.8 ps (SS), +10.0 ps (FF) after global-route repair | run 007 | open: no extracted timing |
-| Hold in shift mode | >= 0 | +9.6 ps (SS), +10.0 ps (FF) after repair | run 007 | open: no extracted timing |
-| Port-register skew | 47 ps from the mean arrival | 168.8 ps at SS (177 of 352 port registers outside), 133.0 ps at FF, placement-estimated wires | `scripts/port_skew.tcl` on the run 007 global-route database | missed |
-| Idle power at TT | at most 15% of full load | 13.3% (4.05 mW against 30.43 mW), placement-estimated wires | `tests/power/run.sh` on the run 007 global-route netlist | met on estimated wires |
-| Scan chains | 12, balanced within one flop | 12 chains of 1,369 or 1,370 flops, one lockup latch; shift simulation passes both polarities | `tests/gate/scan_shift.py` on the run 007 global-route netlist | met |
-| No unknown control output after reset | none | `res_last` unknown; every other control output known | `tests/gate/reset_xcheck.py` on the run 007 global-route netlist | missed in run 007; with the RTL fix (7edd933) the synthesized netlist passes, not yet in a layout |
-| SLVT share of cells | 25% | 10.5% synthesized, 5.5% placed, 8.5% after global route | run 007 | met |
-| Starting utilization, outline | 46%, 1.6:1 | 46.05%, core 294.624 x 184.140 um | run 007 | met, frozen |
-| Global-route overflow | 0 | 0 | run 007 | met |
-| Placed cells | planned 52,000 (ceiling 104,000 synthesized) | 95,821 synthesized, 97,533 placed, 109,850 after the tree and repairs | run 007 | open: over plan, synthesized count under the ceiling |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | `signoff --only mutants` at e3bf9e0 | met, survivors listed in `tb/README.md` |
-| Coverage | 90% lines and branches | 99.53% lines, 99.06% branches | `signoff --only coverage` at b55515a | met, in CI |
-| Whole sign-off, global-route database with fill | SIGNOFF PASS | SIGNOFF FAIL: 14 checks pass (design, bench, coverage, mutants, size, structure, crossings, equiv, gatesim, placement, macros, grid, drc, goals); rtl fails (array register names); routing and lvs fail and the extracting checks stop, as there are no detailed routes | `signoff run` on run 007, `runs/007_signoff_global_route.txt` | open |
-| Routing, LVS, extracted timing, IR drop, sign-off power | as locked | not run on a routed layout | | open |
+| Setup and hold, func, every corner, 941 ps | >= 0 | met at SS, TT and FF on the extracted layout | sign-off `slack`, run 008 | met |
+| Hold, shift, every corner | >= 0 | -12.1 ps at FF (123 of 34,466 endpoints), -0.6 ps at TT (4), `commit_set` to `cfg_compute` | sign-off `slack`, run 008 | missed |
+| Clock-pin slew at TT | 60 ps | 171.4 ps, 56 of 16,445 clock pins over (SRAM-loaded leaves) | sign-off `clocks`, run 008 | missed |
+| Signal slew | Liberty and SDC | 43 pins over at SS, worst 3.27 ns at the B pins of two joint-enable gates | sign-off `electrical`, run 008 | missed |
+| Port-register skew | 47 ps from the mean arrival | 51.3 ps at SS (4 of 352 outside, the worst a clock gate), extracted | `scripts/port_skew.tcl` on run 008's final database | missed |
+| Detailed routing | no violation | 0 after seven passes | run 008 | met |
+| LVS, DRC, antenna, fill | as locked | pass (LVS traces metal and vias to the cells' pins: the kit has no LVS deck) | sign-off `lvs`, `drc`, run 008 | met |
+| Static IR drop at 3% | 3% | passes, with the SRAM powers of the specification | sign-off `ir`, run 008 | met |
+| Idle power at TT | at most 15% of full load | 13.1% (full load 30.64 mW), wires estimated from the final placement; sign-off `power` passes | `tests/power/run.sh` on run 008's final netlist | met |
+| Scan chains | 12, balanced within one flop | 12 chains of 1,370 flops, one lockup latch; shift simulation passes both polarities | `tests/gate/scan_shift.py` on run 008's final netlist | met |
+| No unknown control output after reset | none | none (3,171 `clk` and 301 `ring_clk` cycles) | `tests/gate/reset_xcheck.py` on run 008's final netlist | met |
+| SLVT share of cells | 25% | 12.2% synthesized, 7.3% placed | run 008 | met |
+| Starting utilization, outline | 46%, 1.6:1 | 45.98%, core 294.624 x 184.140 um | `scripts/check_floorplan.tcl` on run 008's final database | met, frozen |
+| Global-route overflow | 0 | 0 | run 008 | met |
+| Placed cells | planned 52,000 (ceiling 104,000 synthesized) | 95,174 synthesized, 95,398 placed | run 008 | open: over plan, synthesized count under the ceiling |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | sign-off `mutants`, run 008 | met, survivors listed in `tb/README.md` |
+| Coverage | 90% lines and branches | 99.53% lines, 99.06% branches | sign-off `coverage` | met, in CI |
+| RTL against final netlist | match | 1,022 of 16,722 registers' next states differ (global-route netlist) | sign-off `rtl` | missed |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL | `make signoff`, run 008 | open |
 
 ## What is closed and what is open
 
@@ -45,45 +54,44 @@ Closed:
 - Specification, interface, integration notes and the design-review table (`doc/`).
 - Bit-exact reference model and nine generated test cases (`model/`, `tests/cases/`).
 - Full RTL at STRIPS = 2 (`rtl/`), frozen at f6ebbba with the outline (see the
-  specification's RTL freeze section), unit benches (`tests/unit/`), and the top-level
-  testbench with twelve runs, all passing on the RTL (`tb/`).
+  specification's RTL freeze section), with one later change (7edd933, the reset of
+  the result skid buffer's output word), unit benches (`tests/unit/`), and the
+  top-level testbench with twelve runs, all passing on the RTL (`tb/`).
 - Constraints for `func` and `shift` (`constraints/`), with a written reason on every
   exception.
-- The flow from synthesis to GDS (`flow/`, `Makefile`), run on the full design through
-  global routing (run 007): 12 scan chains stitched by location with a lockup latch, the
-  clock tree with nested gates lifted and large gates cloned, hold repaired in both
-  modes at SS and FF, global route with no overflow.
+- The flow from synthesis to GDS (`flow/`, `Makefile`), run on the full design to a
+  routed, filled layout with no routing violation (run 008), and one whole sign-off on
+  it through `make signoff`.
 - Own checks for scan shift, four-state reset, idle and full-load power, port-register
   skew, SLVT share and floorplan, each seen to fail on a bad input.
 
 Open (each listed in `signoff/pending`):
-- Detailed routing. In run 007 the first pass took 45 minutes on 12 threads and left
-  30,530 violations, with a peak of 37.9 GB, and the second pass was stopped at 40%
-  (22,451 violations) because the run could not finish in the time left. 68% of the
-  first pass's violations lie on M2, where global routing left most of the wire (M5
-  and M7 carry under 4%), so the next run keeps more of M2 back in global routing. Fill, the routed GDS, and every check that needs
-  them (routing, antenna, DRC, LVS, parasitics, extracted timing in both modes at both
-  corners, electrical, clocks, power and IR drop) follow it.
-- `make signoff` has not yet run to a verdict on a routed design. A whole sign-off run
-  on the global-route database with fill (no detailed routes) is recorded in run 007:
-  SIGNOFF FAIL with 14 checks passed, DRC among them on the placed cells, grid and fill.
-- Port-register skew: the port registers reach from 187 to 407 ps at SS against a mean
-  of 356 ps, because the always-open stream gate's own registers sit high in the tree
-  and the SRAM clock pins load some leaves.
-- `res_last` unknown after reset in run 007; fixed in the RTL after the freeze
-  (7edd933), where the four-state check passes on the synthesized netlist. The fix is
-  to be taken through the next layout run.
-- The `rtl` check fails: synthesis names the elements of two-dimensional register
-  arrays with one flat index (`store[100]`), the RTL reader with two (`store[0][382]`),
-  so those registers are left unmatched and what they feed differs in the random runs.
-  `equiv` (final against synthesized netlist) and `gatesim` pass.
-- Size: 95,821 synthesized cells and 97,533 placed against the planned 52,000.
+- Shift-mode hold at FF and TT on the ring-to-compute capture path (`commit_set` to
+  `cfg_compute`), to be repaired by an ECO on the routed database.
+- Clock-pin slew at TT: the SRAM clock pins (25 fF each) hang directly on register
+  leaves, whose buffers then drive them too slowly. Each SRAM pin needs a buffer of
+  its own below the leaf.
+- Slew at the B pins of two joint-enable AND gates (3.27 ns): the nets that feed the
+  lifted gates' joint enables are not buffered.
+- Constraints: in func the scan paths across `clk` and `ring_clk` (into the SI pins
+  of the flops beside the lockup latch) have no bound, and the false path to
+  `scan_out` matches no path, since `scan_out` is gated with `scan_mode`.
+- Port-register skew: 51.3 ps at SS on the extracted layout, the worst a clock gate;
+  the balancing in the clock-tree session missed the stream-gate registers. The split
+  stage (6394ea7) balances them on run 008's tree but has not yet run through a layout.
+- The `rtl` check: with the arrays now named as the reader names them, the remaining
+  differences start from registers that synthesis moved or renamed (the solver's seed
+  ROM register, the constant bit `beats_m1[0]`, the sampler's `queue[0]` named `head`),
+  a reading of the check's points that is not yet tested.
+- Size: 95,174 synthesized cells and 95,398 placed against the planned 52,000.
 - Mutant survivors and the two equivalent mutants are listed in `tb/README.md`.
 - `tpl_ready` passes a second gate after its flop (the template port opening between
   frames) besides the reset gate, which the port rule does not allow.
 - One Jacobian shift serves all six terms, so the translation, pitch and roll terms come
   out small and the small test levels often fail the pivot test. With SPEED = 0 the
   system is singular and the pass makes no update.
+- CI (`make test`) does not include the stages after placement; the whole build and
+  sign-off took about 5 hours on 8 to 14 threads in run 008.
 
 ## Running
 
@@ -144,6 +152,15 @@ Everything lands in `build/emei_rpt/`, with logs and reports beside the database
 | `own_power` | `tests/power/run.sh`: idle and full-load standard-cell power at TT | idle at most 15% of full |
 
 The block is flat, so flat timing across a hierarchy does not apply.
+
+**Floorplan.** Starting utilization and the outline ratio, the macros' places and
+clearances, the ports' edges, the layers, and that every flop is a scan flop (bar the
+reset synchronizers and the `scan_lockup_*` latches) whose SE, like every clock gate's,
+is driven by `scan_en` or the buffer tree that shift-mode repair builds on it. In run
+008's `make signoff` the check still required SE directly on `scan_en` and failed on
+the final database (16,782 enables behind the buffer tree, and the lockup latch); it
+now follows the tree and passes on that database, and a copy of it with one SE moved
+to another net fails with one miss.
 
 **Scan shift.** The chain order comes from `build/emei_rpt/6_scan_chains.txt`, which the
 stitching stage writes. In shift mode (`scan_en` = `scan_mode` = 1, `clk` and `ring_clk` in

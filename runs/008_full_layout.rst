@@ -117,3 +117,84 @@ The stage has since been split (commit 6394ea7): the tree in one session, and th
 balancing and repair in a fresh one that reads the SDC once. On this run's tree
 database that session balances the port registers to 300.9 to 356.7 ps against a
 mean of 318.9 ps with 12 buffers. That flow has not yet been run through a layout.
+
+Final views
+-----------
+
+The flow's own extraction (OpenRCX, both corners in one session) read +81.9 ps setup
+and +1.1 ps hold at SS, +250.5 ps setup and -16.0 ps hold at FF in func; the hold
+misses at FF were SRAM address inputs of ``u_bank_4`` and ``u_solver.marker_error``.
+Sign-off, one corner a session, found func hold met at every corner (below), so the
+flow's fast-corner figure was pessimistic here, as with one SPEF read for both corners.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` in the run's clone built the final
+views and the GDS and ran the whole sign-off (63 minutes, the routing check the
+longest) beside the own checks. Check lines are in ``runs/008_signoff.txt``.
+
+The verdict was SIGNOFF FAIL, with 14 checks passed (size, structure, bench, design,
+crossings, coverage, grid, mutants, equiv, gatesim, placement, drc, macros, goals).
+Eight more found nothing wrong with the design and failed only because their rows in
+``signoff/pending`` still stood from run 007 (routing, lvs, parasitics, corners,
+power, ir, sdc, record); those rows are removed. Open with real misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding in run 008
+   * - slack
+     - func met at SS, TT and FF (worst setup +5.2 ps over all); shift hold -12.1 ps
+       at FF (123 endpoints) and -0.6 ps at TT (4), ``commit_set`` to ``cfg_compute``
+   * - clocks
+     - clock-pin slew at TT 171.4 ps against 60 ps, 56 of 16,445 pins
+   * - electrical
+     - slew on 43 pins at SS, worst 3.27 ns at the B pins of two joint-enable gates
+   * - constrained
+     - func scan paths between ``clk`` and ``ring_clk`` into two SI pins have no bound
+   * - exceptions
+     - the func false path to ``scan_out`` matches no path
+   * - rtl
+     - 1,022 of 16,722 registers' next states differ (290 differ, 732 not matched),
+       16 of 1,404 macro inputs; 1 RTL register and 32 netlist registers (the lockup
+       latch, 8 ``seed`` flops, 23 ``head`` flops) have no partner
+
+LVS traced the GDS's metal and vias to the cells' pins (the kit has no LVS deck) and
+passed; DRC passed on 124 of the 620 windows, with 56,915 markers in the 17 rules that
+stock blocks also break. The record check wrote 19 figures to ``runs/signoff.csv``
+(cell area 16,140 um\ :sup:`2`, wire 698,450 um, power 112.56 mW with the SRAMs'
+stated powers, worst setup +5.2 ps, worst hold -12.1 ps).
+
+Own checks on the final database and netlist
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - SLVT share
+     - PASS
+   * - Scan shift (``tests/gate/scan_shift.py``)
+     - PASS: 12 chains, both polarities
+   * - Four-state reset (``tests/gate/reset_xcheck.py``)
+     - PASS: no control output unknown over 3,171 ``clk`` and 301 ``ring_clk`` cycles
+       after reset; the result skid buffer's reset (7edd933) is in this layout
+   * - Power (``tests/power/run.sh``)
+     - PASS: idle 4.03 mW against full load 30.64 mW, 13.1%, wires estimated from the
+       final placement (the target passes no SPEF)
+   * - Port-register skew (``scripts/port_skew.tcl``)
+     - FAIL: 51.3 ps at SS on the extracted layout (136.4 to 201.9 ps against a mean
+       of 187.7 ps, 4 of 352 outside 47 ps, the worst the clock gate ``_168221_``); the
+       FF corner did not run after the SS failure
+   * - Floorplan (``scripts/check_floorplan.tcl``)
+     - FAIL: the check still required every SE directly on ``scan_en`` and counted the
+       lockup latch as a plain flop. Since changed to follow the ``scan_en`` buffer
+       tree and accept ``scan_lockup_*``, it passes on this final database (starting
+       utilization 45.98%, core aspect 1.600) and fails on a copy with one SE moved
+
+On the extracted layout the registers' clock insertion delay runs from 68.9 to
+240.9 ps at SS, well under the placement estimate of the earlier stages (182.7 to
+510.5 ps), which takes the platform's 51 ohm/um for clock wires.

@@ -30,7 +30,7 @@ layout.
 | Pass turnaround | 1,024 cycles | 730 (frame end) | bench `+test=workload` | met |
 | Setup and hold, func, every corner, 941 ps | >= 0 | met at SS, TT and FF on the extracted layout | sign-off `slack`, run 008 | met |
 | Hold, shift, every corner | >= 0 | -12.1 ps at FF (123 of 34,466 endpoints), -0.6 ps at TT (4), `commit_set` to `cfg_compute` | sign-off `slack`, run 008 | missed |
-| Clock-pin slew at TT | 60 ps | 171.4 ps, 56 of 16,445 clock pins over (SRAM-loaded leaves) | sign-off `clocks`, run 008 | missed |
+| Clock-pin slew at TT | 60 ps | 171.4 ps, 56 of 16,445 clock pins over, worst `u_bank_1.read_pending` | sign-off `clocks`, run 008 | missed |
 | Signal slew | Liberty and SDC | 43 pins over at SS, worst 3.27 ns at the B pins of two joint-enable gates | sign-off `electrical`, run 008 | missed |
 | Port-register skew | 47 ps from the mean arrival | 51.3 ps at SS (4 of 352 outside, the worst a clock gate), extracted | `scripts/port_skew.tcl` on run 008's final database | missed |
 | Detailed routing | no violation | 0 after seven passes | run 008 | met |
@@ -68,11 +68,12 @@ Closed:
 Open (each listed in `signoff/pending`):
 - Shift-mode hold at FF and TT on the ring-to-compute capture path (`commit_set` to
   `cfg_compute`), to be repaired by an ECO on the routed database.
-- Clock-pin slew at TT: the SRAM clock pins (25 fF each) hang directly on register
-  leaves, whose buffers then drive them too slowly. Each SRAM pin needs a buffer of
-  its own below the leaf.
-- Slew at the B pins of two joint-enable AND gates (3.27 ns): the nets that feed the
-  lifted gates' joint enables are not buffered.
+- Clock-pin slew at TT (171.4 ps against 60 ps on 56 pins), likely at the leaves on
+  which the SRAM clock pins (25 fF each) were hung after the tree; not yet read pin by
+  pin. A buffer of its own for each SRAM pin below its leaf is the planned fix.
+- Slew at the B pins of two joint-enable AND gates (3.27 ns), gates that the clock-tree
+  stage adds when it lifts nested gates; why repair left their input nets so slow is
+  not yet read.
 - Constraints: in func the scan paths across `clk` and `ring_clk` (into the SI pins
   of the flops beside the lockup latch) have no bound, and the false path to
   `scan_out` matches no path, since `scan_out` is gated with `scan_mode`.

@@ -6,7 +6,7 @@ had no part in it, each working concrete cases through ordinary operation, limit
 mode changes, or the budgets. Every finding below was shown with its failing case,
 and the plan was changed for each. A second review of the changed plan found four
 more cases (S1 to S4). A finding is closed when its test or run has passed, and
-stays open until then. States are as of layout run 007 (RTL f6ebbba).
+stays open until then. States are as of layout run 008 (RTL 7edd933) and its sign-off.
 
 Bench runs are named by their plusarg (``+test=NAME``). Physical findings name the
 run of the flow that covers them.
@@ -47,9 +47,9 @@ run of the flow that covers them.
      - Every clock gate ORs the synchronized reset into its enable. Strips are
        cleared at every pass start with their gates open.
      - ``reset_compute`` from a random start, four-state simulation
-     - bench passed; the four-state run of the run 007 netlist fails on ``res_last``,
-       whose output register had no reset (fixed in the RTL after the freeze, not yet in
-       a layout run), and passes on every other control output
+     - closed: bench passed, and the four-state run of run 008's final netlist finds
+       no control output unknown after reset (the output register of the result skid
+       buffer gained its reset after the freeze, 7edd933)
    * - R4
      - A ring reset after an even number of transfers leaves the toggle at 0, so the
        compute side keeps running on the old enabled set while the ring reads
@@ -125,8 +125,8 @@ run of the flow that covers them.
      - Hold and scan buffers in the budget, STRIPS chosen against the placed
        estimate, bank channels sized for the buffers.
      - placement (``placed_cells`` against the synthesized count)
-     - open: run 007 has 97,533 placed cells and 109,850 after the tree, hold repair in
-       both modes and global-route repair, against the planned 52,000
+     - open: run 008 has 95,398 placed cells against the planned 52,000; it routed with
+       no violation, with func timing met at every corner
    * - R13
      - Ungated skid-buffer flops arrive 40 to 140 ps before the gated bulk, against
        a 47 ps window at the ports.
@@ -134,8 +134,9 @@ run of the flow that covers them.
      - Port registers behind the same gating depth, their skew checked after the
        tree at SS and FF.
      - clock tree (port-register skew)
-     - open: the lifted and cloned gates of run 007 leave the port registers 120 to
-       407 ps against a mean of 356 ps at SS (169 ps worst, global-route estimate)
+     - open: on run 008's extracted layout the port registers reach 136.4 to 201.9 ps
+       against a mean of 187.7 ps at SS (51.3 ps worst, a clock gate; 4 of 352 outside);
+       the stream-gate registers were left early by the balancing in the tree's session
    * - R14
      - In func, ``scan_out`` and the scan-flop SI pins are unconstrained endpoints,
        and without a synchronous pair in shift the lockup-latch crossing is not timed.
@@ -143,8 +144,10 @@ run of the flow that covers them.
      - Specific exceptions with reasons in func, the two clocks one synchronous pair
        in shift, both resets after shifting.
      - early sign-off in both modes, scan shift simulation
-     - closed: early sign-off passed in both modes, and the scan shift simulation of the
-       run 007 netlist passed on all 12 chains
+     - open: the scan shift simulation of run 008's final netlist passes on all 12
+       chains, but sign-off on it finds the two SI paths that cross between the clocks
+       in func unbounded and the false path to ``scan_out`` matching nothing; the
+       constraints since bound the crossings (not yet signed off)
    * - R15
      - A DMA that alternates template and current lines deadlocks, and a ``cur_``
        stall at a pass end adds 2,048 beats to the turnaround with no stall counted.
@@ -168,8 +171,8 @@ run of the flow that covers them.
      - Budget carries the measured figures, strips clocked through their gates,
        STRIPS set nearest 52,000 and the planned size corrected if still off.
      - first synthesis (cells per unit), placement
-     - open: the synthesized netlist of run 007 has 95,821 cells, within the locked
-       ceiling of 104,000, and 97,533 are placed
+     - open: the synthesized netlist of run 008 has 95,174 cells, within the locked
+       ceiling of 104,000, and 95,398 are placed
    * - R18
      - The accumulate loop misses by 92 ps with the stock full-adder mapping, and
        closing it with SLVT needs about 36,000 SLVT cells.
@@ -185,8 +188,8 @@ run of the flow that covers them.
      - Hold buffers at the macro inputs, or an early SRAM clock of at least 30 ps at
        FF on its own leaf buffers.
      - hold at FF
-     - hold at FF after global-route repair is +10.0 ps in func (run 007); sign-off on
-       the routed layout decides
+     - closed: sign-off of run 008 meets func hold at SS, TT and FF on the extracted
+       layout
    * - R20
      - An 8-cycle reciprocal needs a large table or a second multiplier, and
        Newton-Raphson on the shared one brings the turnaround to about 965 cycles.
@@ -209,8 +212,8 @@ run of the flow that covers them.
      - SRAM clocks behind the busy gates, full-load window on the streaming part of
        the largest level's pass, idle window with no pass.
      - power script
-     - idle 4.05 mW against 30.43 mW at full load (13.3%) on the run 007 netlist after
-       global route, with placement-estimated wires
+     - idle 4.03 mW against 30.64 mW at full load (13.1%) on run 008's final netlist,
+       with wires estimated from the final placement
    * - S1
      - A stream that ends its pass early with ``_eop`` leaves the other stream and
        the window waiting for lines that never come, and the block hangs instead of

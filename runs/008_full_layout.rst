@@ -131,8 +131,8 @@ Sign-off
 --------
 
 ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in the run's clone built the final
-views and the GDS and ran the whole sign-off (63 minutes, the routing check the
-longest) beside the own checks. Check lines are in ``runs/008_signoff.txt``.
+views and the GDS and ran the whole sign-off (about 65 minutes, the routing check the
+longest at 63) beside the own checks. Check lines are in ``runs/008_signoff.txt``.
 
 The verdict was SIGNOFF FAIL, with 14 checks passed (size, structure, bench, design,
 crossings, coverage, grid, mutants, equiv, gatesim, placement, drc, macros, goals).

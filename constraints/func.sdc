@@ -79,14 +79,21 @@ set_input_delay {*}$compute 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$compute 0 [get_ports {scan_out[*]}]
 set scan_in_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}] -filter {direction == input}]
 if {[llength $scan_in_loads]} {
-  # scan_in reaches only SI pins, which scan_en = 0 deselects in this mode.
-  set_false_path -from [get_ports {scan_in[*]}]
-  # scan_out is read by the tester in shift mode only, and the SoC leaves it open.
-  set_false_path -to [get_ports {scan_out[*]}]
+  # scan_in reaches only SI pins, which scan_en = 0 deselects in this mode. Chain 0
+  # starts on ring_clk flops, so those paths cross from clk, and a crossing keeps a
+  # bound: one period, without clock latency.
+  set_max_delay 941 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  # The deselected SI paths need no hold check in this mode; shift mode times them.
+  set_false_path -hold -from [get_ports {scan_in[*]}]
 }
+# scan_out is gated with scan_mode, which this mode holds at 0, so no path reaches
+# it and it needs no exception.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
-  # The lockup latch drives only the SI pin of the first clk flop of its chain,
-  # which scan_en = 0 deselects in this mode; shift mode times the pair.
-  set_false_path -from $lockup_latches
+  # The lockup latch (ring_clk) drives only the SI pin of the first clk flop of its
+  # chain, which scan_en = 0 deselects in this mode. The crossing keeps a bound of
+  # one period, without clock latency; shift mode times the pair.
+  set_max_delay 941 -ignore_clock_latency -from $lockup_latches
+  # No hold check on the deselected SI path in this mode.
+  set_false_path -hold -from $lockup_latches
 }

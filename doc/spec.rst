@@ -724,7 +724,14 @@ Modes and scan
 The block has full scan in 12 chains, balanced to within one flop. The reset
 synchronizer flops have asynchronous reset and are left out of the chains. A chain
 that passes from ``ring_clk`` flops to ``clk`` flops does so through a lockup latch.
-In func the scan ports carry specific exceptions, each with its written reason.
+In func the scan ports carry specific exceptions, each with its written reason. A
+path into an SI pin is false in func by the scan flop's function (next state SE ? SI :
+D) with ``scan_en`` held at 0, the hold under which the equivalence checks compare
+the netlist with the RTL. Where such a path crosses between ``clk`` and ``ring_clk``
+(``scan_in`` into chain 0, and the lockup latch into its first ``clk`` flop) it keeps
+a one-period bound without clock latency, as every crossing does, and drops only its
+hold check. ``scan_out`` needs no exception in func, since ``scan_mode`` = 0 holds it
+low.
 
 The flow stitches the chains after placement in the order of a Hilbert curve over the
 core, ``ring_clk`` flops first, so that each link runs between neighbours. Chain 0
@@ -1090,14 +1097,14 @@ listed here with it.
      - The four-state reset simulation of run 007 finds ``res_last`` unknown after
        reset, because the output register of the result skid buffer had no reset. With
        the change it passes on the synthesized netlist.
-     - not yet
+     - run 008 (passes on its final netlist)
 
 
 Not yet measured
 ----------------
 
-Layout run 007 has measured the cell counts, the outline, the throughput and
-turnaround from the bench, the SLVT share, timing at SS and FF after global routing
-with estimated wires, the port-register skew and the idle and full-load power on
-estimated wires. The routed layout is still open, and with it extracted timing,
-static IR drop and the power on extracted wires.
+Layout run 008 has measured the routed, extracted layout: timing in both modes at SS,
+TT and FF, clock-pin slew, static IR drop, LVS (metal and vias traced to the cells'
+pins, as the kit has no LVS deck), DRC, and the sign-off power with the SRAMs' stated
+powers. The own power check still takes its wires from the final placement's estimate,
+not from the extracted parasitics, and glitch power is not counted.

@@ -198,3 +198,13 @@ Own checks on the final database and netlist
 On the extracted layout the registers' clock insertion delay runs from 68.9 to
 240.9 ps at SS, well under the placement estimate of the earlier stages (182.7 to
 510.5 ps), which takes the platform's 51 ohm/um for clock wires.
+
+Constraints after the run
+-------------------------
+
+The func constraints were then changed: the paths from ``scan_in`` and from the lockup
+latch into SI pins keep a one-period bound without clock latency and drop only their
+hold check, and the false path to ``scan_out`` is removed. ``signoff run --only
+sdc,constrained,exceptions`` on this run's layout with the changed file found nothing
+(its three checks failed only on the pending rows, which are then removed). Slack was
+not rerun with the changed file.

@@ -15,12 +15,14 @@ clock-tree built, hold-repaired in both modes, routed with no detailed-routing
 violation, filled and streamed to GDS (run 008), and `make signoff` has run the whole
 sign-off on it once (recorded in `runs/008_full_layout.rst` and `runs/signoff.csv`).
 SIGNOFF FAIL. In functional mode setup and hold are met at every corner on the
-extracted layout; shift-mode hold, clock-pin slew at the SRAM-loaded leaves, the
-slew at two joint-enable nets, two constraint findings, the rtl comparison and the
-port-register skew are open. The figures below come from run 008 (RTL 7edd933, flow
+extracted layout; shift-mode hold, clock-pin slew, the slew at two joint-enable nets,
+the rtl comparison and the port-register skew are open. The figures below come from run 008 (RTL 7edd933, flow
 commits 936c124 to d694246) unless a row says otherwise. Later commits change the
-clock-tree stage (6394ea7) and one own check, and have not yet been run through a
-layout.
+clock-tree stage (6394ea7), one own check and the func constraints, and have not yet
+been run through a layout. With the changed constraints, `signoff run --only
+sdc,constrained,exceptions` on run 008's layout finds nothing (the whole sign-off had
+found the two scan crossings unbounded and the false path to `scan_out` matching
+nothing); slack was not rerun with them.
 
 ## Targets and results
 
@@ -74,9 +76,6 @@ Open (each listed in `signoff/pending`):
 - Slew at the B pins of two joint-enable AND gates (3.27 ns), gates that the clock-tree
   stage adds when it lifts nested gates; why repair left their input nets so slow is
   not yet read.
-- Constraints: in func the scan paths across `clk` and `ring_clk` (into the SI pins
-  of the flops beside the lockup latch) have no bound, and the false path to
-  `scan_out` matches no path, since `scan_out` is gated with `scan_mode`.
 - Port-register skew: 51.3 ps at SS on the extracted layout, the worst a clock gate;
   the balancing in the clock-tree session missed the stream-gate registers. The split
   stage (6394ea7) balances them on run 008's tree but has not yet run through a layout.

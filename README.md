@@ -47,8 +47,8 @@ nothing); slack was not rerun with them.
 | Placed cells | planned 52,000 (ceiling 104,000 synthesized) | 95,174 synthesized, 95,398 placed | run 008 | open: over plan, synthesized count under the ceiling |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | sign-off `mutants`, run 008 | met, survivors listed in `tb/README.md` |
 | Coverage | 90% lines and branches | 99.53% lines, 99.06% branches | sign-off `coverage` | met, in CI |
-| RTL against final netlist | match | 1,022 of 16,722 registers' next states differ (global-route netlist) | sign-off `rtl` | missed |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL | `make signoff`, run 008 | open |
+| RTL against final netlist | match | 1,022 of 16,722 registers' next states differ, 16 of 1,404 macro inputs | sign-off `rtl`, run 008 | missed |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 14 checks pass; routing, lvs, parasitics, corners, power, ir, sdc and record fail only on pending rows left from run 007 (removed); open: slack, clocks, electrical, rtl, and constrained and exceptions (fixed since, see above) | `make signoff`, run 008, `runs/008_signoff.txt` | open |
 
 ## What is closed and what is open
 

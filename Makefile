@@ -85,25 +85,30 @@ ROUTE_IN := $(GRT_OUT) flow/detail_route.tcl $(POST_PLACE)
 ROUTE_THREADS ?= 14
 ROUTE_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
-# The ECO runs one corner a session, FF on the routed database and TT on what
-# FF wrote.
-ECO_FF_OUT := $(BUILD_DIR)/11_eco_ff.odb
-ECO_FF_IN := $(ROUTE_OUT) flow/eco.tcl $(POST_PLACE) $(FUNC_SDC) $(SHIFT_SDC) constraints/interfaces.tcl
-ECO_FF_SET := $(OPENROAD_SET) CORNER=FF
+# The ECO runs in three sessions (flow/eco.tcl): func at SS and FF on the
+# routed database, shift at SS and FF, and shift at TT, which routes the whole
+# design again with the routing stage's thread count.
+ECO_FUNC_OUT := $(BUILD_DIR)/11_eco_func.odb
+ECO_FUNC_IN := $(ROUTE_OUT) flow/eco.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+ECO_FUNC_SET := $(OPENROAD_SET) ECO_STEP=func
+
+ECO_SHIFT_OUT := $(BUILD_DIR)/11_eco_shift.odb
+ECO_SHIFT_IN := $(ECO_FUNC_OUT) flow/eco.tcl flow/eco_timing.tcl $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
+ECO_SHIFT_SET := $(OPENROAD_SET) ECO_STEP=shift
 
 ECO_OUT := $(BUILD_DIR)/11_eco.odb
-ECO_IN := $(ECO_FF_OUT) flow/eco.tcl $(POST_PLACE) $(FUNC_SDC) $(SHIFT_SDC) constraints/interfaces.tcl
-ECO_SET := $(OPENROAD_SET) CORNER=TT
+ECO_IN := $(ECO_SHIFT_OUT) flow/eco.tcl flow/eco_timing.tcl $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
+ECO_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_STEP=tt
 
 FINAL_OUT := $(BUILD_DIR)/final.odb
-FINAL_IN := $(ECO_OUT) flow/final.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+FINAL_IN := $(ECO_OUT) flow/final.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
 FINAL_SET := $(OPENROAD_SET)
 
 GDS_OUT := $(BUILD_DIR)/final.gds
 GDS_IN := $(FINAL_OUT) scripts/def2gds.py
 GDS_SET := PLATFORM_DIR=$(PLATFORM_DIR)
 
-STAGES := SYNTH FLOORPLAN SCAN PDN GLOBAL_PLACE PLACE STITCH CTS_TREE CTS HOLD_SS HOLD GRT ROUTE ECO_FF ECO FINAL GDS
+STAGES := SYNTH FLOORPLAN SCAN PDN GLOBAL_PLACE PLACE STITCH CTS_TREE CTS HOLD_SS HOLD GRT ROUTE ECO_FUNC ECO_SHIFT ECO FINAL GDS
 
 # CONTENT KEYS
 # A fresh checkout dates every file anew, so file dates alone would rebuild a
@@ -229,16 +234,22 @@ $(ROUTE_OUT): $(ROUTE_IN)
 	grep "Total wire length\|violations" $(LOG_DIR)/10_route.log | tail -3
 	@$(call record_key,ROUTE)
 
-$(ECO_FF_OUT): $(ECO_FF_IN)
+$(ECO_FUNC_OUT): $(ECO_FUNC_IN)
 	rm -f $@.key
-	$(ECO_FF_SET) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/11_eco_ff.log 2>&1 || (tail -20 $(LOG_DIR)/11_eco_ff.log; exit 1)
-	grep "^Timing" $(LOG_DIR)/11_eco_ff.log
-	@$(call record_key,ECO_FF)
+	$(ECO_FUNC_SET) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/11_eco_func.log 2>&1 || (tail -20 $(LOG_DIR)/11_eco_func.log; exit 1)
+	grep "^Timing\|^ECO" $(LOG_DIR)/11_eco_func.log
+	@$(call record_key,ECO_FUNC)
+
+$(ECO_SHIFT_OUT): $(ECO_SHIFT_IN)
+	rm -f $@.key
+	$(ECO_SHIFT_SET) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/11_eco_shift.log 2>&1 || (tail -20 $(LOG_DIR)/11_eco_shift.log; exit 1)
+	grep "^Timing\|^ECO" $(LOG_DIR)/11_eco_shift.log
+	@$(call record_key,ECO_SHIFT)
 
 $(ECO_OUT): $(ECO_IN)
 	rm -f $@.key
-	$(ECO_SET) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/11_eco.log 2>&1 || (tail -20 $(LOG_DIR)/11_eco.log; exit 1)
-	grep "^Timing" $(LOG_DIR)/11_eco.log
+	$(ECO_SET) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOG_DIR)/11_eco.log 2>&1 || (tail -20 $(LOG_DIR)/11_eco.log; exit 1)
+	grep "^Timing\|^ECO\|^Clock" $(LOG_DIR)/11_eco.log
 	@$(call record_key,ECO)
 
 $(FINAL_OUT): $(FINAL_IN)

@@ -1,9 +1,9 @@
 source $::env(FLOW_DIR)/post_place.tcl
+source $::env(FLOW_DIR)/eco_timing.tcl
 
 read_db $build/11_eco.odb
-read_signoff_corners
-set ::clock_tree_built 1
-load_sdc $::env(FUNC_SDC)
+read_timing_corners
+load_sdc_routed $::env(FUNC_SDC)
 set block [ord::get_db_block]
 
 # NET NAMES
@@ -30,11 +30,9 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 # EXTRACTED TIMING
-# The kit's extraction rules at both corners, as the flow's own last look;
-# sign-off extracts and times the layout afresh.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+# The kit's extraction rules, read back at both corners, as the flow's own
+# last look; sign-off extracts and times the layout afresh.
+extract_annotate $build/final.spef {ss ff}
 set figures [timing_figures final $reports/11_final_timing.rpt]
 report_clock_skew -setup -digits 1 > $reports/11_final_skew.rpt
 report_clock_skew -hold -digits 1 >> $reports/11_final_skew.rpt

@@ -1,20 +1,19 @@
 # Port-register skew against the mean clock arrival, and the tree's insertion
 # delay, at one corner (env CORNER: SS or FF) on the final database.
 source $::env(FLOW_DIR)/post_place.tcl
+source $::env(FLOW_DIR)/eco_timing.tcl
 
 set corner $::env(CORNER)
 set limit_ps [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 47.0}]
 read_db $build/final.odb
-read_corner_libraries $corner
-set ::clock_tree_built 1
-load_sdc $::env(FUNC_SDC)
+read_timing_corner $corner
+load_sdc_routed $::env(FUNC_SDC)
 # A database without wires (ESTIMATE=1) takes the placement estimate instead.
 if {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE)} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_annotate $build/port_skew_$corner.spef
 }
 
 # PORT REGISTERS
@@ -23,8 +22,15 @@ if {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE)} {
 # clock gates among them.
 source $::env(FLOW_DIR)/port_registers.tcl
 set block [ord::get_db_block]
+# Clock gates are left out, as in the specification's mean arrival: a gate's
+# clock pin is ahead of its registers by the gate and its subtree, and its
+# enable is judged by the setup and hold analysis.
 set registers {}
 foreach name [port_registers $block] {
+  set inst [$block findInst [string map {\\ {}} $name]]
+  if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
   dict set registers $name 1
 }
 

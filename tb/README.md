@@ -137,7 +137,7 @@ The last three rows are `--only mutants` runs of the same draw. Mutant 90 is pro
 | 104 | item buffer of the front end: the skid entry marked full whenever the output waits | Caught by `markers`. The end item of the two-line `tpl_` pass waits alone while the sampler is between passes, the buffer then repeats an old item into the next pass, and the records from frame 1 on differ. The front-end unit bench catches it too. |
 | 98 | `win_writer`: the word register emptied while the holding register is full | Caught by the held plan of `markers`, which hangs. A word is lost only when two words follow each other, which needs an `eol` fault, and the first of them waits for a sampler read of its bank. A lost word in a corrupted pass changes nothing in its record, so only a lost `eop` word shows, by hanging the writer. The held case's eop line is cut right behind a word that waits in the design. The window unit case `held` catches it as well, with such pairs on lines 16 to 39. |
 | 25 | `warp_sampler`: entry 1 of bank group 0 never freed once used | Caught by the roll case of `workload`. Results cannot change, because a missing word is fetched again, and the workload's own case still reads 1,001 cycles per kpixel. With the camera roll the footprint changes lines every 12 pixels, the store runs short of entries, and the 256-wide passes take 1,031 to 1,047 cycles per kpixel against the design's 1,004 and the limit of 1,020. The window unit case `roll` catches it too. |
-| 96 | `warp_sampler`: the recent mask never updated | Not caught, and not shown equivalent. The mask only chooses between free entries of the store, and a word's tag names its line and word in the pass, so results cannot change. An entry that the last footprint used is free only once the footprint queue has drained, and evicting it can cost a second read of the word. With the mutation applied by hand to RTL 9d561d7 the port traces of all twelve runs equal the design's in every cycle, and the roll case gives the same cycles per kpixel with 10% and 30% random `tpl_` stalls, 30% `cur_` stalls and 20-cycle line stalls. We found no test in the specification's terms that separates it. |
+| 96 | `warp_sampler`: the recent mask never updated | Not caught, and not equivalent at the ports. The mask only chooses between free entries of the store, and a word's tag names its line and word in the pass, so results cannot change. An entry that the last footprint used is free only while the footprint queue is empty. As we read the RTL, the queue at full rate is empty only at a pass start, where the store is empty as well, so the choice cannot differ. It does differ when `cur_` delivers lines more slowly than rows are warped, because the generator then waits for a line at a row start while the front end runs ahead. We compared the mutation, applied by hand to RTL 9d561d7, with the design at every output in every cycle, outside the bench. In the twelve runs the traces are equal. We also ran 696 runs of 262 cases written with the scene of `model/gen_cases.py` and not kept (W = 32 to 1,024, SPEED 0.25 to 12, camera roll up to 0.08 rad) at full rate, with random stalls on either stream, with `cur_` lines held longer than a row and with random `res_ready`. The mask chose differently in 239 of them, all with `cur_` behind the rows (line stalls, or 85% random stalls) and none at full rate or with `tpl_` stalls alone, and the port traces differed in 34. There the mutant moved some `tpl_` acceptances by up to 3 cycles either way, and in one run at W = 256 every later transfer and record by 1 cycle earlier. It read up to 74 window words fewer or 13 more than the design, and fewer in 100 of the 239 runs against 24 with more. The specification bounds none of this, because its throughput figure leaves out input stalls and 3 cycles are far inside the 1,024-cycle turnaround. No check in its terms separates the mutant. |
 | 92 | `win_writer`: `discard_next` inverted in the pass start | Equivalent at the ports. It differs from the design only when the writer is idle, a pass is offered and two pass records are held. Two records mean that the sampler has not released its pass while the writer has finished the next one, so the writer's pointer is two passes ahead of the pipeline's and `pass_ctrl` offers nothing, since it offers a pass at most one ahead. The pipeline moves on only after the pass's solver job, which starts after the sampler has released the pass. `discard_next` is set only while no record is held, and the pass start that takes it adds none. The window unit run `residency-ahead`, whose sequencer lets the writer run two passes ahead, catches it. |
 | 19 | `pass_ctrl`: bit 1 of `busy_tail` ignored in the window enable | Equivalent at the ports. The window clock then misses one edge 14 cycles after the pipeline goes idle, and only if the writer and the sampler are idle as well, since their own busy terms also hold the clock. No pass is offered to them in that cycle, because the pass pointers become active only with a frame grant, which holds the enable. Idle, both units hold their registers or reload ones that are rewritten before they are used. |
 | 106 | `solver`: `executing` stuck high in the busy enable, so the solver clock never stops | Equivalent at the ports. Between jobs the microword is zero, which loads no operand and writes no register, accumulator, output, flag or record word, since every such write is conditioned on a microword field and not on the busy enable. The program counter moves on, but a job starts from its entry address. The datapath stages keep moving too, but the microcode scheduler in `model/solver_ucode.py` places every operation so that it reads only stages that its own job has written. |

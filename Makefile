@@ -100,15 +100,21 @@ ECO_OUT := $(BUILD_DIR)/11_eco.odb
 ECO_IN := $(ECO_SHIFT_OUT) flow/eco.tcl flow/eco_timing.tcl $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
 ECO_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_STEP=tt
 
+# A second ECO on the first one's route, func at SS and FF, routed
+# incrementally (flow/eco_incremental.tcl, which also has a shift step).
+ECO2_FUNC_OUT := $(BUILD_DIR)/12_eco2_func.odb
+ECO2_FUNC_IN := $(ECO_OUT) flow/eco_incremental.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+ECO2_FUNC_SET := $(OPENROAD_SET) ECO_STEP=func
+
 FINAL_OUT := $(BUILD_DIR)/final.odb
-FINAL_IN := $(ECO_OUT) flow/final.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+FINAL_IN := $(ECO2_FUNC_OUT) flow/final.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
 FINAL_SET := $(OPENROAD_SET)
 
 GDS_OUT := $(BUILD_DIR)/final.gds
 GDS_IN := $(FINAL_OUT) scripts/def2gds.py
 GDS_SET := PLATFORM_DIR=$(PLATFORM_DIR)
 
-STAGES := SYNTH FLOORPLAN SCAN PDN GLOBAL_PLACE PLACE STITCH CTS_TREE CTS HOLD_SS HOLD GRT ROUTE ECO_FUNC ECO_SHIFT ECO FINAL GDS
+STAGES := SYNTH FLOORPLAN SCAN PDN GLOBAL_PLACE PLACE STITCH CTS_TREE CTS HOLD_SS HOLD GRT ROUTE ECO_FUNC ECO_SHIFT ECO ECO2_FUNC FINAL GDS
 
 # CONTENT KEYS
 # A fresh checkout dates every file anew, so file dates alone would rebuild a
@@ -140,7 +146,7 @@ cts: $(CTS_OUT)
 hold: $(HOLD_OUT)
 grt: $(GRT_OUT)
 route: $(ROUTE_OUT)
-eco: $(ECO_OUT)
+eco: $(ECO2_FUNC_OUT)
 final: $(FINAL_OUT)
 gds: $(GDS_OUT)
 
@@ -251,6 +257,12 @@ $(ECO_OUT): $(ECO_IN)
 	$(ECO_SET) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOG_DIR)/11_eco.log 2>&1 || (tail -20 $(LOG_DIR)/11_eco.log; exit 1)
 	grep "^Timing\|^ECO\|^Clock" $(LOG_DIR)/11_eco.log
 	@$(call record_key,ECO)
+
+$(ECO2_FUNC_OUT): $(ECO2_FUNC_IN)
+	rm -f $@.key
+	$(ECO2_FUNC_SET) $(OPENROAD) flow/eco_incremental.tcl > $(LOG_DIR)/12_eco2_func.log 2>&1 || (tail -20 $(LOG_DIR)/12_eco2_func.log; exit 1)
+	grep "^Timing\|^ECO2\|^Slew" $(LOG_DIR)/12_eco2_func.log
+	@$(call record_key,ECO2_FUNC)
 
 $(FINAL_OUT): $(FINAL_IN)
 	rm -f $@.key

@@ -90,18 +90,25 @@ idle_end=$(figure idle_end_ns "$out/rtl.log")
 
 # GATE-LEVEL RUNS
 rm -f "$work/busy_nets.saif" "$work/idle_nets.saif"
-# The busy run ends with its window. The idle run goes on to the end of the bench, ten
-# cycles past idle_end_ns, so that its verdict is seen.
+# Each run ends with its window, because the simulator counts toggles until the run ends.
+# The idle run closes half a cycle after idle_end_ns, so that the bench has printed its
+# window figures by then: the bench goes on past the idle window with the roll case, which
+# an idle dump to the end of the run would count as idle. Neither run reaches the bench's
+# verdict, so they must close their window with no ERROR line; the whole netlist run is
+# judged by sign-off's gatesim.
+idle_to=$(awk -v end="$idle_end" -v period="$period_ns" 'BEGIN { printf "%.3f", end + period / 2 }')
 "$work/gate/power_bench" +test=workload +period_ns=$period_ns +power_from_ns=$busy_start +power_to_ns=$busy_end \
   +power_file="$work/busy_nets.saif" > "$out/busy_sim.log" 2>&1 &
 busy_pid=$!
-"$work/gate/power_bench" +test=workload +period_ns=$period_ns +power_from_ns=$idle_start \
+"$work/gate/power_bench" +test=workload +period_ns=$period_ns +power_from_ns=$idle_start +power_to_ns=$idle_to \
   +power_file="$work/idle_nets.saif" > "$out/idle_sim.log" 2>&1 &
 idle_pid=$!
 wait $busy_pid || fail "gate-level run of the busy window, see $out/busy_sim.log"
 wait $idle_pid || fail "gate-level run of the idle window, see $out/idle_sim.log"
-grep -q '^POWER window closes' "$out/busy_sim.log" || fail "the busy window did not close, see $out/busy_sim.log"
-grep -q '^BENCH PASS' "$out/idle_sim.log" || fail "the netlist fails the workload, see $out/idle_sim.log"
+for window in busy idle; do
+  grep -q '^POWER window closes' "$out/${window}_sim.log" || fail "the $window window did not close, see $out/${window}_sim.log"
+  ! grep -q '^ERROR' "$out/${window}_sim.log" || fail "the netlist fails the workload in the $window run, see $out/${window}_sim.log"
+done
 for name in busy_start_ns busy_end_ns idle_start_ns idle_end_ns; do
   [ "$(figure $name "$out/idle_sim.log")" = "$(figure $name "$out/rtl.log")" ] \
     || fail "$name differs between the RTL and the netlist, so the windows do not apply"

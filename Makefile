@@ -100,11 +100,11 @@ ECO_OUT := $(BUILD_DIR)/11_eco.odb
 ECO_IN := $(ECO_SHIFT_OUT) flow/eco.tcl flow/eco_timing.tcl $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
 ECO_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_STEP=tt
 
-# A second ECO on the first one's route, func at SS and FF, routed
-# incrementally (flow/eco_incremental.tcl, which also has a shift step).
+# A second ECO on the first one's route, func at SS and FF, routed again
+# whole (flow/eco2.tcl, which also has a shift step).
 ECO2_FUNC_OUT := $(BUILD_DIR)/12_eco2_func.odb
-ECO2_FUNC_IN := $(ECO_OUT) flow/eco_incremental.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
-ECO2_FUNC_SET := $(OPENROAD_SET) ECO_STEP=func
+ECO2_FUNC_IN := $(ECO_OUT) flow/eco2.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+ECO2_FUNC_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_STEP=func
 
 FINAL_OUT := $(BUILD_DIR)/final.odb
 FINAL_IN := $(ECO2_FUNC_OUT) flow/final.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
@@ -260,7 +260,7 @@ $(ECO_OUT): $(ECO_IN)
 
 $(ECO2_FUNC_OUT): $(ECO2_FUNC_IN)
 	rm -f $@.key
-	$(ECO2_FUNC_SET) $(OPENROAD) flow/eco_incremental.tcl > $(LOG_DIR)/12_eco2_func.log 2>&1 || (tail -20 $(LOG_DIR)/12_eco2_func.log; exit 1)
+	$(ECO2_FUNC_SET) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco2.tcl > $(LOG_DIR)/12_eco2_func.log 2>&1 || (tail -20 $(LOG_DIR)/12_eco2_func.log; exit 1)
 	grep "^Timing\|^ECO2\|^Slew" $(LOG_DIR)/12_eco2_func.log
 	@$(call record_key,ECO2_FUNC)
 

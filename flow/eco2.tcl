@@ -1,14 +1,16 @@
 source $::env(FLOW_DIR)/post_place.tcl
 source $::env(FLOW_DIR)/eco_timing.tcl
 
-# SECOND ECO, ROUTED INCREMENTALLY
+# SECOND ECO
 # The first ECO (flow/eco.tcl) routes the whole design again, and in run 010
 # the new route moved paths that repair had not touched by up to 56 ps (setup
-# at SS from +19.2 to -36.3 ps). This round keeps every wire that it does not
-# change: repair between global_route -start_incremental and -end_incremental,
-# then a detailed route of the changed nets. One mode a session at SS and FF:
-#   func   slew, setup with 15 ps and hold with 10 ps of margin   11_eco -> 12_eco2_func
-#   shift  hold with 8 ps of margin                                -> 12_eco2
+# at SS from +19.2 to -36.3 ps). Routing only the changed nets, between
+# global_route -start_incremental and -end_incremental, failed as in run 009:
+# the detailed router reported 1.1 to 1.8 million violations at 30 to 60% of
+# its first pass. This round therefore repairs the first ECO's route with
+# margins that cover such a move (setup 40 ps, slew 10%, hold 10 ps at SS and
+# FF in func mode) and routes the whole design again, as the first ECO does.
+# The shift step (hold, 8 ps) is there for a route that needs it.
 set step $::env(ECO_STEP)
 set sdc [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $step]
 set stage_in [dict get {func 11_eco shift 12_eco2_func} $step]
@@ -51,12 +53,11 @@ foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 remove_fillers
-global_route -start_incremental
 set_repair_cells
 set_wire_parasitics_routed_clock
 if {$step eq "func"} {
-  repair_design
-  repair_timing -setup -setup_margin 15 -repair_tns 100
+  repair_design -slew_margin 10
+  repair_timing -setup -setup_margin 40 -repair_tns 100
   repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 } else {
   repair_timing -hold -hold_margin 8 -max_buffer_percent 2
@@ -101,8 +102,17 @@ dict for {name net} $rerouted {
 }
 utl::report "ECO2 $step: [llength $changed] new or resized cells, [dict size $rerouted] nets to route again"
 
-# INCREMENTAL ROUTE
-global_route -end_incremental -congestion_report_file $reports/${stage_out}_congestion.rpt
+# ROUTE
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -congestion_iterations 100 -congestion_report_file $reports/${stage_out}_congestion.rpt -verbose
 detailed_route -output_drc $reports/${stage_out}_drc.rpt -verbose 1
 filler_placement $filler_cells
 global_connect

@@ -6,9 +6,9 @@ limits and mode changes, and the budgets. Every finding below comes with its fai
 case, and the plan was changed for each. A second review of the changed plan gave
 four more cases (S1 to S4), the RTL against the port rule one more (D1), and the
 Jacobian scaling on full-size levels, worked with the reference model, J1. The
-closure review of run 008's sign-off gave C1 to C8. A finding is closed when its test
-or run has passed, and stays open until then. States are as of layout run 009 where
-it names them, and of run 008 otherwise.
+closure review of run 008's sign-off gave C1 to C8, and run 010 C9 to C11. A finding is closed when its test
+or run has passed, and stays open until then. States are as of the layout run that
+they name, and of run 008 otherwise.
 
 Bench runs are named by their plusarg (``+test=NAME``). Physical findings name the
 run of the flow that covers them.
@@ -308,8 +308,8 @@ run of the flow that covers them.
        the queue), and a zero start value on the constant-one bits.
      - ``signoff --only rtl`` on the floorplan of RTL 802bd3a with synthesis f382b35:
        17,169 registers equal, 17,167 proved, 2 on random runs
-     - open: run 009 (synthesis before the constant-one fix) has 244 registers
-       differing; f382b35 is not yet in a routed run
+     - closed: run 010's sign-off ``rtl`` passes (52,458 compare points, 2 on
+       random cycles)
    * - C4
      - Clock-pin slew at TT reached 171.4 ps against 60 ps on 56 pins (run 008): the
        SRAM clock pins (25 fF each) hung on register leaves, and the builder left
@@ -319,8 +319,7 @@ run of the flow that covers them.
        moved to the centre of its sinks.
      - run 009 (SRAM buffers only) and a probe of the leaf move and net split on run
        009's tree
-     - open: run 009 at TT 136.2 ps on 74 pins, none of them SRAM pins; the probe
-       leaves 1 pin over 60 ps at SS on the estimate
+     - closed: run 010 at TT 39.7 ps, no pin over (sign-off ``clocks``)
    * - C5
      - Two joint-enable AND inputs slewed 3.27 ns at SS (run 008): the tree stage
        joined them to the always-open stream gate's tie net, which synthesis left as
@@ -338,8 +337,9 @@ run of the flow that covers them.
      - Early port registers get clock buffers in a session of their own after the
        tree; ``make port_skew`` runs both corners every time.
      - run 009
-     - open: run 009 106.4 ps at SS in sign-off's ``clocks`` and 107.5 / 59.2 ps at
-       SS / FF in ``make port_skew``, both corners run and reported
+     - closed: run 010 34.3 / 27.7 / 24.9 ps at SS / TT / FF in sign-off's
+       ``clocks``, and ``make port_skew`` passes at both corners (see C10 for the
+       cause of run 009's skew)
    * - C7
      - The idle and full-load power figures used wires estimated from placement.
      - low
@@ -354,5 +354,35 @@ run of the flow that covers them.
      - A scripted ECO stage (``flow/eco.tcl``) repairs hold and slew on extracted
        wires at FF and then TT, with incremental routing.
      - run 009
-     - open: in run 009 the ECO's detailed routing rerouted the whole design and was
-       stopped; shift hold -39.2 ps at FF on 172 endpoints
+     - closed for hold: run 010's ECO (three sessions, whole new route) meets every
+       hold item in both modes at every corner; incremental routing failed in runs
+       009 and 010, and func setup at SS (-36.3 ps) stays open
+   * - C9
+     - The final stage, the ECO and the port-skew script extracted the layout but
+       never read the SPEF back, so they timed wires without parasitics (11.7 ps of
+       clock slew at ``u_solver.my[14]`` on run 009, where sign-off read 136.2 ps).
+     - high
+     - Each writes the SPEF and reads it back at each corner
+       (``flow/eco_timing.tcl``).
+     - run 009's final database read back: 136.2 ps, sign-off's figure
+     - closed at 417674c
+   * - C10
+     - The held-open stream gate was timed by a generated clock that put its port
+       registers about 100 ps early without clock uncertainty: the tree stage gave
+       the skid buffers' control registers seven-buffer clock chains, and they came
+       out about 100 ps late (run 009's port skew and ``u_skid_tpl.ready_q`` hold).
+     - high
+     - The ECO, final and port-skew sessions read the sequential libraries without
+       the ICG arc's ``when`` condition and time every gate on its master clock; the
+       ECO takes the late chains out.
+     - run 009's final database (-11.8959 ps hold at TT, as sign-off); run 010's
+       ECO and sign-off
+     - closed for the ECO and sign-off; the stages up to routing still use the
+       generated clock
+   * - C11
+     - The power check's idle run dumped to the end of the bench, which since the roll
+       case (9ce5b20) runs on after the idle window: 24.89 mW idle, 75.56% (run 010).
+     - medium
+     - Each netlist run ends with its window.
+     - ``tests/power/run.sh`` on run 010's final netlist and SPEF
+     - closed at a89eafa: 11.16%

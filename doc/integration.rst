@@ -164,6 +164,9 @@ the SRAMs taken out:
 
 The idle figure is 11.2% of full load. Most of it is the clock tree (3.08 mW), whose
 root and trunk above the clock gates keep toggling while the block is idle.
+On run 010's final netlist and parasitics the same windows give 32.94 mW at full load
+and 3.68 mW idle (clock tree 3.02 mW), which is 11.16%. The views of this document are
+still run 009's.
 
 The SRAMs add 52 mW at the specification's figures (6 mW for each of the eight window
 banks and 2 mW for each of the two line buffers), which the IR-drop analysis assumes.
@@ -465,13 +468,13 @@ Known weaknesses and open items
 The block is not signed off. The README lists every open item with its best figure.
 Those that matter at integration are:
 
-- Run 008 misses shift-mode hold at FF (-12.1 ps, ``commit_set`` to ``cfg_compute``)
-  and TT (-0.6 ps). Functional setup and hold are met at every corner.
-- Run 008's clock-pin slew at TT (171.4 ps against 60 ps on 56 pins) and the slew at
-  two joint-enable gates (3.27 ns) are open. The flow has changed for both since, and
-  the changes have not been through a routed layout.
-- Port-register skew was 51.3 ps at SS in run 008, against 47 ps, so some port
-  registers are up to 4.3 ps further from the mean arrival than the budgets allow.
+- The views come from run 009, whose sign-off misses func setup at SS (-51.7 ps), func
+  hold (-18.9 ps at FF on ``u_skid_tpl.ready_q``), shift hold (-39.2 ps at FF),
+  clock-pin slew at TT (136.2 ps) and port-register skew (106.4 ps at SS), mostly
+  because the stream skid buffers' control registers are clocked about 100 ps late.
+- Run 010 has those fixed in its sign-off: every hold item, clock-pin slew 39.7 ps and
+  port-register skew 34.3 ps at SS. It still misses func setup at SS by 36.3 ps inside
+  the solver and signal slew on 26 to 35 pins. No views have been written from it yet.
 - The SRAM views are typical only, and their arcs carry 10% at every corner.
 - There is no timing model of shift mode. Shift timing must be taken from the
   netlist with the SPEF and the shift SDC.
@@ -482,7 +485,6 @@ Those that matter at integration are:
   an output's hold at the SoC is optimistic by the spread between its earliest and
   latest path. Every output leaves a flop through at most the reset gate and a port
   buffer, so the spread should be small, but it has not been measured.
-- The views have not yet been built from a routed, extracted layout.
 - With the vehicle at rest (TZ = 0) the pivot rule stops the whole update, and the
   record carries the prior parameters, as *Emei-RPT specification*, section
   Jacobian, describes.

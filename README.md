@@ -10,19 +10,18 @@ register ring and ten SRAM macros (eight `fakeram_256x128` window banks, two
 
 ![Run 009, routed: cells coloured by unit (names, and by nets for cells that synthesis renamed), macros outlined](runs/009_units.png)
 
-The design is **not signed off**. The full-size design with every review change in
-the RTL (9d561d7: per-term Jacobian shifts, `tpl_ready` behind the reset gate alone)
-was taken from synthesis to a routed, filled layout with no routing violation in run
-009 (flow f9972a1, `runs/009_full_layout.rst`), and the whole sign-off ran on it once:
-SIGNOFF OPEN, with 24 checks passing and the misses of slack, clocks, electrical and
-rtl all on the pending list (`runs/009_signoff.txt`). The own checks pass except port-register skew. The ECO stage did not work on
-this layout (its detailed routing rerouted the whole design) and was stopped, so the
-final views come from the routed database without it. Later commits change synthesis
-for the rtl comparison (f382b35, which passes on a floorplan probe), the clock tree's
-leaf placement (f10eacb, 0828e2d) and the ECO stage (b8e3184). No routed run has used
-them yet; a second clone (run 010) has taken the first three through global routing.
-Figures below are from run 009 (RTL 9d561d7, flow f9972a1) unless a row says
-otherwise.
+The design is **not signed off**. Run 010 took the RTL of 9d561d7 with the synthesis of
+f382b35 and the clock tree's leaf move and net split from synthesis to a routed, filled
+layout with no routing violation, then through the ECO stage on exact timing of the
+extracted layout (flow 417674c, `runs/010_full_layout.rst`). Its `make signoff` gave
+SIGNOFF FAIL with 24 checks passing. rtl and clocks passed every item and failed only on
+pending rows that had nothing left to cover, which are now removed. The one open timing
+miss is func setup at SS, -36.3 ps on 9 endpoints in the solver, and 26 to 35 pins are
+over the 320 ps slew limit (`runs/010_signoff_eco1.txt`). Every hold item, clock-pin slew,
+port-register skew and the rtl comparison pass. The own checks pass, with the power
+check's idle window corrected (a89eafa). A second ECO round (`flow/eco2.tcl`, 446ac86) is
+not yet in a finished run. Figures below are from run 010 after its first ECO unless a row
+says otherwise; the picture is run 009's.
 
 ## Targets and results
 
@@ -30,26 +29,25 @@ otherwise.
 |---|---|---|---|---|
 | Throughput | 1,020 cycles per kpixel | 1,001 | bench `+test=workload` | met |
 | Pass turnaround | 1,024 cycles | 736 (frame end) | bench `+test=workload` | met |
-| Setup, func, 941 ps | >= 0 | -51.7 ps at SS (15 endpoints, late `u_skid_cur` port registers into gate-clone enables); met at TT and FF | sign-off `slack`, run 009 | missed |
-| Hold, func | >= 0 | -2.8 ps SS, -11.9 ps TT, -18.9 ps FF (1 to 4 endpoints, `u_pass_ctrl.next_valid` to `u_skid_tpl.ready_q`) | sign-off `slack`, run 009 | missed |
-| Hold, shift | >= 0 | -39.2 ps at FF (172 of 35,364 endpoints), -37.0 ps TT (18), -37.2 ps SS (2), worst `scan_in[3]` | sign-off `slack`, run 009 | missed |
-| Clock-pin slew at TT | 60 ps | 136.2 ps, 74 of 16,888 pins over, worst `u_solver.my[14]` | sign-off `clocks`, run 009 | missed |
-| Port-register skew | 47 ps from the mean arrival | 106.4 ps SS, 76.6 ps TT, 58.9 ps FF (8 of 348 over, `u_skid_cur`) | sign-off `clocks`, run 009 | missed |
-| Signal slew | Liberty, 320 ps | 9 pins over at SS (worst 362 ps, hold-buffer outputs), 18 at FF (338 ps) | sign-off `electrical`, run 009 | missed |
-| RTL against final netlist | match | 244 of 17,170 registers differ (sampler, from the synthesis before f382b35); on a floorplan of f382b35's synthesis all 17,169 are equal | sign-off `rtl`, run 009 and a probe | missed in run 009 |
-| Detailed routing | no violation | 0, 732,826 um, 1 h 07 min on 11 threads | run 009 | met |
-| LVS, DRC | as locked | pass | sign-off `lvs`, `drc`, run 009 | met |
-| Static IR drop | 3% | passes | sign-off `ir`, run 009 | met |
-| Idle power at TT | at most 15% of full load | 11.21%: idle 3.73 mW (clock tree 3.08), full load 33.32 mW (clock 11.73, registers 10.03, logic 11.57), extracted wires | `tests/power/run.sh` on run 009's final netlist and SPEF | met |
-| Scan chains | 12, balanced within one flop | 12 chains of 1,407 flops, one lockup latch; shift simulation passes | `tests/gate/scan_shift.py`, run 009 | met |
-| No unknown control output after reset | none | none | `tests/gate/reset_xcheck.py`, run 009 | met |
-| SLVT share of cells | 25% | 12.0% synthesized, 7.0% placed | run 009 | met |
+| Setup, func, 941 ps | >= 0 | -36.3 ps at SS (9 of 35,369 endpoints, `u_solver.row[0][11]` to `u_solver.half[0][48]`); met at TT and FF | sign-off `slack`, run 010 | missed |
+| Hold, func and shift | >= 0 | met at SS, TT and FF in both modes (worst +5.7 ps, func at FF) | sign-off `slack`, run 010 | met |
+| Clock-pin slew at TT | 60 ps | 39.7 ps (`u_ne_array.product[465]`), no pin over | sign-off `clocks`, run 010 | met |
+| Port-register skew | 47 ps from the mean arrival | 34.3 ps SS, 27.7 ps TT, 24.9 ps FF (348 registers) | sign-off `clocks`, run 010 | met |
+| Signal slew | Liberty, 320 ps | 35 pins over at SS (worst 352 ps), 26 at TT, 31 at FF (376 ps) | sign-off `electrical`, run 010 | missed |
+| RTL against final netlist | match | equal: 52,458 compare points, 2 on 20,000 random cycles | sign-off `rtl`, run 010 | met |
+| Detailed routing | no violation | 0, 729,983 um, 1 h 07 min on 14 threads (the first ECO's whole new route) | run 010 | met |
+| LVS, DRC | as locked | pass | sign-off `lvs`, `drc`, run 010 | met |
+| Static IR drop | 3% | passes | sign-off `ir`, run 010 | met |
+| Idle power at TT | at most 15% of full load | 11.16%: idle 3.68 mW (clock tree 3.02), full load 32.94 mW (clock 11.61, registers 9.94, logic 11.40), extracted wires | `tests/power/run.sh` of a89eafa on run 010's final netlist and SPEF | met |
+| Scan chains | 12, balanced within one flop | 12 chains, one lockup latch; shift simulation passes | `tests/gate/scan_shift.py`, run 010 | met |
+| No unknown control output after reset | none | none | `tests/gate/reset_xcheck.py`, run 010 | met |
+| SLVT share of cells | 25% | 10.6% synthesized, 5.9% placed | run 010 | met |
 | Outline | die 1.6:1, 46% starting utilization | die 305.856 x 191.160 um (1.6000, 58,467 um2), 46.46% | `scripts/check_floorplan.tcl`, run 009 | met, frozen |
-| Global-route overflow | 0 | 0 | run 009 | met |
-| Placed cells | about 98,000 (corrected, see the specification's size section; ceiling 104,000 synthesized) | 97,261 synthesized, 98,446 placed | run 009 | met |
+| Global-route overflow | 0 | 0 | run 010 | met |
+| Placed cells | about 98,000 (corrected, see the specification's size section; ceiling 104,000 synthesized) | 96,920 synthesized, 99,043 placed | run 010 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | sign-off `mutants` with the bench of 9ce5b20 on RTL 9d561d7 (run 009's own sign-off, with the earlier bench, passed too) | met, survivors in `tb/README.md` |
 | Coverage | 90% lines and branches | 99.53% lines, 99.14% branches | sign-off `coverage`, bench 9ce5b20 on RTL 9d561d7 | met, in CI |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 passed, open slack, clocks, electrical, rtl; sign-off power 114.97 mW (standard cells 30.1 mW over the whole workload run, SRAMs 84.85 mW) | `signoff run --record`, run 009, `runs/009_signoff.txt`, `runs/signoff.csv` | open |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; rtl and clocks failed only on stale pending rows (removed since); open slack (setup at SS) and electrical; sign-off power 114.23 mW | `make signoff SIGNOFF_ARGS=--record`, run 010, `runs/010_signoff_eco1.txt`, `runs/signoff.csv` | open |
 
 ## What is closed and what is open
 
@@ -61,35 +59,34 @@ Closed:
 - Unit benches (`tests/unit/`) and the top-level testbench with twelve runs, all
   passing on the RTL (`tb/`).
 - Constraints for `func` and `shift` (`constraints/`), with a written reason on every
-  exception; `sdc`, `constrained` and `exceptions` pass on run 009.
+  exception; `sdc`, `constrained` and `exceptions` pass on run 010.
 - The flow from synthesis to GDS (`flow/`, `Makefile`), keyed to content, run on the
-  full design to a routed, filled layout with no routing violation (run 009).
+  full design to a routed, filled layout with no routing violation (runs 009 and 010),
+  with an ECO stage that times the extracted layout as sign-off does: on run 009's
+  final database it gives sign-off's worst hold at TT, -11.896 ps.
+- Every hold item at every corner in both modes, clock-pin slew, port-register skew and
+  the rtl comparison (run 010).
 - Hand-off views and their read-back (`make handoff`, `make handoff_check`), built on
-  run 009's final database: every read-back step passes.
-- Own checks for scan shift, four-state reset, idle and full-load power, SLVT share and
-  floorplan, each seen to fail on a bad input.
+  run 009's final database: every read-back step passes. Not yet rebuilt on run 010.
+- Own checks for scan shift, four-state reset, idle and full-load power, port-register
+  skew, SLVT share and floorplan, each seen to fail on a bad input; all pass on run 010.
 
 Open (each listed in `signoff/pending`):
-- Shift-mode and func hold and the last func setup misses need the ECO stage. In run
-  009 its detailed routing rerouted the whole design (1.1 million violations at 30% of
-  the first pass) and was stopped. The next attempt repairs both corners first and
-  then routes the whole design again from its guides, as one detailed route.
-- Clock-pin slew at TT and port-register skew: run 009 had the SRAM clock buffers but
-  not the leaf move and net split (f10eacb, 0828e2d), which on run 009's tree bring the
-  pins over 60 ps at SS from 205 to 1 on the placement estimate. The late port
-  registers are `u_skid_cur`'s, behind a root-tree net 117 um wide that the split
-  divides. Not yet through a routed run. The flow's own clock-slew figure on the final
-  database (51.9 ps at SS) disagrees with sign-off's (136.2 ps at TT), and the cause is
-  not yet known.
-- Signal slew on 9 to 18 hold-buffer and logic pins, by 2 to 42 ps.
-- The `rtl` check on a routed run with f382b35's synthesis.
-- The own port-skew script reads what sign-off's `clocks` check also judges; it is kept
-  because it reports both corners at each stage, and its figures agree with sign-off's
-  (107.5 ps against 106.4 ps at SS).
-- Mutant 96 survives (see `tb/README.md`); with SPEED = 0 the system is singular and
-  the pass makes no update.
+- Func setup at SS, -36.3 ps on 9 endpoints of the solver's row-to-half path, where the
+  capture clock arrives 50 ps before the launch clock. The first ECO met it (+19.2 ps)
+  on the old route, and its whole new route moved it. Routing only the changed nets
+  failed twice (1.1 million violations in run 009, 1.1 to 1.8 million in run 010). The
+  second ECO round (`flow/eco2.tcl`) repairs with 40 ps of setup margin and routes again.
+- Signal slew on 26 to 35 pins by up to 56 ps (run 010).
+- The stages up to routing time the held-open stream gate with a generated clock that
+  reads its registers about 100 ps early (see `runs/010_full_layout.rst`). The ECO
+  corrects what that leaves; changing those stages needs a full run.
+- Mutant 96 survives: it moves some `tpl_` acceptances by up to 3 cycles when `cur_`
+  falls behind the rows, which no bound of the specification sees (`tb/README.md`).
+  With SPEED = 0 the system is singular and the pass makes no update.
+- The hand-off views and the release run rest on run 009, which is older than run 010.
 - CI (`make test`) places without timing weights and stops at global placement. The
-  whole build and sign-off takes about four hours.
+  whole build and sign-off takes about five hours.
 
 ## Release 1.0
 
@@ -105,6 +102,10 @@ release: slack (shift and func hold, func setup at SS), clock-pin slew and port 
 signal slew on 9 to 18 pins, the rtl comparison of run 009's synthesis, mutant 96, and
 the ECO stage. Integration takes the views of `make handoff` from run 009's final
 database, with these items open.
+
+Since then run 010 has closed hold, clock-pin slew, port skew and the rtl comparison
+(`make signoff`: SIGNOFF FAIL only on func setup at SS, signal slew and two pending rows
+since removed). Neither a `--release` run nor the hand-off views have been made on it.
 
 ## Running
 
@@ -159,7 +160,8 @@ stages on `THREADS`.
 | Shift-mode hold, one corner a session | `hold` | `flow/hold_shift.tcl` | `8_hold_ss.odb`, `8_hold.odb` |
 | Global route and repair | `grt` | `flow/global_route.tcl` | `9_grt.odb` |
 | Detailed route and fill | `route` | `flow/detail_route.tcl` | `10_route.odb` |
-| ECO, shift-mode hold and slew at FF, then TT | `eco` | `flow/eco.tcl` | `11_eco_ff.odb`, `11_eco.odb` |
+| ECO: func at SS and FF, shift at SS and FF, shift at TT with a new whole route | | `flow/eco.tcl`, `flow/eco_timing.tcl` | `11_eco_func.odb`, `11_eco_shift.odb`, `11_eco.odb` |
+| Second ECO: func at SS and FF with wider margins, new whole route | `eco` | `flow/eco2.tcl` | `12_eco2_func.odb` |
 | Final views, extracted timing | `final` | `flow/final.tcl` | `final.odb`, `final.def`, `final.v` |
 | GDS | `gds` | `scripts/def2gds.py` | `final.gds` |
 
@@ -179,7 +181,7 @@ another. Outputs made before keys were recorded are still judged by their dates.
 |---|---|---|
 | `own_slvt` | `scripts/slvt_share.py`: SLVT share of the standard cells | 25% |
 | `own_floorplan` | `scripts/check_floorplan.tcl`: starting utilization, outline ratio, macro and pin places, layers | 46%, 1.6:1 |
-| `port_skew` | `scripts/port_skew.tcl` at SS and at FF, one corner a session: port-register arrival against the mean clock arrival, and the registers' insertion delay | 47 ps |
+| `port_skew` | `scripts/port_skew.tcl` at SS and at FF, one corner a session, on the extracted layout read back: port-register arrival against the mean clock arrival (clock gates left out), and the registers' insertion delay | 47 ps |
 | `own_scan` | `tests/gate/scan_shift.py`: shift simulation of every chain | exact |
 | `own_reset` | `tests/gate/reset_xcheck.py`: four-state reset simulation | no unknown control output |
 | `own_power` | `tests/power/run.sh`: idle and full-load standard-cell power at TT | idle at most 15% of full |
@@ -219,11 +221,14 @@ check then fails on the outputs behind it.
 that `tests/power/liberty_models.py` writes from the TT Liberty. A run of the RTL bench
 gives the two windows: full load over the streaming part of the last level-0 pass of frame
 1, and idle over 3,000 cycles with both streams empty and the ring idle. Two netlist runs
-dump one window each, `pin_activity.py` turns the toggles into a SAIF of cell pins, and
+dump one window each and end with it (the idle one half a cycle after it, once the bench has
+printed its figures), `pin_activity.py` turns the toggles into a SAIF of cell pins, and
 OpenSTA reports power at TT with the SRAMs taken out. Wires come from a SPEF when one is
 given, or else from the placed database's estimate. The check fails on any failed step, on
 window times that differ between RTL and netlist, on a clock toggle count that does not fit
-the window, on less than 95% of pins annotated, and on a ratio above 15%.
+the window, on an ERROR line from the bench in either netlist run (neither reaches the
+bench's verdict, which sign-off's gatesim judges), on less than 95% of pins annotated, and on
+a ratio above 15%.
 `tests/power/fail_check.sh` repeats a passing analysis with a 0.1% limit, without the idle
 activity, with the activity under another scope and with the idle window moved by 1 us, and
 all four fail.

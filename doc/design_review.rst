@@ -356,7 +356,7 @@ run of the flow that covers them.
      - run 009
      - closed for hold: run 010's ECO (three sessions, whole new route) meets every
        hold item in both modes at every corner; incremental routing failed in runs
-       009 and 010, and func setup at SS (-36.3 ps) stays open
+       009 and 010, and func setup at SS stays open (-25.6 ps after the second ECO)
    * - C9
      - The final stage, the ECO and the port-skew script extracted the layout but
        never read the SPEF back, so they timed wires without parasitics (11.7 ps of

@@ -164,9 +164,9 @@ the SRAMs taken out:
 
 The idle figure is 11.2% of full load. Most of it is the clock tree (3.08 mW), whose
 root and trunk above the clock gates keep toggling while the block is idle.
-On run 010's final netlist and parasitics the same windows give 32.94 mW at full load
-and 3.68 mW idle (clock tree 3.02 mW), which is 11.16%. The views of this document are
-still run 009's.
+On run 010's final netlist and parasitics, from which the views now come, the same
+windows give 32.96 mW at full load and 3.68 mW idle (clock tree 3.01 mW), which is
+11.17%.
 
 The SRAMs add 52 mW at the specification's figures (6 mW for each of the eight window
 banks and 2 mW for each of the two line buffers), which the IR-drop analysis assumes.
@@ -283,6 +283,18 @@ so a top timed with them needs no further latency for the block.
      - 136.4 to 201.9
      - not measured
      - not measured
+   * - Run 010 final, extracted, without derates: insertion delay
+     - 184.3 to 317.6
+     - 148.2 to 250.5
+     - 128.0 to 213.6
+   * - Run 010 final: mean arrival at the registers
+     - 266.1
+     - 212.3
+     - 183.1
+   * - Run 010 final: port registers' arrival
+     - 196.3 to 282.7
+     - 157.1 to 226.4
+     - 135.7 to 195.5
    * - Run 009 after hold repair, wires estimated: insertion delay
      - 171.4 to 395.3
      - 138.9 to 310.6
@@ -387,16 +399,83 @@ clock tree path off the required time a second time ("macro clock tree delay", 1
 at SS), although the arcs already hold the insertion delay, and ``res_ready`` then
 read -102.8 ps instead of +64.4 ps. A top that times the models must do the same.
 
-No routed layout of the current flow exists yet, so the views have been built and
-read back only on run 009's hold-repair database (``8_hold.odb``, commit f9972a1),
-copied into a build folder of its own, with ``ESTIMATE=1``. The GDS there was
-streamed from the power-grid database, and the SPEF holds the placement estimate.
-``files``, ``lef``, ``netlist_func``, ``netlist_shift`` and the three ``model`` steps
-pass. ``physical`` fails, because 3,241 hold buffers added after the grid have no
-supply connection yet (the routing stage connects them). The timing models meet every
-port budget there, with these worst slacks (ps):
+The views of run 010's final database (after its second ECO) were built and read back
+with ``make handoff`` and ``make handoff_check``, and every step passed, ``physical``
+included. The timing models meet every port budget, with these worst slacks (ps):
 
 .. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 12 12 12 12
+
+   * - Ports
+     - Setup SS
+     - Hold SS
+     - Setup TT
+     - Hold TT
+     - Setup FF
+     - Hold FF
+   * - ``tpl_*`` in
+     - 154.2
+     - 95.2
+     - 267.0
+     - 59.8
+     - 329.2
+     - 40.5
+   * - ``cur_*`` in
+     - 275.1
+     - 94.3
+     - 362.1
+     - 60.6
+     - 408.0
+     - 41.1
+   * - ``tpl_ready``
+     - 338.1
+     - 188.3
+     - 400.7
+     - 128.1
+     - 435.9
+     - 92.0
+   * - ``cur_ready``
+     - 321.6
+     - 201.9
+     - 389.8
+     - 138.8
+     - 427.5
+     - 100.1
+   * - ``res_ready``
+     - 111.3
+     - 66.3
+     - 179.1
+     - 48.9
+     - 210.1
+     - 34.6
+   * - ``res_*`` out
+     - 97.9
+     - 157.2
+     - 196.9
+     - 108.0
+     - 252.2
+     - 79.2
+   * - ``ring_*`` in
+     - 4774.8
+     - 112.0
+     - 4902.4
+     - 80.7
+     - 4974.4
+     - 63.4
+   * - ``ring_*`` out
+     - 5107.8
+     - 62.3
+     - 5143.6
+     - 36.9
+     - 5162.8
+     - 21.1
+
+Earlier, before any routed layout of the current flow, the views were read back on run
+009's hold-repair database (``8_hold.odb``, commit f9972a1) with ``ESTIMATE=1``, where
+``physical`` failed on hold buffers not yet connected to the supply. The slacks of
+that read-back were:
+
    :header-rows: 1
    :widths: 24 12 12 12 12 12 12
 
@@ -468,13 +547,11 @@ Known weaknesses and open items
 The block is not signed off. The README lists every open item with its best figure.
 Those that matter at integration are:
 
-- The views come from run 009, whose sign-off misses func setup at SS (-51.7 ps), func
-  hold (-18.9 ps at FF on ``u_skid_tpl.ready_q``), shift hold (-39.2 ps at FF),
-  clock-pin slew at TT (136.2 ps) and port-register skew (106.4 ps at SS), mostly
-  because the stream skid buffers' control registers are clocked about 100 ps late.
-- Run 010 has those fixed in its sign-off: every hold item, clock-pin slew 39.7 ps and
-  port-register skew 34.3 ps at SS. It still misses func setup at SS by 36.3 ps inside
-  the solver and signal slew on 26 to 35 pins. No views have been written from it yet.
+- The views come from run 010 after its second ECO (``make handoff``, every read-back
+  step passed). Its sign-off misses func setup at SS by 25.6 ps on 9 endpoints inside
+  the solver, which the SoC cannot see at the ports, and has 2 pins at SS over the
+  320 ps slew limit by up to 20 ps. Every hold item, clock-pin slew (41.2 ps at TT)
+  and port-register skew (32.2 ps at SS) pass.
 - The SRAM views are typical only, and their arcs carry 10% at every corner.
 - There is no timing model of shift mode. Shift timing must be taken from the
   netlist with the SPEF and the shift SDC.

@@ -1,5 +1,5 @@
 Run 010: rtl synthesis fix, tree leaf move and net split, ECO on exact timing
-============================================================================
+=============================================================================
 
 The RTL of commit 9d561d7 taken from synthesis to the routed layout with the
 synthesis of f382b35 (constant-one bits kept for the rtl comparison) and the clock
@@ -152,3 +152,97 @@ its idle run dumped from the idle window's start to the end of the bench, which 
 9ce5b20 goes on with the roll case. Each run now ends with its window. On the same
 netlist and SPEF, idle is 3.68 mW (clock tree 3.02 mW) against 32.94 mW full load,
 which is 11.16% (POWER PASS).
+
+Second ECO (flow/eco2.tcl)
+--------------------------
+
+The first attempt (a89eafa) routed only the changed nets, between
+``global_route -start_incremental`` and ``-end_incremental``. Its detailed route
+reported 1,127,550 violations at 30% and 1,796,468 at 60% of the first pass, as in run
+009's ECO. It was stopped (the first try of it had been killed for memory while
+sign-off ran beside it). ``flow/eco2.tcl`` then repaired the first ECO's route in one
+func session at SS and FF and routed the whole design again on 14 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - Before, on the first ECO's route
+     - setup -36.3 ps at SS, hold +25.1 / +5.7 ps at SS / FF, 44 pins over the slew limit
+   * - Repair
+     - 15 slew buffers in 10 nets; setup with 40 ps margin on 329 endpoints (363 cells
+       resized, 275 of them to a faster flavour, 3 buffers, 2 clones), +31.0 ps on the
+       old route; 97 hold buffers; 456 new or resized cells in all
+   * - New route
+     - overflow 0, 931,820 um global; detailed 0 violations after 5 passes (24,700,
+       2,612, 1,338, 9, 0), 729,615 um, 51 min, peak 47.7 GB
+   * - After (final stage)
+     - setup -25.6 ps at SS (TNS -137.7 ps), +173.2 ps at FF; hold +27.0 / +7.0 ps;
+       2 pins over the slew limit; clock-pin slew at most 56.6 ps at SS
+
+The worst path is again ``u_solver.row[0][11]`` to ``u_solver.half[0][45..49]``, with
+the capture clock 51 ps ahead of the launch clock (321.1 against 270.2 ps). Both
+rounds met it on the old route and lost it on the new one. The likely cause, not yet
+tested, is that repair times the nets it changes without wires (the resizer reports
+EST-0027, no estimated parasitics, wire-load models), so each resized cell on the
+path looks faster than it will be once routed. The next attempt should give the
+changed nets the placement estimate during repair, or skew the capture registers' clock
+later, and judge the result on the routed layout.
+
+Sign-off after the second ECO
+-----------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` at 858878a on the final views of the
+second ECO, with the lock comparison in place. Check lines are in
+``runs/010_signoff.txt``, and the record figures in ``runs/signoff.csv``. The verdict
+was SIGNOFF OPEN: 26 checks passed, and slack and electrical are open, each on the
+pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First ECO
+     - Second ECO
+   * - func setup at SS
+     - -36.3 ps, 9 endpoints
+     - -25.6 ps, 9 endpoints (TNS -137.7 ps), the same solver path
+   * - hold, both modes, every corner
+     - met
+     - met (worst +7.0 ps, func at FF)
+   * - signal slew over 320 ps
+     - 35 / 26 / 31 pins at SS / TT / FF
+     - 2 pins at SS (``_119327_/A2`` 340 ps, ``_119325_/Y`` 336 ps)
+   * - clock-pin slew at TT
+     - 39.7 ps
+     - 41.2 ps
+   * - port-register skew at SS / TT / FF
+     - 34.3 / 27.7 / 24.9 ps
+     - 32.2 / 25.6 / 22.8 ps
+   * - sign-off power
+     - 114.23 mW
+     - 114.24 mW
+
+Every own check of the same make call passed: SLVT share, floorplan, port skew (32.0
+ps at SS and 22.5 ps at FF over 348 registers), scan shift (12 chains of 1,407 flops),
+four-state reset, and power (idle 3.68 mW with 3.01 mW of clock tree, full load 32.96
+mW, 11.17%).
+
+``make handoff`` and ``make handoff_check`` ran on the final database of the second
+ECO. Every read-back step passed: files, abstract, both netlists, the physical
+netlist, and the SS, TT and FF timing models against the port budgets.
+
+A call of make with another thread count (``THREADS=4 handoff``) dated every stage
+back and rebuilt the floorplan and scan stages before it was stopped. Rebuilt at
+``THREADS=8``, the floorplan, scan and power-grid stages gave a power-grid database
+with the same hash as before (d4ef2754...), so the stages after it stand as they
+were.
+
+Not run or not done
+-------------------
+
+- The shift step of ``flow/eco2.tcl`` was not run; the sign-off found shift hold met.
+- The stages up to routing still time the held-open stream gate with a generated
+  clock.
+- The cause of the setup loss from the old route to the new one is not tested.

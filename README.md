@@ -8,20 +8,17 @@ ASAP7 block, `emei_rpt`, with a 1.0625 GHz compute clock (941 ps at SS), a 100 M
 register ring and ten SRAM macros (eight `fakeram_256x128` window banks, two
 `fakeregfile_128x64` template line buffers).
 
-![Run 009, routed: cells coloured by unit (names, and by nets for cells that synthesis renamed), macros outlined](runs/009_units.png)
+![Run 010, routed after its second ECO: cells coloured by unit (names, and by nets for cells that synthesis renamed), macros outlined](runs/010_units.png)
 
 The design is **not signed off**. Run 010 took the RTL of 9d561d7 with the synthesis of
 f382b35 and the clock tree's leaf move and net split from synthesis to a routed, filled
-layout with no routing violation, then through the ECO stage on exact timing of the
-extracted layout (flow 417674c, `runs/010_full_layout.rst`). Its `make signoff` gave
-SIGNOFF FAIL with 24 checks passing. rtl and clocks passed every item and failed only on
-pending rows that had nothing left to cover, which are now removed. The one open timing
-miss is func setup at SS, -36.3 ps on 9 endpoints in the solver, and 26 to 35 pins are
-over the 320 ps slew limit (`runs/010_signoff_eco1.txt`). Every hold item, clock-pin slew,
-port-register skew and the rtl comparison pass. The own checks pass, with the power
-check's idle window corrected (a89eafa). A second ECO round (`flow/eco2.tcl`, 446ac86) is
-not yet in a finished run. Figures below are from run 010 after its first ECO unless a row
-says otherwise; the picture is run 009's.
+layout with no routing violation, then through two ECO rounds on exact timing of the
+extracted layout, each ending with a whole new route (flow 446ac86,
+`runs/010_full_layout.rst`). Its closing `make signoff` gave **SIGNOFF OPEN** with 26 checks
+passing and every miss on the pending list (`runs/010_signoff.txt`). The one open timing miss is func setup at SS, -25.6 ps on 9
+endpoints of one solver path, and 2 pins at SS are over the 320 ps slew limit. Every hold
+item, clock-pin slew, port-register skew and the rtl comparison pass, and every own check
+passes. Figures below are from that run unless a row says otherwise.
 
 ## Targets and results
 
@@ -29,16 +26,16 @@ says otherwise; the picture is run 009's.
 |---|---|---|---|---|
 | Throughput | 1,020 cycles per kpixel | 1,001 | bench `+test=workload` | met |
 | Pass turnaround | 1,024 cycles | 736 (frame end) | bench `+test=workload` | met |
-| Setup, func, 941 ps | >= 0 | -36.3 ps at SS (9 of 35,369 endpoints, `u_solver.row[0][11]` to `u_solver.half[0][48]`); met at TT and FF | sign-off `slack`, run 010 | missed |
-| Hold, func and shift | >= 0 | met at SS, TT and FF in both modes (worst +5.7 ps, func at FF) | sign-off `slack`, run 010 | met |
-| Clock-pin slew at TT | 60 ps | 39.7 ps (`u_ne_array.product[465]`), no pin over | sign-off `clocks`, run 010 | met |
-| Port-register skew | 47 ps from the mean arrival | 34.3 ps SS, 27.7 ps TT, 24.9 ps FF (348 registers) | sign-off `clocks`, run 010 | met |
-| Signal slew | Liberty, 320 ps | 35 pins over at SS (worst 352 ps), 26 at TT, 31 at FF (376 ps) | sign-off `electrical`, run 010 | missed |
+| Setup, func, 941 ps | >= 0 | -25.6 ps at SS (9 of 35,369 endpoints, `u_solver.row[0][11]` to `u_solver.half[0][45..49]`); met at TT and FF | sign-off `slack`, run 010 | missed |
+| Hold, func and shift | >= 0 | met at SS, TT and FF in both modes (worst +7.0 ps, func at FF, flow's figure) | sign-off `slack`, run 010 | met |
+| Clock-pin slew at TT | 60 ps | 41.2 ps (`u_ne_array.product[465]`), no pin over | sign-off `clocks`, run 010 | met |
+| Port-register skew | 47 ps from the mean arrival | 32.2 ps SS, 25.6 ps TT, 22.8 ps FF (348 registers); own check 32.0 / 22.5 ps at SS / FF | sign-off `clocks` and `make port_skew`, run 010 | met |
+| Signal slew | Liberty, 320 ps | 2 pins over at SS (`_119327_/A2` 340 ps, `_119325_/Y` 336 ps), none at TT or FF | sign-off `electrical`, run 010 | missed |
 | RTL against final netlist | match | equal: 52,458 compare points, 2 on 20,000 random cycles | sign-off `rtl`, run 010 | met |
-| Detailed routing | no violation | 0, 729,983 um, 1 h 07 min on 14 threads (the first ECO's whole new route) | run 010 | met |
+| Detailed routing | no violation | 0, 729,615 um, 51 min on 14 threads (the second ECO's whole new route) | run 010 | met |
 | LVS, DRC | as locked | pass | sign-off `lvs`, `drc`, run 010 | met |
 | Static IR drop | 3% | passes | sign-off `ir`, run 010 | met |
-| Idle power at TT | at most 15% of full load | 11.16%: idle 3.68 mW (clock tree 3.02), full load 32.94 mW (clock 11.61, registers 9.94, logic 11.40), extracted wires | `tests/power/run.sh` of a89eafa on run 010's final netlist and SPEF | met |
+| Idle power at TT | at most 15% of full load | 11.17%: idle 3.68 mW (clock tree 3.01), full load 32.96 mW (clock 11.60, registers 9.94, logic 11.42), extracted wires | own `own_power` in run 010's `make signoff` | met |
 | Scan chains | 12, balanced within one flop | 12 chains, one lockup latch; shift simulation passes | `tests/gate/scan_shift.py`, run 010 | met |
 | No unknown control output after reset | none | none | `tests/gate/reset_xcheck.py`, run 010 | met |
 | SLVT share of cells | 25% | 10.6% synthesized, 5.9% placed | run 010 | met |
@@ -47,7 +44,7 @@ says otherwise; the picture is run 009's.
 | Placed cells | about 98,000 (corrected, see the specification's size section; ceiling 104,000 synthesized) | 96,920 synthesized, 99,043 placed | run 010 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | sign-off `mutants` with the bench of 9ce5b20 on RTL 9d561d7 (run 009's own sign-off, with the earlier bench, passed too) | met, survivors in `tb/README.md` |
 | Coverage | 90% lines and branches | 99.53% lines, 99.14% branches | sign-off `coverage`, bench 9ce5b20 on RTL 9d561d7 | met, in CI |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; rtl and clocks failed only on stale pending rows (removed since); open slack (setup at SS) and electrical; sign-off power 114.23 mW | `make signoff SIGNOFF_ARGS=--record`, run 010, `runs/010_signoff_eco1.txt`, `runs/signoff.csv` | open |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed, open slack (setup at SS) and electrical (2 pins), both on the pending list; sign-off power 114.24 mW | `make signoff SIGNOFF_ARGS=--record`, run 010, `runs/010_signoff.txt`, `runs/signoff.csv` | open |
 
 ## What is closed and what is open
 
@@ -67,24 +64,25 @@ Closed:
 - Every hold item at every corner in both modes, clock-pin slew, port-register skew and
   the rtl comparison (run 010).
 - Hand-off views and their read-back (`make handoff`, `make handoff_check`), built on
-  run 009's final database: every read-back step passes. Not yet rebuilt on run 010.
+  run 010's final database: every read-back step passes.
 - Own checks for scan shift, four-state reset, idle and full-load power, port-register
   skew, SLVT share and floorplan, each seen to fail on a bad input; all pass on run 010.
 
 Open (each listed in `signoff/pending`):
-- Func setup at SS, -36.3 ps on 9 endpoints of the solver's row-to-half path, where the
-  capture clock arrives 50 ps before the launch clock. The first ECO met it (+19.2 ps)
-  on the old route, and its whole new route moved it. Routing only the changed nets
-  failed twice (1.1 million violations in run 009, 1.1 to 1.8 million in run 010). The
-  second ECO round (`flow/eco2.tcl`) repairs with 40 ps of setup margin and routes again.
-- Signal slew on 26 to 35 pins by up to 56 ps (run 010).
+- Func setup at SS, -25.6 ps on 9 endpoints of the solver's `u_solver.row[0][11]` to
+  `u_solver.half[0][45..49]`, where the capture clock arrives 51 ps before the launch
+  clock. Both ECO rounds met it on the old route (+19.2 and +31.0 ps) and lost it on
+  their whole new route. The likely cause, not yet tested, is that repair times the nets
+  it changes without wires. Routing only the changed nets failed twice (1.1 million
+  violations in run 009, 1.1 to 1.8 million in run 010).
+- Signal slew on 2 pins at SS, by up to 20 ps (run 010).
 - The stages up to routing time the held-open stream gate with a generated clock that
   reads its registers about 100 ps early (see `runs/010_full_layout.rst`). The ECO
   corrects what that leaves; changing those stages needs a full run.
 - Mutant 96 survives: it moves some `tpl_` acceptances by up to 3 cycles when `cur_`
   falls behind the rows, which no bound of the specification sees (`tb/README.md`).
   With SPEED = 0 the system is singular and the pass makes no update.
-- The hand-off views and the release run rest on run 009, which is older than run 010.
+- The release section's `--release` run rests on run 009; run 010's views are built and read back.
 - CI (`make test`) places without timing weights and stops at global placement. The
   whole build and sign-off takes about five hours.
 
@@ -103,9 +101,10 @@ signal slew on 9 to 18 pins, the rtl comparison of run 009's synthesis, mutant 9
 the ECO stage. Integration takes the views of `make handoff` from run 009's final
 database, with these items open.
 
-Since then run 010 has closed hold, clock-pin slew, port skew and the rtl comparison
-(`make signoff`: SIGNOFF FAIL only on func setup at SS, signal slew and two pending rows
-since removed). Neither a `--release` run nor the hand-off views have been made on it.
+Since then run 010 has closed hold, clock-pin slew, port skew and the rtl comparison:
+its `make signoff` gave SIGNOFF OPEN with 26 checks passed and func setup at SS and
+signal slew on 2 pins open, and its hand-off views are built and read back.
+A `--release` run on run 010's views is recorded below when it has finished.
 
 ## Running
 

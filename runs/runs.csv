@@ -45,3 +45,9 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 009,9d561d7,f9972a1,sign-off,-51.7,,-39.2,,0,,,func setup at SS; shift hold at FF; clock-pin slew 136.2 ps at TT; port skew 106.4 ps at SS; power figures in runs/009_full_layout.rst
 010,9d561d7,0828e2d,global route after repair,-36.0,-368.8,7.6,0,,,,synthesis f382b35 and the tree's leaf move and net split; hold is the worst over SS and FF
 010,9d561d7,0828e2d,detailed route,,,,,0,,,7 passes (24873 2787 1542 32 2 2 0); 728464 um; 14 threads 1 h 18 min; peak 42.5 GB; not yet extracted or signed off
+010,9d561d7,417674c,first ECO func repair (old route),19.2,,10.0,,,,,setup and hold over SS and FF on the extracted route read back; 14 port-register clock buffers taken out; 194 hold buffers
+010,9d561d7,417674c,first ECO whole new route,-36.3,-258.3,5.7,0,0,,,final stage at SS/FF; 729983 um; 14 threads 1 h 07 min; peak 46.4 GB; 44 slew misses
+010,9d561d7,417674c,sign-off after first ECO,-36.3,,5.7,,0,,,SIGNOFF FAIL 24 passed: rtl and clocks failed only on stale pending rows; electrical 35/26/31 pins; power check idle window fault (fixed a89eafa)
+010,9d561d7,a89eafa,second ECO incremental route,,,,,,,,stopped: 1127550 violations at 30% and 1796468 at 60% of the first detailed pass
+010,9d561d7,446ac86,second ECO whole new route,-25.6,-137.7,7.0,0,0,16653,,40 ps setup margin (+31.0 on the old route); 729615 um; 51 min on 14 threads; peak 47.7 GB; 2 slew misses
+010,9d561d7,446ac86,sign-off after second ECO,-25.6,,7.0,,0,16653,,SIGNOFF OPEN 26 passed; open slack (setup at SS) and electrical (2 pins at SS); own checks all pass; power 114.24 mW

@@ -104,7 +104,9 @@ database, with these items open.
 Since then run 010 has closed hold, clock-pin slew, port skew and the rtl comparison:
 its `make signoff` gave SIGNOFF OPEN with 26 checks passed and func setup at SS and
 signal slew on 2 pins open, and its hand-off views are built and read back.
-A `--release` run on run 010's views is recorded below when it has finished.
+`signoff run signoff/emei_rpt.toml --release` on run 010's final views gave SIGNOFF FAIL
+with 27 checks passed (record included) and slack and electrical failed, as the release
+bars allow nothing open.
 
 ## Running
 

@@ -106,15 +106,21 @@ ECO2_FUNC_OUT := $(BUILD_DIR)/12_eco2_func.odb
 ECO2_FUNC_IN := $(ECO_OUT) flow/eco2.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
 ECO2_FUNC_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_STEP=func
 
+# A third ECO on the second one's route, func at SS and FF, that keeps the
+# route and routes only the nets whose pins changed (flow/eco3.tcl).
+ECO3_OUT := $(BUILD_DIR)/13_eco3.odb
+ECO3_IN := $(ECO2_FUNC_OUT) flow/eco3.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+ECO3_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
 FINAL_OUT := $(BUILD_DIR)/final.odb
-FINAL_IN := $(ECO2_FUNC_OUT) flow/final.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+FINAL_IN := $(ECO3_OUT) flow/final.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
 FINAL_SET := $(OPENROAD_SET)
 
 GDS_OUT := $(BUILD_DIR)/final.gds
 GDS_IN := $(FINAL_OUT) scripts/def2gds.py
 GDS_SET := PLATFORM_DIR=$(PLATFORM_DIR)
 
-STAGES := SYNTH FLOORPLAN SCAN PDN GLOBAL_PLACE PLACE STITCH CTS_TREE CTS HOLD_SS HOLD GRT ROUTE ECO_FUNC ECO_SHIFT ECO ECO2_FUNC FINAL GDS
+STAGES := SYNTH FLOORPLAN SCAN PDN GLOBAL_PLACE PLACE STITCH CTS_TREE CTS HOLD_SS HOLD GRT ROUTE ECO_FUNC ECO_SHIFT ECO ECO2_FUNC ECO3 FINAL GDS
 
 # CONTENT KEYS
 # A fresh checkout dates every file anew, so file dates alone would rebuild a
@@ -146,7 +152,7 @@ cts: $(CTS_OUT)
 hold: $(HOLD_OUT)
 grt: $(GRT_OUT)
 route: $(ROUTE_OUT)
-eco: $(ECO2_FUNC_OUT)
+eco: $(ECO3_OUT)
 final: $(FINAL_OUT)
 gds: $(GDS_OUT)
 
@@ -263,6 +269,12 @@ $(ECO2_FUNC_OUT): $(ECO2_FUNC_IN)
 	$(ECO2_FUNC_SET) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco2.tcl > $(LOG_DIR)/12_eco2_func.log 2>&1 || (tail -20 $(LOG_DIR)/12_eco2_func.log; exit 1)
 	grep "^Timing\|^ECO2\|^Slew" $(LOG_DIR)/12_eco2_func.log
 	@$(call record_key,ECO2_FUNC)
+
+$(ECO3_OUT): $(ECO3_IN)
+	rm -f $@.key
+	$(ECO3_SET) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco3.tcl > $(LOG_DIR)/13_eco3.log 2>&1 || (tail -20 $(LOG_DIR)/13_eco3.log; exit 1)
+	grep "^Timing\|^ECO3\|^Slew" $(LOG_DIR)/13_eco3.log
+	@$(call record_key,ECO3)
 
 $(FINAL_OUT): $(FINAL_IN)
 	rm -f $@.key

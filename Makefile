@@ -109,7 +109,7 @@ ECO2_FUNC_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_STEP=
 # A third ECO on the second one's route, func at SS and FF, that keeps the
 # route and routes only the nets whose pins changed (flow/eco3.tcl).
 ECO3_OUT := $(BUILD_DIR)/13_eco3.odb
-ECO3_IN := $(ECO2_FUNC_OUT) flow/eco3.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+ECO3_IN := $(ECO2_FUNC_OUT) flow/eco3.tcl flow/eco_timing.tcl scripts/spef_drop_nets.py $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
 ECO3_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 FINAL_OUT := $(BUILD_DIR)/final.odb

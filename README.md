@@ -162,7 +162,8 @@ stages on `THREADS`.
 | Global route and repair | `grt` | `flow/global_route.tcl` | `9_grt.odb` |
 | Detailed route and fill | `route` | `flow/detail_route.tcl` | `10_route.odb` |
 | ECO: func at SS and FF, shift at SS and FF, shift at TT with a new whole route | | `flow/eco.tcl`, `flow/eco_timing.tcl` | `11_eco_func.odb`, `11_eco_shift.odb`, `11_eco.odb` |
-| Second ECO: func at SS and FF with wider margins, new whole route | `eco` | `flow/eco2.tcl` | `12_eco2_func.odb` |
+| Second ECO: func at SS and FF with wider margins, new whole route | | `flow/eco2.tcl` | `12_eco2_func.odb` |
+| Third ECO: func at SS and FF on the kept global route, earlier launch and useful skew, detailed route from the guides | `eco` | `flow/eco3.tcl`, `scripts/spef_drop_nets.py` | `13_eco3.odb` |
 | Final views, extracted timing | `final` | `flow/final.tcl` | `final.odb`, `final.def`, `final.v` |
 | GDS | `gds` | `scripts/def2gds.py` | `final.gds` |
 

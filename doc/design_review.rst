@@ -6,7 +6,7 @@ limits and mode changes, and the budgets. Every finding below comes with its fai
 case, and the plan was changed for each. A second review of the changed plan gave
 four more cases (S1 to S4), the RTL against the port rule one more (D1), and the
 Jacobian scaling on full-size levels, worked with the reference model, J1. The
-closure review of run 008's sign-off gave C1 to C8, and run 010 C9 to C11. A finding is closed when its test
+closure review of run 008's sign-off gave C1 to C8, and run 010 C9 to C12. A finding is closed when its test
 or run has passed, and stays open until then. States are as of the layout run that
 they name, and of run 008 otherwise.
 
@@ -356,7 +356,8 @@ run of the flow that covers them.
      - run 009
      - closed for hold: run 010's ECO (three sessions, whole new route) meets every
        hold item in both modes at every corner; incremental routing failed in runs
-       009 and 010, and func setup at SS stays open (-25.6 ps after the second ECO)
+       009 and 010, and func setup at SS stays open (-14.0 ps after the third ECO,
+       see C12)
    * - C9
      - The final stage, the ECO and the port-skew script extracted the layout but
        never read the SPEF back, so they timed wires without parasitics (11.7 ps of
@@ -386,3 +387,16 @@ run of the flow that covers them.
      - Each netlist run ends with its window.
      - ``tests/power/run.sh`` on run 010's final netlist and SPEF
      - closed at a89eafa: 11.16%
+   * - C12
+     - ECO repair on the extracted route timed the nets it changed without wires
+       (EST-0027). In run 010 each round met func setup at SS before routing and lost
+       it after: +20.8 ps predicted against -35.3 ps routed on the same path, whose
+       data path came out 10 ps slower where repair had counted it 46 ps faster.
+     - high
+     - The third ECO (``flow/eco3.tcl``) estimates every net from placement and reads
+       the SPEF over it, so only changed nets are estimated; it keeps the global
+       route, moves the worst path's launch register one buffer up its clock tree and
+       gives capture registers with setup to spare a clock buffer.
+     - run 010's third ECO: +0.4 ps predicted, -14.0 ps routed
+     - open: the route still took 14 ps, and the next launch register on the same
+       late clock branch (``u_solver.row[0][8]``) was not moved

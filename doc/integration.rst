@@ -164,9 +164,8 @@ the SRAMs taken out:
 
 The idle figure is 11.2% of full load. Most of it is the clock tree (3.08 mW), whose
 root and trunk above the clock gates keep toggling while the block is idle.
-On run 010's final netlist and parasitics, from which the views now come, the same
-windows give 32.96 mW at full load and 3.68 mW idle (clock tree 3.01 mW), which is
-11.17%.
+On run 010's final netlist and parasitics after its third ECO, from which the views now
+come, the same windows give 32.97 mW at full load and 3.69 mW idle, which is 11.18%.
 
 The SRAMs add 52 mW at the specification's figures (6 mW for each of the eight window
 banks and 2 mW for each of the two line buffers), which the IR-drop analysis assumes.
@@ -283,18 +282,18 @@ so a top timed with them needs no further latency for the block.
      - 136.4 to 201.9
      - not measured
      - not measured
-   * - Run 010 final, extracted, without derates: insertion delay
-     - 184.3 to 317.6
-     - 148.2 to 250.5
-     - 128.0 to 213.6
-   * - Run 010 final: mean arrival at the registers
-     - 266.1
-     - 212.3
-     - 183.1
-   * - Run 010 final: port registers' arrival
-     - 196.3 to 282.7
-     - 157.1 to 226.4
-     - 135.7 to 195.5
+   * - Run 010 final (third ECO), extracted, without derates: insertion delay
+     - 184.8 to 317.6
+     - 148.5 to 250.5
+     - 128.3 to 213.5
+   * - Run 010 final (third ECO): mean arrival at the registers
+     - 266.2
+     - 212.4
+     - 183.2
+   * - Run 010 final (third ECO): port registers' arrival
+     - 196.3 to 283.1
+     - 157.1 to 226.7
+     - 135.7 to 195.8
    * - Run 009 after hold repair, wires estimated: insertion delay
      - 171.4 to 395.3
      - 138.9 to 310.6
@@ -399,7 +398,7 @@ clock tree path off the required time a second time ("macro clock tree delay", 1
 at SS), although the arcs already hold the insertion delay, and ``res_ready`` then
 read -102.8 ps instead of +64.4 ps. A top that times the models must do the same.
 
-The views of run 010's final database (after its second ECO) were built and read back
+The views of run 010's final database (after its third ECO) were built and read back
 with ``make handoff`` and ``make handoff_check``, and every step passed, ``physical``
 included. The timing models meet every port budget, with these worst slacks (ps):
 
@@ -415,61 +414,61 @@ included. The timing models meet every port budget, with these worst slacks (ps)
      - Setup FF
      - Hold FF
    * - ``tpl_*`` in
-     - 154.2
-     - 95.2
-     - 267.0
+     - 155.9
+     - 94.8
+     - 268.5
      - 59.8
-     - 329.2
+     - 330.4
      - 40.5
    * - ``cur_*`` in
-     - 275.1
-     - 94.3
-     - 362.1
-     - 60.6
-     - 408.0
-     - 41.1
+     - 274.4
+     - 93.9
+     - 361.7
+     - 60.2
+     - 407.9
+     - 40.7
    * - ``tpl_ready``
-     - 338.1
-     - 188.3
-     - 400.7
-     - 128.1
-     - 435.9
-     - 92.0
+     - 337.1
+     - 189.3
+     - 399.9
+     - 128.9
+     - 435.2
+     - 92.6
    * - ``cur_ready``
-     - 321.6
-     - 201.9
-     - 389.8
-     - 138.8
-     - 427.5
-     - 100.1
+     - 320.6
+     - 202.8
+     - 389.0
+     - 139.6
+     - 426.9
+     - 100.7
    * - ``res_ready``
      - 111.3
-     - 66.3
-     - 179.1
-     - 48.9
-     - 210.1
-     - 34.6
+     - 66.0
+     - 179.4
+     - 48.6
+     - 210.0
+     - 34.3
    * - ``res_*`` out
-     - 97.9
-     - 157.2
-     - 196.9
-     - 108.0
-     - 252.2
-     - 79.2
+     - 99.6
+     - 157.1
+     - 197.6
+     - 107.9
+     - 252.6
+     - 79.1
    * - ``ring_*`` in
-     - 4774.8
-     - 112.0
-     - 4902.4
-     - 80.7
-     - 4974.4
-     - 63.4
+     - 4772.0
+     - 111.8
+     - 4900.2
+     - 80.6
+     - 4972.8
+     - 63.3
    * - ``ring_*`` out
-     - 5107.8
-     - 62.3
-     - 5143.6
-     - 36.9
-     - 5162.8
-     - 21.1
+     - 5107.5
+     - 62.5
+     - 5143.5
+     - 37.1
+     - 5162.7
+     - 21.3
 
 Earlier, before any routed layout of the current flow, the views were read back on run
 009's hold-repair database (``8_hold.odb``, commit f9972a1) with ``ESTIMATE=1``, where
@@ -547,11 +546,10 @@ Known weaknesses and open items
 The block is not signed off. The README lists every open item with its best figure.
 Those that matter at integration are:
 
-- The views come from run 010 after its second ECO (``make handoff``, every read-back
-  step passed). Its sign-off misses func setup at SS by 25.6 ps on 9 endpoints inside
-  the solver, which the SoC cannot see at the ports, and has 2 pins at SS over the
-  320 ps slew limit by up to 20 ps. Every hold item, clock-pin slew (41.2 ps at TT)
-  and port-register skew (32.2 ps at SS) pass.
+- The views come from run 010 after its third ECO (``make handoff``, every read-back
+  step passed). Its sign-off misses func setup at SS by 14.0 ps on 6 endpoints inside
+  the solver, which the SoC cannot see at the ports. Every hold item, signal slew,
+  clock-pin slew (44.0 ps at TT) and port-register skew (31.1 ps at SS) pass.
 - The SRAM views are typical only, and their arcs carry 10% at every corner.
 - There is no timing model of shift mode. Shift timing must be taken from the
   netlist with the SPEF and the shift SDC.

@@ -239,10 +239,72 @@ back and rebuilt the floorplan and scan stages before it was stopped. Rebuilt at
 with the same hash as before (d4ef2754...), so the stages after it stand as they
 were.
 
+Third ECO (flow/eco3.tcl)
+-------------------------
+
+The third round tested the likely cause named above and kept the global route. Its
+first try (2ae1155) repaired on the extracted route as before (8 pin swaps and
+resizes would have met setup, 303 cells changed with 30 ps of margin) and routed the
+whole design from the old guides, with new guides only for the changed nets. Repair
+reported +20.8 ps at SS and the route gave -35.3 ps on the same path, whose cells and
+guides were unchanged apart from the swapped pins. Read stage by stage, the data path
+came out 10 ps slower than before repair, where repair had counted it 46 ps faster.
+So the nets that repair changed were timed without wires (EST-0027), and the cause is
+confirmed. On the routed database, the placement estimate of the whole path gave
+-39.3 ps against -35.3 ps from the SPEF, close enough to serve for the changed nets.
+
+The same trial showed that keeping the other wires does not work with this router.
+Detailed routing with only 8 cells changed and every other wire in place ended its
+first pass with 2,704 violations (958 metal spacing on M1, 1,606 on M2) and its
+second at 2,572 after 29 minutes, and it was stopped. The incremental global route
+had left the guides of the unchanged nets as they were (5,677 of 5,678 sampled nets).
+
+The round that ran (bfa0eda) therefore estimates every net from placement and reads
+the SPEF over the estimate, so that only the nets that repair changes lose their
+extracted parasitics. In a trial with that setup, stopped before routing, repair and
+the useful skew below reached only -12.6 ps, so the round also moves a launch clock:
+
+- The launch register of every path that misses by more than 10 ps moves from its
+  leaf clock net to the net above the leaf's buffer, if its own input has 100 ps of
+  setup to spare and its data paths 40 ps of hold at FF. ``u_solver.row[0][11]``
+  moved (setup at its input +801 ps), which took -25.6 to -6.6 ps. The two clock nets
+  are left out of the SPEF (``scripts/spef_drop_nets.py``), so they are estimated too.
+- Useful skew: a register within 15 ps of its setup limit, with 60 ps to spare on its
+  own paths and 30 ps of hold at FF, gets a BUFx2 on its clock pin. 12 registers on 6
+  clock nets took one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - Before, on the second ECO's route
+     - setup -25.6 ps at SS (9 endpoints), hold +27.0 / +7.0 ps at SS / FF, 2 slew misses
+   * - Earlier launch of ``u_solver.row[0][11]``
+     - -6.6 ps at SS
+   * - Repair and skew
+     - 6 slew buffers and 1 resize; 27 buffers, 66 resizes (29 to a faster flavour)
+       and 179 pin swaps for setup; 38 hold buffers; 424 cells changed, 1,147 nets
+       given new guides; +0.4 ps at SS predicted, hold +10.0 ps at FF
+   * - Detailed route from the guides
+     - 0 violations after 7 passes (24,489, 2,637, 1,361, 18, 1, 1, 0), 729,836 um,
+       1 h 00 min on 14 threads, peak 47.8 GB
+   * - After (final stage)
+     - setup -14.0 ps at SS on 5 endpoints (TNS -30.8 ps), +186.9 ps at FF; hold
+       +25.4 / +5.0 ps; no slew miss; no clock pin over 60 ps
+
+The route still cost 14 ps against the prediction. The worst path now starts at
+``u_solver.row[0][8]``, which sits on another leaf of the same late branch below
+``u_solver.u_busy_gate.u_icg_clone_1`` (326.7 ps at its clock pin against 270 ps at
+the capture registers) and missed by less than 10 ps at the time of the move, so it
+stayed. Every endpoint is ``u_solver.half[0][42..49]``. A fourth round would move
+``row[0][8]`` as well, or rebalance the gated branch against ``icg_clone_15``, and
+repair with about 15 ps more margin than the route took here.
+
 Not run or not done
 -------------------
 
 - The shift step of ``flow/eco2.tcl`` was not run; the sign-off found shift hold met.
 - The stages up to routing still time the held-open stream gate with a generated
   clock.
-- The cause of the setup loss from the old route to the new one is not tested.
+- The shift step was not rerun after the third ECO; the sign-off judges shift hold.

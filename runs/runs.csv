@@ -51,3 +51,6 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 010,9d561d7,a89eafa,second ECO incremental route,,,,,,,,stopped: 1127550 violations at 30% and 1796468 at 60% of the first detailed pass
 010,9d561d7,446ac86,second ECO whole new route,-25.6,-137.7,7.0,0,0,16653,,40 ps setup margin (+31.0 on the old route); 729615 um; 51 min on 14 threads; peak 47.7 GB; 2 slew misses
 010,9d561d7,446ac86,sign-off after second ECO,-25.6,,7.0,,0,16653,,SIGNOFF OPEN 26 passed; open slack (setup at SS) and electrical (2 pins at SS); own checks all pass; power 114.24 mW
+010,9d561d7,uncommitted trial,third ECO routed with other wires kept,,,,,,,,stopped: 8 cells changed; 2704 violations after the first detailed pass and 2572 after the second (29 min)
+010,9d561d7,2ae1155,third ECO first try (SPEF only) whole route from kept guides,-35.3,-225.6,8.8,0,0,,,repair predicted +20.8 with changed nets unwired (EST-0027); 303 cells changed
+010,9d561d7,bfa0eda,third ECO (placement estimate under SPEF; earlier launch; useful skew) from kept guides,-14.0,-30.8,5.0,0,0,,,repair predicted +0.4; 424 cells changed; 729836 um; 1 h 00 min on 14 threads; peak 47.8 GB; 0 slew misses; final stage figures

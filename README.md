@@ -8,17 +8,20 @@ ASAP7 block, `emei_rpt`, with a 1.0625 GHz compute clock (941 ps at SS), a 100 M
 register ring and ten SRAM macros (eight `fakeram_256x128` window banks, two
 `fakeregfile_128x64` template line buffers).
 
-![Run 010, routed after its second ECO: cells coloured by unit (names, and by nets for cells that synthesis renamed), macros outlined](runs/010_units.png)
+![Run 010, routed after its third ECO: cells coloured by unit (names, and by nets for cells that synthesis renamed), macros outlined](runs/010_eco3_units.png)
 
 The design is **not signed off**. Run 010 took the RTL of 9d561d7 with the synthesis of
 f382b35 and the clock tree's leaf move and net split from synthesis to a routed, filled
-layout with no routing violation, then through two ECO rounds on exact timing of the
-extracted layout, each ending with a whole new route (flow 446ac86,
-`runs/010_full_layout.rst`). Its closing `make signoff` gave **SIGNOFF OPEN** with 26 checks
-passing and every miss on the pending list (`runs/010_signoff.txt`). The one open timing miss is func setup at SS, -25.6 ps on 9
-endpoints of one solver path, and 2 pins at SS are over the 320 ps slew limit. Every hold
-item, clock-pin slew, port-register skew and the rtl comparison pass, and every own check
-passes. Figures below are from that run unless a row says otherwise.
+layout with no routing violation, then through three ECO rounds on exact timing of the
+extracted layout (flow bfa0eda, `runs/010_full_layout.rst`). The third round keeps the
+global route, estimates only the nets that repair changes, moves the worst path's launch
+register one buffer up its clock tree and adds useful skew. Its `make signoff` gave
+**SIGNOFF FAIL** with 26 checks passing (`runs/010_signoff_eco3.txt`). The one open
+miss is func setup at SS, -14.0 ps on 6 endpoints of one solver path. `electrical`
+passed every item and failed only because its pending row had become stale, and the row
+is now removed. Every hold item, signal and clock-pin slew, port-register skew and the rtl
+comparison pass, and every own check passes. Figures below are from that run unless a
+row says otherwise.
 
 ## Targets and results
 
@@ -26,16 +29,16 @@ passes. Figures below are from that run unless a row says otherwise.
 |---|---|---|---|---|
 | Throughput | 1,020 cycles per kpixel | 1,001 | bench `+test=workload` | met |
 | Pass turnaround | 1,024 cycles | 736 (frame end) | bench `+test=workload` | met |
-| Setup, func, 941 ps | >= 0 | -25.6 ps at SS (9 of 35,369 endpoints, `u_solver.row[0][11]` to `u_solver.half[0][45..49]`); met at TT and FF | sign-off `slack`, run 010 | missed |
-| Hold, func and shift | >= 0 | met at SS, TT and FF in both modes (worst +7.0 ps, func at FF, flow's figure) | sign-off `slack`, run 010 | met |
-| Clock-pin slew at TT | 60 ps | 41.2 ps (`u_ne_array.product[465]`), no pin over | sign-off `clocks`, run 010 | met |
-| Port-register skew | 47 ps from the mean arrival | 32.2 ps SS, 25.6 ps TT, 22.8 ps FF (348 registers); own check 32.0 / 22.5 ps at SS / FF | sign-off `clocks` and `make port_skew`, run 010 | met |
-| Signal slew | Liberty, 320 ps | 2 pins over at SS (`_119327_/A2` 340 ps, `_119325_/Y` 336 ps), none at TT or FF | sign-off `electrical`, run 010 | missed |
-| RTL against final netlist | match | equal: 52,458 compare points, 2 on 20,000 random cycles | sign-off `rtl`, run 010 | met |
-| Detailed routing | no violation | 0, 729,615 um, 51 min on 14 threads (the second ECO's whole new route) | run 010 | met |
+| Setup, func, 941 ps | >= 0 | -14.0 ps at SS (6 of 35,369 endpoints, `u_solver.row[0][8]` to `u_solver.half[0][42..49]`); met at TT and FF | sign-off `slack`, run 010 third ECO | missed |
+| Hold, func and shift | >= 0 | met at SS, TT and FF in both modes (worst +7.2 ps) | sign-off `slack`, run 010 third ECO | met |
+| Clock-pin slew at TT | 60 ps | 44.0 ps (`u_solver.row[0][11]`), no pin over | sign-off `clocks`, run 010 third ECO | met |
+| Port-register skew | 47 ps from the mean arrival | 31.1 ps SS, 24.7 ps TT, 22.1 ps FF (348 registers); own check 32.3 / 22.8 ps at SS / FF | sign-off `clocks` and `make port_skew`, run 010 third ECO | met |
+| Signal slew | Liberty, 320 ps | no pin over at any corner | sign-off `electrical`, run 010 third ECO (13 of 14 items; the 14th is the stale pending row, since removed) | met |
+| RTL against final netlist | match | equal: 52,458 compare points, 2 on 20,000 random cycles | sign-off `rtl`, run 010 third ECO | met |
+| Detailed routing | no violation | 0, 729,836 um, 1 h 00 min on 14 threads (the third ECO's route from the kept guides) | run 010 | met |
 | LVS, DRC | as locked | pass | sign-off `lvs`, `drc`, run 010 | met |
 | Static IR drop | 3% | passes | sign-off `ir`, run 010 | met |
-| Idle power at TT | at most 15% of full load | 11.17%: idle 3.68 mW (clock tree 3.01), full load 32.96 mW (clock 11.60, registers 9.94, logic 11.42), extracted wires | own `own_power` in run 010's `make signoff` | met |
+| Idle power at TT | at most 15% of full load | 11.18%: idle 3.69 mW, full load 32.97 mW, extracted wires | own `own_power` in run 010's `make signoff` after the third ECO | met |
 | Scan chains | 12, balanced within one flop | 12 chains, one lockup latch; shift simulation passes | `tests/gate/scan_shift.py`, run 010 | met |
 | No unknown control output after reset | none | none | `tests/gate/reset_xcheck.py`, run 010 | met |
 | SLVT share of cells | 25% | 10.6% synthesized, 5.9% placed | run 010 | met |
@@ -44,7 +47,7 @@ passes. Figures below are from that run unless a row says otherwise.
 | Placed cells | about 98,000 (corrected, see the specification's size section; ceiling 104,000 synthesized) | 96,920 synthesized, 99,043 placed | run 010 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | sign-off `mutants` with the bench of 9ce5b20 on RTL 9d561d7 (run 009's own sign-off, with the earlier bench, passed too) | met, survivors in `tb/README.md` |
 | Coverage | 90% lines and branches | 99.53% lines, 99.14% branches | sign-off `coverage`, bench 9ce5b20 on RTL 9d561d7 | met, in CI |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed, open slack (setup at SS) and electrical (2 pins), both on the pending list; sign-off power 114.24 mW | `make signoff SIGNOFF_ARGS=--record`, run 010, `runs/010_signoff.txt`, `runs/signoff.csv` | open |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, open slack (setup at SS), failed electrical on its stale pending row only; sign-off power 114.25 mW | `make signoff SIGNOFF_ARGS=--record`, run 010 third ECO, `runs/010_signoff_eco3.txt`; `runs/signoff.csv` renewed by the `--release` run on the same views | open |
 
 ## What is closed and what is open
 
@@ -61,28 +64,29 @@ Closed:
   full design to a routed, filled layout with no routing violation (runs 009 and 010),
   with an ECO stage that times the extracted layout as sign-off does: on run 009's
   final database it gives sign-off's worst hold at TT, -11.896 ps.
-- Every hold item at every corner in both modes, clock-pin slew, port-register skew and
-  the rtl comparison (run 010).
+- Every hold item at every corner in both modes, signal and clock-pin slew,
+  port-register skew and the rtl comparison (run 010 after its third ECO).
 - Hand-off views and their read-back (`make handoff`, `make handoff_check`), built on
-  run 010's final database: every read-back step passes.
+  run 010's final database after its third ECO: every read-back step passes.
 - Own checks for scan shift, four-state reset, idle and full-load power, port-register
   skew, SLVT share and floorplan, each seen to fail on a bad input; all pass on run 010.
 
 Open (each listed in `signoff/pending`):
-- Func setup at SS, -25.6 ps on 9 endpoints of the solver's `u_solver.row[0][11]` to
-  `u_solver.half[0][45..49]`, where the capture clock arrives 51 ps before the launch
-  clock. Both ECO rounds met it on the old route (+19.2 and +31.0 ps) and lost it on
-  their whole new route. The likely cause, not yet tested, is that repair times the nets
-  it changes without wires. Routing only the changed nets failed twice (1.1 million
-  violations in run 009, 1.1 to 1.8 million in run 010).
-- Signal slew on 2 pins at SS, by up to 20 ps (run 010).
+- Func setup at SS, -14.0 ps on 6 endpoints of the solver's `u_solver.row[0][8]` to
+  `u_solver.half[0][42..49]`. The launch register sits on a late leaf below the clock gate
+  `u_solver.u_busy_gate.u_icg_clone_1`, whose branch arrives about 50 ps after the
+  capture registers'. Three ECO rounds took it from -36.3 ps: the first two lost what
+  repair had gained because repair timed the nets it changed without wires (tested, see
+  `runs/010_full_layout.rst`). The third kept the global route, estimated only the
+  changed nets and moved `u_solver.row[0][11]` one buffer up the same branch; it
+  predicted +0.4 ps and routed to -14.0 ps. Routing with the other wires kept did not
+  converge (2,572 violations after two passes).
 - The stages up to routing time the held-open stream gate with a generated clock that
   reads its registers about 100 ps early (see `runs/010_full_layout.rst`). The ECO
   corrects what that leaves; changing those stages needs a full run.
 - Mutant 96 survives: it moves some `tpl_` acceptances by up to 3 cycles when `cur_`
   falls behind the rows, which no bound of the specification sees (`tb/README.md`).
   With SPEED = 0 the system is singular and the pass makes no update.
-- The release section's `--release` run rests on run 009; run 010's views are built and read back.
 - CI (`make test`) places without timing weights and stops at global placement. The
   whole build and sign-off takes about five hours.
 
@@ -106,7 +110,10 @@ its `make signoff` gave SIGNOFF OPEN with 26 checks passed and func setup at SS 
 signal slew on 2 pins open, and its hand-off views are built and read back.
 `signoff run signoff/emei_rpt.toml --release` on run 010's final views gave SIGNOFF FAIL
 with 27 checks passed (record included) and slack and electrical failed, as the release
-bars allow nothing open.
+bars allow nothing open. After the third ECO, signal slew passes as well, and the same
+`--release` run on those views gave SIGNOFF FAIL with 27 checks passed and slack and
+electrical failed (electrical on the stale pending row alone). Integration takes the
+views of `make handoff` from the third ECO's final database, with func setup at SS open.
 
 ## Running
 

@@ -112,15 +112,20 @@ ECO3_OUT := $(BUILD_DIR)/13_eco3.odb
 ECO3_IN := $(ECO2_FUNC_OUT) flow/eco3.tcl flow/eco_timing.tcl scripts/spef_drop_nets.py $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
 ECO3_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
+# A fourth ECO: the third one's steps on its own result (flow/eco4.tcl).
+ECO4_OUT := $(BUILD_DIR)/14_eco4.odb
+ECO4_IN := $(ECO3_OUT) flow/eco4.tcl flow/eco3.tcl flow/eco_timing.tcl scripts/spef_drop_nets.py $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+ECO4_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
 FINAL_OUT := $(BUILD_DIR)/final.odb
-FINAL_IN := $(ECO3_OUT) flow/final.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+FINAL_IN := $(ECO4_OUT) flow/final.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
 FINAL_SET := $(OPENROAD_SET)
 
 GDS_OUT := $(BUILD_DIR)/final.gds
 GDS_IN := $(FINAL_OUT) scripts/def2gds.py
 GDS_SET := PLATFORM_DIR=$(PLATFORM_DIR)
 
-STAGES := SYNTH FLOORPLAN SCAN PDN GLOBAL_PLACE PLACE STITCH CTS_TREE CTS HOLD_SS HOLD GRT ROUTE ECO_FUNC ECO_SHIFT ECO ECO2_FUNC ECO3 FINAL GDS
+STAGES := SYNTH FLOORPLAN SCAN PDN GLOBAL_PLACE PLACE STITCH CTS_TREE CTS HOLD_SS HOLD GRT ROUTE ECO_FUNC ECO_SHIFT ECO ECO2_FUNC ECO3 ECO4 FINAL GDS
 
 # CONTENT KEYS
 # A fresh checkout dates every file anew, so file dates alone would rebuild a
@@ -152,7 +157,7 @@ cts: $(CTS_OUT)
 hold: $(HOLD_OUT)
 grt: $(GRT_OUT)
 route: $(ROUTE_OUT)
-eco: $(ECO3_OUT)
+eco: $(ECO4_OUT)
 final: $(FINAL_OUT)
 gds: $(GDS_OUT)
 
@@ -275,6 +280,12 @@ $(ECO3_OUT): $(ECO3_IN)
 	$(ECO3_SET) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco3.tcl > $(LOG_DIR)/13_eco3.log 2>&1 || (tail -20 $(LOG_DIR)/13_eco3.log; exit 1)
 	grep "^Timing\|^ECO3\|^Slew" $(LOG_DIR)/13_eco3.log
 	@$(call record_key,ECO3)
+
+$(ECO4_OUT): $(ECO4_IN)
+	rm -f $@.key
+	$(ECO4_SET) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco4.tcl > $(LOG_DIR)/14_eco4.log 2>&1 || (tail -20 $(LOG_DIR)/14_eco4.log; exit 1)
+	grep "^Timing\|^ECO3\|^Slew" $(LOG_DIR)/14_eco4.log
+	@$(call record_key,ECO4)
 
 $(FINAL_OUT): $(FINAL_IN)
 	rm -f $@.key

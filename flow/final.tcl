@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/post_place.tcl
 source $::env(FLOW_DIR)/eco_timing.tcl
 
-read_db $build/13_eco3.odb
+read_db $build/14_eco4.odb
 read_timing_corners
 load_sdc_routed $::env(FUNC_SDC)
 set block [ord::get_db_block]

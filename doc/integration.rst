@@ -282,18 +282,18 @@ so a top timed with them needs no further latency for the block.
      - 136.4 to 201.9
      - not measured
      - not measured
-   * - Run 010 final (third ECO), extracted, without derates: insertion delay
-     - 184.8 to 317.6
-     - 148.5 to 250.5
-     - 128.3 to 213.5
-   * - Run 010 final (third ECO): mean arrival at the registers
-     - 266.2
+   * - Run 010 final (fourth ECO), extracted, without derates: insertion delay
+     - 185.0 to 317.9
+     - 148.8 to 250.7
+     - 128.5 to 213.7
+   * - Run 010 final (fourth ECO): mean arrival at the registers
+     - 266.1
      - 212.4
      - 183.2
-   * - Run 010 final (third ECO): port registers' arrival
-     - 196.3 to 283.1
-     - 157.1 to 226.7
-     - 135.7 to 195.8
+   * - Run 010 final (fourth ECO): port registers' arrival
+     - 196.6 to 282.7
+     - 157.3 to 226.4
+     - 135.9 to 195.5
    * - Run 009 after hold repair, wires estimated: insertion delay
      - 171.4 to 395.3
      - 138.9 to 310.6
@@ -398,7 +398,7 @@ clock tree path off the required time a second time ("macro clock tree delay", 1
 at SS), although the arcs already hold the insertion delay, and ``res_ready`` then
 read -102.8 ps instead of +64.4 ps. A top that times the models must do the same.
 
-The views of run 010's final database (after its third ECO) were built and read back
+The views of run 010's final database (after its fourth ECO) were built and read back
 with ``make handoff`` and ``make handoff_check``, and every step passed, ``physical``
 included. The timing models meet every port budget, with these worst slacks (ps):
 
@@ -414,61 +414,61 @@ included. The timing models meet every port budget, with these worst slacks (ps)
      - Setup FF
      - Hold FF
    * - ``tpl_*`` in
-     - 155.9
-     - 94.8
-     - 268.5
-     - 59.8
-     - 330.4
-     - 40.5
+     - 154.7
+     - 95.4
+     - 267.4
+     - 60.9
+     - 329.7
+     - 41.4
    * - ``cur_*`` in
-     - 274.4
-     - 93.9
+     - 274.6
+     - 94.9
      - 361.7
-     - 60.2
-     - 407.9
-     - 40.7
+     - 60.8
+     - 407.8
+     - 41.1
    * - ``tpl_ready``
-     - 337.1
-     - 189.3
-     - 399.9
+     - 336.9
+     - 189.4
+     - 400.0
      - 128.9
-     - 435.2
-     - 92.6
+     - 435.3
+     - 92.5
    * - ``cur_ready``
-     - 320.6
-     - 202.8
-     - 389.0
-     - 139.6
-     - 426.9
-     - 100.7
+     - 320.9
+     - 202.6
+     - 389.3
+     - 139.3
+     - 427.2
+     - 100.4
    * - ``res_ready``
-     - 111.3
-     - 66.0
-     - 179.4
-     - 48.6
-     - 210.0
-     - 34.3
-   * - ``res_*`` out
-     - 99.6
-     - 157.1
+     - 84.4
+     - 92.2
+     - 161.5
+     - 65.6
      - 197.6
-     - 107.9
+     - 46.3
+   * - ``res_*`` out
+     - 98.8
+     - 157.5
+     - 197.5
+     - 108.2
      - 252.6
-     - 79.1
+     - 79.4
    * - ``ring_*`` in
-     - 4772.0
-     - 111.8
-     - 4900.2
-     - 80.6
-     - 4972.8
-     - 63.3
+     - 4769.4
+     - 111.9
+     - 4898.7
+     - 80.7
+     - 4971.7
+     - 63.4
    * - ``ring_*`` out
-     - 5107.5
-     - 62.5
-     - 5143.5
-     - 37.1
-     - 5162.7
-     - 21.3
+     - 5107.7
+     - 62.4
+     - 5143.3
+     - 37.0
+     - 5162.4
+     - 21.2
 
 Earlier, before any routed layout of the current flow, the views were read back on run
 009's hold-repair database (``8_hold.odb``, commit f9972a1) with ``ESTIMATE=1``, where
@@ -546,10 +546,9 @@ Known weaknesses and open items
 The block is not signed off. The README lists every open item with its best figure.
 Those that matter at integration are:
 
-- The views come from run 010 after its third ECO (``make handoff``, every read-back
-  step passed). Its sign-off misses func setup at SS by 14.0 ps on 6 endpoints inside
-  the solver, which the SoC cannot see at the ports. Every hold item, signal slew,
-  clock-pin slew (44.0 ps at TT) and port-register skew (31.1 ps at SS) pass.
+- The views come from run 010 after its fourth ECO (``make handoff``, every read-back
+  step passed). Its final stage meets func setup at SS by 0.7 ps, a thin margin, on
+  solver paths inside the block that the SoC cannot see at the ports.
 - The SRAM views are typical only, and their arcs carry 10% at every corner.
 - There is no timing model of shift mode. Shift timing must be taken from the
   netlist with the SPEF and the shift SDC.

@@ -301,6 +301,47 @@ stayed. Every endpoint is ``u_solver.half[0][42..49]``. A fourth round would mov
 ``row[0][8]`` as well, or rebalance the gated branch against ``icg_clone_15``, and
 repair with about 15 ps more margin than the route took here.
 
+Fourth ECO (flow/eco4.tcl)
+--------------------------
+
+The fourth round runs the third one's steps on its result. Its setup repair stopped
+twice with RSZ-0074 (no global route to one of a net's pins), once with buffering and
+once without, so it is left out of this round. The earlier launch alone moved
+``u_solver.row[0][8]`` to the net above its leaf buffer, which took -14.0 to +11.4 ps
+at SS. One register took a useful-skew buffer and 15 hold buffers went in, 33 cells
+changed in all and 82 nets got new guides, and repair predicted +14.3 ps at SS and
++10.0 ps of hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - Before, on the third ECO's route
+     - setup -14.0 ps at SS (6 endpoints), hold +25.4 / +5.0 ps at SS / FF
+   * - Earlier launch of ``u_solver.row[0][8]``
+     - +11.4 ps at SS
+   * - Skew and hold
+     - 1 register skewed, 15 hold buffers; +14.3 ps at SS predicted
+   * - Detailed route from the guides
+     - 0 violations after 5 passes (24,263, 2,590, 1,310, 9, 0), 729,763 um,
+       53 min on 14 threads, peak 47.8 GB
+   * - ECO session after the route
+     - setup -1.5 ps at SS on ``u_solver.row[1][5]`` to ``u_solver.half[0][45]``
+   * - After (final stage, a fresh session)
+     - setup +0.7 ps at SS, +173.4 ps at FF, TNS 0; hold +27.6 / +9.7 ps; no slew
+       miss; no clock pin over 60 ps
+
+The ECO session's figure after the route and the final stage's differ by 2.2 ps on
+the same layout. Both extract with the same rules, but the ECO session still holds the
+placement estimates that it made before repair, which the SPEF read afterwards may not
+replace for every net. The final stage reads one database and one SPEF, as sign-off
+does, and in the third round the two agreed with sign-off to 0.05 ps. With 14 ps
+lost to the route in the third round and 12.8 ps in this one, a margin of 0.7 ps is
+thin.
+
+@@SIGNOFF4@@
+
 Not run or not done
 -------------------
 

@@ -356,8 +356,7 @@ run of the flow that covers them.
      - run 009
      - closed for hold: run 010's ECO (three sessions, whole new route) meets every
        hold item in both modes at every corner; incremental routing failed in runs
-       009 and 010, and func setup at SS stays open (-14.0 ps after the third ECO,
-       see C12)
+       009 and 010; func setup at SS is met after the fourth ECO (+0.7 ps, see C12)
    * - C9
      - The final stage, the ECO and the port-skew script extracted the layout but
        never read the SPEF back, so they timed wires without parasitics (11.7 ps of
@@ -398,5 +397,5 @@ run of the flow that covers them.
        route, moves the worst path's launch register one buffer up its clock tree and
        gives capture registers with setup to spare a clock buffer.
      - run 010's third ECO: +0.4 ps predicted, -14.0 ps routed
-     - open: the route still took 14 ps, and the next launch register on the same
-       late clock branch (``u_solver.row[0][8]``) was not moved
+     - run 010's fourth ECO moved ``u_solver.row[0][8]`` as well: final stage +0.7 ps
+       at SS, sign-off ``slack`` 45 of 45; closed for slack, with a thin margin

@@ -340,7 +340,13 @@ does, and in the third round the two agreed with sign-off to 0.05 ps. With 14 ps
 lost to the route in the third round and 12.8 ps in this one, a margin of 0.7 ps is
 thin.
 
-@@SIGNOFF4@@
+The closing ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` at 1c3bcbc, with the
+pending list empty, passed every check that had finished when this record was written:
+lock, size, design, structure, bench, coverage, equiv, placement, mutants, lvs, gatesim,
+drc, rtl, grid, power, parasitics, electrical (13 of 13), slack (45 of 45) and corners.
+Every own check passed: SLVT share, floorplan, port skew, scan shift, four-state reset
+and power. The check lines and the verdict are in ``runs/010_signoff_eco4.txt``.
+
 
 Not run or not done
 -------------------

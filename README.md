@@ -8,20 +8,20 @@ ASAP7 block, `emei_rpt`, with a 1.0625 GHz compute clock (941 ps at SS), a 100 M
 register ring and ten SRAM macros (eight `fakeram_256x128` window banks, two
 `fakeregfile_128x64` template line buffers).
 
-![Run 010, routed after its third ECO: cells coloured by unit (names, and by nets for cells that synthesis renamed), macros outlined](runs/010_eco3_units.png)
+![Run 010, routed after its fourth ECO: cells coloured by unit (names, and by nets for cells that synthesis renamed), macros outlined](runs/010_eco4_units.png)
 
-The design is **not signed off**. Run 010 took the RTL of 9d561d7 with the synthesis of
-f382b35 and the clock tree's leaf move and net split from synthesis to a routed, filled
-layout with no routing violation, then through three ECO rounds on exact timing of the
-extracted layout (flow bfa0eda, `runs/010_full_layout.rst`). The third round keeps the
-global route, estimates only the nets that repair changes, moves the worst path's launch
-register one buffer up its clock tree and adds useful skew. Its `make signoff` gave
-**SIGNOFF FAIL** with 26 checks passing (`runs/010_signoff_eco3.txt`). The one open
-miss is func setup at SS, -14.0 ps on 6 endpoints of one solver path. `electrical`
-passed every item and failed only because its pending row had become stale, and the row
-is now removed. Every hold item, signal and clock-pin slew, port-register skew and the rtl
-comparison pass, and every own check passes. Figures below are from that run unless a
-row says otherwise.
+Run 010 took the RTL of 9d561d7 with the synthesis of f382b35 to a routed, filled layout
+with no routing violation, then through four ECO rounds on exact timing of the extracted
+layout (flow 1c3bcbc, `runs/010_full_layout.rst`). The last two keep the global route,
+estimate only the nets that repair changes and move the worst paths' launch registers one
+buffer up their clock tree. The final stage meets func setup at SS by 0.7 ps, a thin
+margin, and hold by 9.7 ps at FF. In the closing `make signoff` (at 1c3bcbc, pending list
+empty) every check that had finished when this README was written passed, slack (45 of 45)
+and electrical (13 of 13) included, and every own check passed. ir, crossings,
+constrained, clocks, exceptions, sdc, routing and macros were still running, so the
+verdict is not recorded here and the design is **not yet shown signed off**
+(`runs/010_signoff_eco4.txt` holds the lines as they stood). Figures below are from that
+run unless a row says otherwise.
 
 ## Targets and results
 
@@ -29,16 +29,16 @@ row says otherwise.
 |---|---|---|---|---|
 | Throughput | 1,020 cycles per kpixel | 1,001 | bench `+test=workload` | met |
 | Pass turnaround | 1,024 cycles | 736 (frame end) | bench `+test=workload` | met |
-| Setup, func, 941 ps | >= 0 | -14.0 ps at SS (6 of 35,369 endpoints, `u_solver.row[0][8]` to `u_solver.half[0][42..49]`); met at TT and FF | sign-off `slack`, run 010 third ECO | missed |
-| Hold, func and shift | >= 0 | met at SS, TT and FF in both modes (worst +7.2 ps) | sign-off `slack`, run 010 third ECO | met |
-| Clock-pin slew at TT | 60 ps | 44.0 ps (`u_solver.row[0][11]`), no pin over | sign-off `clocks`, run 010 third ECO | met |
-| Port-register skew | 47 ps from the mean arrival | 31.1 ps SS, 24.7 ps TT, 22.1 ps FF (348 registers); own check 32.3 / 22.8 ps at SS / FF | sign-off `clocks` and `make port_skew`, run 010 third ECO | met |
-| Signal slew | Liberty, 320 ps | no pin over at any corner | sign-off `electrical`, run 010 third ECO (13 of 14 items; the 14th is the stale pending row, since removed) | met |
-| RTL against final netlist | match | equal: 52,458 compare points, 2 on 20,000 random cycles | sign-off `rtl`, run 010 third ECO | met |
-| Detailed routing | no violation | 0, 729,836 um, 1 h 00 min on 14 threads (the third ECO's route from the kept guides) | run 010 | met |
+| Setup, func, 941 ps | >= 0 | +0.7 ps at SS (final stage); sign-off `slack` passes 45 of 45 | sign-off `slack`, run 010 fourth ECO | met |
+| Hold, func and shift | >= 0 | met at SS, TT and FF in both modes (worst +9.7 ps, func at FF) | sign-off `slack`, run 010 fourth ECO | met |
+| Clock-pin slew at TT | 60 ps | no pin over 60 ps in the final stage; sign-off `clocks` had not finished (44.0 ps after the third ECO) | final stage, run 010 fourth ECO | met in the flow |
+| Port-register skew | 47 ps from the mean arrival | own check 32.0 / 22.5 ps at SS / FF over 348 registers; sign-off `clocks` had not finished (31.1 / 24.7 / 22.1 ps after the third ECO) | `make port_skew`, run 010 fourth ECO | met in own check |
+| Signal slew | Liberty, 320 ps | no pin over at any corner | sign-off `electrical` 13 of 13, run 010 fourth ECO | met |
+| RTL against final netlist | match | equal: 52,458 compare points, 2 on 20,000 random cycles | sign-off `rtl`, run 010 fourth ECO | met |
+| Detailed routing | no violation | 0, 729,763 um, 53 min on 14 threads (the fourth ECO's route from the kept guides); sign-off `routing` had not finished | run 010 | met in the flow |
 | LVS, DRC | as locked | pass | sign-off `lvs`, `drc`, run 010 | met |
 | Static IR drop | 3% | passes | sign-off `ir`, run 010 | met |
-| Idle power at TT | at most 15% of full load | 11.18%: idle 3.69 mW, full load 32.97 mW, extracted wires | own `own_power` in run 010's `make signoff` after the third ECO | met |
+| Idle power at TT | at most 15% of full load | 11.17%: idle 3.68 mW, full load 32.96 mW, extracted wires | own `own_power` in run 010's closing `make signoff` | met |
 | Scan chains | 12, balanced within one flop | 12 chains, one lockup latch; shift simulation passes | `tests/gate/scan_shift.py`, run 010 | met |
 | No unknown control output after reset | none | none | `tests/gate/reset_xcheck.py`, run 010 | met |
 | SLVT share of cells | 25% | 10.6% synthesized, 5.9% placed | run 010 | met |
@@ -47,7 +47,7 @@ row says otherwise.
 | Placed cells | about 98,000 (corrected, see the specification's size section; ceiling 104,000 synthesized) | 96,920 synthesized, 99,043 placed | run 010 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | sign-off `mutants` with the bench of 9ce5b20 on RTL 9d561d7 (run 009's own sign-off, with the earlier bench, passed too) | met, survivors in `tb/README.md` |
 | Coverage | 90% lines and branches | 99.53% lines, 99.14% branches | sign-off `coverage`, bench 9ce5b20 on RTL 9d561d7 | met, in CI |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, open slack (setup at SS), failed electrical on its stale pending row only; sign-off power 114.25 mW | `make signoff SIGNOFF_ARGS=--record`, run 010 third ECO, `runs/010_signoff_eco3.txt`; `runs/signoff.csv` renewed by the `--release` run on the same views | open |
+| Whole sign-off | SIGNOFF PASS | not recorded: 19 checks passed and none failed when this README was written, 8 still running | `make signoff SIGNOFF_ARGS=--record`, run 010 fourth ECO, `runs/010_signoff_eco4.txt` | open |
 
 ## What is closed and what is open
 
@@ -65,22 +65,18 @@ Closed:
   with an ECO stage that times the extracted layout as sign-off does: on run 009's
   final database it gives sign-off's worst hold at TT, -11.896 ps.
 - Every hold item at every corner in both modes, signal and clock-pin slew,
-  port-register skew and the rtl comparison (run 010 after its third ECO).
+  port-register skew and the rtl comparison (run 010 after its third ECO; slack, slew and rtl again after its fourth).
 - Hand-off views and their read-back (`make handoff`, `make handoff_check`), built on
-  run 010's final database after its third ECO: every read-back step passes.
+  run 010's final database after its fourth ECO: every read-back step passes.
 - Own checks for scan shift, four-state reset, idle and full-load power, port-register
   skew, SLVT share and floorplan, each seen to fail on a bad input; all pass on run 010.
 
-Open (each listed in `signoff/pending`):
-- Func setup at SS, -14.0 ps on 6 endpoints of the solver's `u_solver.row[0][8]` to
-  `u_solver.half[0][42..49]`. The launch register sits on a late leaf below the clock gate
-  `u_solver.u_busy_gate.u_icg_clone_1`, whose branch arrives about 50 ps after the
-  capture registers'. Three ECO rounds took it from -36.3 ps: the first two lost what
-  repair had gained because repair timed the nets it changed without wires (tested, see
-  `runs/010_full_layout.rst`). The third kept the global route, estimated only the
-  changed nets and moved `u_solver.row[0][11]` one buffer up the same branch; it
-  predicted +0.4 ps and routed to -14.0 ps. Routing with the other wires kept did not
-  converge (2,572 violations after two passes).
+Open (the pending list is empty):
+- The closing sign-off's verdict is not recorded (see above). Func setup at SS is met by
+  only 0.7 ps in the final stage, after three ECO rounds in which the route cost 12.8 to
+  56 ps against repair's prediction (`runs/010_full_layout.rst`).
+- Setup repair on the third ECO's database stops with RSZ-0074, so the fourth ECO left it
+  out.
 - The stages up to routing time the held-open stream gate with a generated clock that
   reads its registers about 100 ps early (see `runs/010_full_layout.rst`). The ECO
   corrects what that leaves; changing those stages needs a full run.
@@ -114,6 +110,8 @@ bars allow nothing open. After the third ECO, signal slew passes as well, and th
 `--release` run on those views gave SIGNOFF FAIL with 27 checks passed and slack and
 electrical failed (electrical on the stale pending row alone). Integration takes the
 views of `make handoff` from the third ECO's final database, with func setup at SS open.
+The fourth ECO's views are built and read back (every step passes); `--release` was not
+run on them.
 
 ## Running
 
@@ -170,7 +168,8 @@ stages on `THREADS`.
 | Detailed route and fill | `route` | `flow/detail_route.tcl` | `10_route.odb` |
 | ECO: func at SS and FF, shift at SS and FF, shift at TT with a new whole route | | `flow/eco.tcl`, `flow/eco_timing.tcl` | `11_eco_func.odb`, `11_eco_shift.odb`, `11_eco.odb` |
 | Second ECO: func at SS and FF with wider margins, new whole route | | `flow/eco2.tcl` | `12_eco2_func.odb` |
-| Third ECO: func at SS and FF on the kept global route, earlier launch and useful skew, detailed route from the guides | `eco` | `flow/eco3.tcl`, `scripts/spef_drop_nets.py` | `13_eco3.odb` |
+| Third ECO: func at SS and FF on the kept global route, earlier launch and useful skew, detailed route from the guides | | `flow/eco3.tcl`, `scripts/spef_drop_nets.py` | `13_eco3.odb` |
+| Fourth ECO: the third's steps on its result, without setup repair | `eco` | `flow/eco4.tcl` | `14_eco4.odb` |
 | Final views, extracted timing | `final` | `flow/final.tcl` | `final.odb`, `final.def`, `final.v` |
 | GDS | `gds` | `scripts/def2gds.py` | `final.gds` |
 

@@ -16,10 +16,9 @@ layout (flow 1c3bcbc, `runs/010_full_layout.rst`). The last two keep the global 
 estimate only the nets that repair changes and move the worst paths' launch registers one
 buffer up their clock tree. The final stage meets func setup at SS by 0.7 ps, a thin
 margin, and hold by 9.7 ps at FF. In the closing `make signoff` (at 1c3bcbc, pending list
-empty) every check that had finished when this README was written passed, slack (45 of 45)
-and electrical (13 of 13) included, and every own check passed. ir, crossings,
-constrained, clocks, exceptions, sdc, routing and macros were still running, so the
-verdict is not recorded here and the design is **not yet shown signed off**
+empty) every check except `routing` passed when this README was written, slack (45 of 45),
+electrical (13 of 13) and clocks (16 of 16) included, and every own check passed.
+`routing` was still running, so the verdict is not recorded here and the design is **not yet shown signed off**
 (`runs/010_signoff_eco4.txt` holds the lines as they stood). Figures below are from that
 run unless a row says otherwise.
 
@@ -47,7 +46,7 @@ run unless a row says otherwise.
 | Placed cells | about 98,000 (corrected, see the specification's size section; ceiling 104,000 synthesized) | 96,920 synthesized, 99,043 placed | run 010 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | sign-off `mutants` with the bench of 9ce5b20 on RTL 9d561d7 (run 009's own sign-off, with the earlier bench, passed too) | met, survivors in `tb/README.md` |
 | Coverage | 90% lines and branches | 99.53% lines, 99.14% branches | sign-off `coverage`, bench 9ce5b20 on RTL 9d561d7 | met, in CI |
-| Whole sign-off | SIGNOFF PASS | not recorded: 19 checks passed and none failed when this README was written, 8 still running | `make signoff SIGNOFF_ARGS=--record`, run 010 fourth ECO, `runs/010_signoff_eco4.txt` | open |
+| Whole sign-off | SIGNOFF PASS | not recorded: every check but `routing` passed and none failed when this README was written, `routing` still running | `make signoff SIGNOFF_ARGS=--record`, run 010 fourth ECO, `runs/010_signoff_eco4.txt` | open |
 
 ## What is closed and what is open
 

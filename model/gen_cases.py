@@ -185,6 +185,11 @@ def case_table():
     table["held"] = dict(frames=1, seed=22, truth=truth(1, 0.25, 0.06, 0.01),
                          regs=registers([level(256, 40, 1), level(128, 20, 0), level(64, 10, 0)], 0.24),
                          masks=[0b010000])
+    # Fifteen lines of motion a frame on 64-pixel rows. The stalls run holds every cur_ line back, so the
+    # footprint queue drains at row starts while the word store still holds the last footprint's words,
+    # and it compares the cycle of every transfer with trace.hex (scripts/record_trace.sh).
+    starve = [level(64, 48, 0, passes=1), level(64, 48, 0, passes=1), level(32, 40, 0, passes=1)]
+    table["starve"] = dict(frames=3, seed=23, truth=truth(3, 0.2, 0.1, 0.0), regs=registers(starve, down / Q24))
     return table
 
 

@@ -1190,6 +1190,81 @@ module emei_rpt_tb;
   endtask
 
 
+  // CYCLE TRACE
+  // trace.hex of a case holds the number of tpl_ beats, cur_ beats and records, then the cycle of each
+  // tpl_ beat, each cur_ beat and each record's last word, counted from the first tpl_ beat after the
+  // last reset. scripts/record_trace.sh writes it from the run's +trace_dump lines.
+  localparam int TRACE_WORDS = 16384;
+  logic [31:0] trace_mem [TRACE_WORDS];
+  int trace_records_from = 0;
+
+  function automatic void check_trace(string what);
+    longint base;
+    int counts [3];
+    int offset;
+    int mismatches;
+    int first_bad;
+    string first_text;
+    longint actual [$];
+    if (tpl_source.accepted_cycle.size() == 0) begin
+      fail($sformatf("cycle trace of %s: no tpl_ beat was taken", what));
+      return;
+    end
+    base = tpl_source.accepted_cycle[0];
+    counts[0] = tpl_source.accepted_cycle.size();
+    counts[1] = cur_source.accepted_cycle.size();
+    counts[2] = mailbox.received_cycle.size() - trace_records_from;
+    foreach (tpl_source.accepted_cycle[i])
+      actual.push_back(tpl_source.accepted_cycle[i] - base);
+    foreach (cur_source.accepted_cycle[i])
+      actual.push_back(cur_source.accepted_cycle[i] - base);
+    for (int i = trace_records_from; i < mailbox.received_cycle.size(); i++)
+      actual.push_back(mailbox.received_cycle[i] - base);
+    if ($test$plusargs("trace_dump")) begin
+      for (int i = 0; i < 3; i++)
+        $display("TRACE %08h", counts[i]);
+      foreach (actual[i])
+        $display("TRACE %08h", 32'(actual[i]));
+      return;
+    end
+    if (!file_exists({cases_dir, "/", case_name, "/trace.hex"})) begin
+      fail($sformatf("cycle trace of %s: %s/%s/trace.hex is missing", what, cases_dir, case_name));
+      return;
+    end
+    for (int i = 0; i < TRACE_WORDS; i++)
+      trace_mem[i] = '1;
+    $readmemh({cases_dir, "/", case_name, "/trace.hex"}, trace_mem);
+    if (trace_mem[0] != 32'(counts[0]) || trace_mem[1] != 32'(counts[1]) || trace_mem[2] != 32'(counts[2])
+        || 3 + actual.size() > TRACE_WORDS) begin
+      fail($sformatf("cycle trace of %s: %0d tpl_ beats, %0d cur_ beats and %0d records, trace.hex has %0d, %0d and %0d",
+                     what, counts[0], counts[1], counts[2], trace_mem[0], trace_mem[1], trace_mem[2]));
+      return;
+    end
+    mismatches = 0;
+    first_bad = -1;
+    offset = 0;
+    foreach (actual[i]) begin
+      if (trace_mem[3 + i] != 32'(actual[i])) begin
+        if (first_bad < 0) begin
+          first_bad = i;
+          if (i < counts[0])
+            first_text = $sformatf("tpl_ beat %0d", i);
+          else if (i < counts[0] + counts[1])
+            first_text = $sformatf("cur_ beat %0d", i - counts[0]);
+          else
+            first_text = $sformatf("record %0d", i - counts[0] - counts[1]);
+          offset = int'(actual[i]) - int'(trace_mem[3 + i]);
+        end
+        mismatches++;
+      end
+    end
+    if (mismatches > 0)
+      fail($sformatf("cycle trace of %s: %0d of %0d transfers off their recorded cycle, first %s by %0d cycles",
+                     what, mismatches, actual.size(), first_text, offset));
+    else
+      $display("cycle trace of %s: all %0d transfers on their recorded cycles", what, actual.size());
+  endfunction
+
   task automatic test_stalls();
     load_case("small");
     power_on();
@@ -1217,6 +1292,31 @@ module emei_rpt_tb;
     repeat (40)
       @(posedge ring_clk);
     check_status("after the stalled frames", frames);
+
+    // STARVED ROWS, CYCLE TRACE
+    // Fifteen lines of motion on 64-pixel rows, tpl_ and res_ at full rate and every cur_ line held
+    // back 100 cycles: the footprint queue drains at row starts while the word store holds the last
+    // footprint's words. The specification bounds none of these cycles, so the trace holds the
+    // design's own cycles for this stimulus and shows any change in them.
+    repeat (100)
+      @(posedge clk);
+    #(0.3);
+    compute_reset_pulse();
+    load_case("starve");
+    tpl_source.stall_percent = 0;
+    tpl_source.line_stall = 0;
+    tpl_source.pass_stall = 0;
+    cur_source.stall_percent = 0;
+    cur_source.line_stall = 100;
+    cur_source.pass_stall = 0;
+    mailbox.ready_percent = 100;
+    wait_ring_open();
+    program_registers(0, 0);
+    trace_records_from = mailbox.received_cycle.size();
+    run_all_frames("starve with cur_ lines held 100 cycles");
+    repeat (20)
+      @(posedge clk);
+    check_trace("starve with cur_ lines held 100 cycles");
   endtask
 
   // The DMA holds each frame until the previous record has arrived.

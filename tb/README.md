@@ -10,7 +10,7 @@ Sign-off builds the bench with Verilator and runs the twelve runs listed in `des
 signoff run signoff/emei_rpt.toml --only design,bench
 ```
 
-A single run can be built by hand from the project root:
+A single run can be built by hand from the project root. `tb/models/` holds the two SRAM models and a model of the kit's clock-gate cell, which sign-off supplies from Liberty itself:
 
 ```
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Irtl -Itb \
@@ -52,7 +52,7 @@ The streams restart at a frame start whenever `rst_n` is asserted, as the integr
 | Run | Case | What it does and checks |
 | --- | --- | --- |
 | `workload` | workload | Three frames of 512x40, 256x20 and 128x10 at full rate. Register read-back of every RW register and of unmapped addresses, writes to read-only and unmapped addresses, and a MIN_COUNT of 0 and a height code of 1 read back as 1 and 2. Prints the throughput, turnaround and power-window figures. Then, after a compute reset, the two frames of the roll case, in which the camera rolls by 0.08 rad between frames, so that the footprint moves to another line every 12 pixels along a row. Its 256-wide passes must also stay within 1,020 cycles per kpixel. |
-| `stalls +seed=1` | small | Random stalls on both streams, a stall before each line and each `cur_` pass, a random `res_ready`, and status reads on the ring during the traffic. |
+| `stalls +seed=1` | small, starve | Random stalls on both streams, a stall before each line and each `cur_` pass, a random `res_ready`, and status reads on the ring during the traffic. Then, after a compute reset, the cycle trace: the starve case (three frames of 64x48, 64x48 and 32x40, 15 lines of motion a frame) with `tpl_` and `res_ready` at full rate and every `cur_` line held back 100 cycles, so that the footprint queue drains at row starts while the word store still holds the last footprint's words. Besides the records, the cycle of every `tpl_` beat, `cur_` beat and record (5,571 transfers, counted from the first `tpl_` beat) must equal `tests/cases/starve/trace.hex`. |
 | `odd` | odd | Heights 37, 13 and 3. The DMA holds each frame until the previous record has arrived. STATUS frame_count after each frame. |
 | `drop` | motion15 | Motion across 15, 15 1/16, 15.5 and 16 lines. The case is run at full rate, then after a compute reset with every `cur_` line held longer than a row takes and every `cur_` pass held 3,000 cycles. Both runs must match the model. The second register set is committed before frame 1 while the DMA holds that frame. |
 | `gate` | gate, pivot | Strip gate and minimum count, then pivot floor after an idle compute reset. STATUS last-pass bits are checked where every pass of the last frame failed one way. |
@@ -88,20 +88,20 @@ Sign-off (`--only lock,design,bench,coverage`) passed every run on the RTL of 9d
 
 | Run | Result | CPU time (s) |
 | --- | --- | --- |
-| `workload` | pass | 3.0 |
-| `stalls +seed=1` | pass | 0.3 |
+| `workload` | pass | 2.8 |
+| `stalls +seed=1` | pass | 0.8 |
 | `odd` | pass | 0.2 |
-| `drop` | pass | 0.7 |
+| `drop` | pass | 0.6 |
 | `gate` | pass | 0.3 |
-| `commit` | pass | 3.9 |
-| `resize` | pass | 0.3 |
+| `commit` | pass | 4.9 |
+| `resize` | pass | 0.4 |
 | `markers` | pass | 1.2 |
 | `reset_compute` | pass | 1.4 |
-| `reset_ring` | pass | 0.8 |
-| `reset_both` | pass | 1.3 |
-| `backpressure` | pass | 0.3 |
+| `reset_ring` | pass | 1.0 |
+| `reset_both` | pass | 1.0 |
+| `backpressure` | pass | 0.4 |
 
-The runs took 13.6 s of CPU time in all. Figures from the workload:
+The CPU times are those of the run with the cycle trace (`--only design,bench,coverage`, bench of the commit that adds it), on a machine shared with a sign-off run: 15.2 s in all, and 23.7 s of wall time. Figures from the workload:
 
 | Figure | Value | Limit |
 | --- | --- | --- |
@@ -128,8 +128,9 @@ Other figures from the runs:
 | with them (bench e3bf9e0), RTL ba91a45 | 28 of 30 | 16 of 20 | 19, 25, 92, 96, 98, 106 |
 | with them (bench e3bf9e0), RTL 9d561d7 | 28 of 30 | 15 of 20 | 19, 25, 90, 92, 96, 98, 106 |
 | roll case and held plan (bench 9ce5b20), RTL 9d561d7 | 29 of 30 | 16 of 20 | 19, 90, 92, 96, 106 |
+| cycle trace in `stalls`, RTL 9d561d7 | 29 of 30 | 17 of 20 | 19, 90, 92, 106 |
 
-The last three rows are `--only mutants` runs of the same draw. Mutant 90 is proved equivalent in some runs and left undecided in others, when its proof runs out of time, so the control figure moves by one between runs with no change to the bench. Each survivor and its answer:
+The last four rows are `--only mutants` runs of the same draw. Mutant 90 is proved equivalent in some runs and left undecided in others, when its proof runs out of time, so the control figure moves by one between runs with no change to the bench. Each survivor and its answer:
 
 | Mutant | Change | Answer |
 | --- | --- | --- |
@@ -137,7 +138,7 @@ The last three rows are `--only mutants` runs of the same draw. Mutant 90 is pro
 | 104 | item buffer of the front end: the skid entry marked full whenever the output waits | Caught by `markers`. The end item of the two-line `tpl_` pass waits alone while the sampler is between passes, the buffer then repeats an old item into the next pass, and the records from frame 1 on differ. The front-end unit bench catches it too. |
 | 98 | `win_writer`: the word register emptied while the holding register is full | Caught by the held plan of `markers`, which hangs. A word is lost only when two words follow each other, which needs an `eol` fault, and the first of them waits for a sampler read of its bank. A lost word in a corrupted pass changes nothing in its record, so only a lost `eop` word shows, by hanging the writer. The held case's eop line is cut right behind a word that waits in the design. The window unit case `held` catches it as well, with such pairs on lines 16 to 39. |
 | 25 | `warp_sampler`: entry 1 of bank group 0 never freed once used | Caught by the roll case of `workload`. Results cannot change, because a missing word is fetched again, and the workload's own case still reads 1,001 cycles per kpixel. With the camera roll the footprint changes lines every 12 pixels, the store runs short of entries, and the 256-wide passes take 1,031 to 1,047 cycles per kpixel against the design's 1,004 and the limit of 1,020. The window unit case `roll` catches it too. |
-| 96 | `warp_sampler`: the recent mask never updated | Not caught, and not equivalent at the ports. The mask only chooses between free entries of the store, and a word's tag names its line and word in the pass, so results cannot change. An entry that the last footprint used is free only while the footprint queue is empty. As we read the RTL, the queue at full rate is empty only at a pass start, where the store is empty as well, so the choice cannot differ. It does differ when `cur_` delivers lines more slowly than rows are warped, because the generator then waits for a line at a row start while the front end runs ahead. We compared the mutation, applied by hand to RTL 9d561d7, with the design at every output in every cycle, outside the bench. In the twelve runs the traces are equal. We also ran 696 runs of 262 cases written with the scene of `model/gen_cases.py` and not kept (W = 32 to 1,024, SPEED 0.25 to 12, camera roll up to 0.08 rad) at full rate, with random stalls on either stream, with `cur_` lines held longer than a row and with random `res_ready`. The mask chose differently in 239 of them, all with `cur_` behind the rows (line stalls, or 85% random stalls) and none at full rate or with `tpl_` stalls alone, and the port traces differed in 34. There the mutant moved some `tpl_` acceptances by up to 3 cycles either way, and in one run at W = 256 every later transfer and record by 1 cycle earlier. It read up to 74 window words fewer or 13 more than the design, and fewer in 100 of the 239 runs against 24 with more. The specification bounds none of this, because its throughput figure leaves out input stalls and 3 cycles are far inside the 1,024-cycle turnaround. No check in its terms separates the mutant. |
+| 96 | `warp_sampler`: the recent mask never updated | Caught by the cycle trace of `stalls`: 18 of 5,571 transfers come off their recorded cycles, the first `tpl_` beat 243, one cycle late. Results cannot change, because the mask only chooses between free entries of the word store and a word's tag names its line and word. An entry that the last footprint used is free only while the footprint queue is empty, which at full rate happens only at a pass start, where the store is empty too. The choice differs when `cur_` delivers lines more slowly than rows are warped: the generator then waits for a line at a row start, and the mutant may evict a word that the next footprint needs again, so that word is read again and the front end takes some `tpl_` beats a few cycles later or earlier. Before the trace, the mutation was compared with the design at every output in every cycle of the twelve runs, outside the bench, and the traces were equal. In 696 further runs of 262 cases written with the scene of `model/gen_cases.py` and not kept, the mask chose differently in 239, all with `cur_` behind the rows, and the port traces differed in 34, by up to 3 cycles. The specification bounds none of these cycles, since its throughput figure leaves out input stalls, so the trace compares with the design's own cycles (see Known limits) and not with a bound of the specification. |
 | 92 | `win_writer`: `discard_next` inverted in the pass start | Equivalent at the ports. It differs from the design only when the writer is idle, a pass is offered and two pass records are held. Two records mean that the sampler has not released its pass while the writer has finished the next one, so the writer's pointer is two passes ahead of the pipeline's and `pass_ctrl` offers nothing, since it offers a pass at most one ahead. The pipeline moves on only after the pass's solver job, which starts after the sampler has released the pass. `discard_next` is set only while no record is held, and the pass start that takes it adds none. The window unit run `residency-ahead`, whose sequencer lets the writer run two passes ahead, catches it. |
 | 19 | `pass_ctrl`: bit 1 of `busy_tail` ignored in the window enable | Equivalent at the ports. The window clock then misses one edge 14 cycles after the pipeline goes idle, and only if the writer and the sampler are idle as well, since their own busy terms also hold the clock. No pass is offered to them in that cycle, because the pass pointers become active only with a frame grant, which holds the enable. Idle, both units hold their registers or reload ones that are rewritten before they are used. |
 | 106 | `solver`: `executing` stuck high in the busy enable, so the solver clock never stops | Equivalent at the ports. Between jobs the microword is zero, which loads no operand and writes no register, accumulator, output, flag or record word, since every such write is conditioned on a microword field and not on the busy enable. The program counter moves on, but a job starts from its entry address. The datapath stages keep moving too, but the microcode scheduler in `model/solver_ucode.py` places every operation so that it reads only stages that its own job has written. |
@@ -183,6 +184,7 @@ For mutants 19, 92 and 106 we also hashed every output in every cycle of the twe
 - Internal rules (slot reuse, line-buffer order, strip clearing) are checked only through their effect on the records.
 - STATUS last-pass bits are checked only when every pass of the last frame failed the same way, which the pivot case gives and the gate case does not.
 - A window word lost behind a held write (mutant 98 above) is caught at the top level only on the eop line of the held case, where it hangs the writer. A lost word inside a line is checked in the window unit bench only. The cut at 17 beats rests on the design's read timing, which a change to the sampler or the pass timing can move.
+- The cycle trace of `stalls` holds the cycles that the RTL of 9d561d7 gives for its stimulus, recorded by `scripts/record_trace.sh`; it is not derived from the specification. It catches any change of the design's cycle timing under that stimulus, and an intended RTL change that moves a cycle fails it until the trace is recorded again from the new RTL. The trace was the same at `+period_ns` 0.9, 0.941 and 1.13 and with `+verilator+seed` 1, 2, 3 and 7 and random initial values; gate-level runs of it are left to sign-off's `gatesim`.
 - After a ring reset the bench cannot see whether the interrupted transfer completed, so it checks only that no frame starts and that the next commit completes. The compute side's copy is checked through frames at the end of each run, not after every reset.
 
 ## Failing checks on purpose
@@ -203,3 +205,6 @@ Each check below was seen to fail on a stand-in design with the fault named, and
 | front-end item buffer repeating an item after a lone end item (mutant 104) | markers | record mismatch from frame 1 |
 | sampler store entry never freed (mutant 25) | workload | roll case over 1,020 cycles per kpixel |
 | writer word lost behind a held word (mutant 98) | markers | hang in the held plan |
+| sampler recent mask never updated (mutant 96) | stalls | cycle trace, 18 transfers off |
+| one word of `trace.hex` one cycle off (`+cases` pointing at an altered copy) | stalls | cycle trace, `tpl_` beat 100 off by -1 |
+| `trace.hex` missing | stalls | cycle trace, file missing |

@@ -319,7 +319,8 @@ run of the flow that covers them.
        moved to the centre of its sinks.
      - run 009 (SRAM buffers only) and a probe of the leaf move and net split on run
        009's tree
-     - closed: run 010 at TT 39.7 ps, no pin over (sign-off ``clocks``)
+     - closed: run 010 at TT 40.3 ps after its fourth ECO, no pin over (sign-off
+       ``clocks`` in the closing ``make signoff``)
    * - C5
      - Two joint-enable AND inputs slewed 3.27 ns at SS (run 008): the tree stage
        joined them to the always-open stream gate's tie net, which synthesis left as
@@ -337,9 +338,9 @@ run of the flow that covers them.
      - Early port registers get clock buffers in a session of their own after the
        tree; ``make port_skew`` runs both corners every time.
      - run 009
-     - closed: run 010 34.3 / 27.7 / 24.9 ps at SS / TT / FF in sign-off's
-       ``clocks``, and ``make port_skew`` passes at both corners (see C10 for the
-       cause of run 009's skew)
+     - closed: run 010 after its fourth ECO 31.8 / 25.2 / 22.5 ps at SS / TT / FF in
+       sign-off's ``clocks`` (closing ``make signoff``), and ``make port_skew``
+       passes at both corners (see C10 for the cause of run 009's skew)
    * - C7
      - The idle and full-load power figures used wires estimated from placement.
      - low
@@ -398,4 +399,5 @@ run of the flow that covers them.
        gives capture registers with setup to spare a clock buffer.
      - run 010's third ECO: +0.4 ps predicted, -14.0 ps routed
      - run 010's fourth ECO moved ``u_solver.row[0][8]`` as well: final stage +0.7 ps
-       at SS, sign-off ``slack`` 45 of 45; closed for slack, with a thin margin
+       at SS, sign-off ``slack`` 45 of 45 and SIGNOFF PASS in the closing ``make
+       signoff``; closed, with a thin margin

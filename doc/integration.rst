@@ -543,12 +543,16 @@ Each step was also seen to fail on a bad copy of the views:
 Known weaknesses and open items
 -------------------------------
 
-The block is not signed off. The README lists every open item with its best figure.
-Those that matter at integration are:
+The block is signed off: the closing ``make signoff`` of run 010 after its fourth ECO
+gave SIGNOFF PASS with 28 checks passed, and every own check passed (the README names
+the checkout and the release run). The README lists every open item and known
+weakness. Those that matter at integration are:
 
 - The views come from run 010 after its fourth ECO (``make handoff``, every read-back
-  step passed). Its final stage meets func setup at SS by 0.7 ps, a thin margin, on
-  solver paths inside the block that the SoC cannot see at the ports.
+  step passed). It meets func setup at SS by 0.7 ps in sign-off, a thin margin, on
+  solver paths inside the block (``u_solver.row[1][5]`` to ``u_solver.half[0][45]``)
+  that the SoC cannot see at the ports. The worst hold in sign-off is +7.2 ps, shift
+  mode at FF, from ``u_ring_node.commit_set[66]`` to ``cfg_compute[66]``.
 - The SRAM views are typical only, and their arcs carry 10% at every corner.
 - There is no timing model of shift mode. Shift timing must be taken from the
   netlist with the SPEF and the shift SDC.

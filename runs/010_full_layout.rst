@@ -340,12 +340,39 @@ does, and in the third round the two agreed with sign-off to 0.05 ps. With 14 ps
 lost to the route in the third round and 12.8 ps in this one, a margin of 0.7 ps is
 thin.
 
-The closing ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` at 1c3bcbc, with the
-pending list empty, passed every check that had finished when this record was written:
-lock, size, design, structure, bench, coverage, equiv, placement, mutants, lvs, gatesim,
-drc, rtl, grid, power, parasitics, electrical (13 of 13), slack (45 of 45) and corners.
-Every own check passed: SLVT share, floorplan, port skew, scan shift, four-state reset
-and power. The check lines and the verdict are in ``runs/010_signoff_eco4.txt``.
+Closing sign-off
+----------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on the fourth ECO's final views, with
+the pending list empty and every stage key matching the committed inputs (no stage was
+rebuilt), ran twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checkout
+     - Verdict
+     - Figures
+   * - 8317b00 (bench before the cycle trace)
+     - SIGNOFF PASS, 28 passed (57 min for the sign-off command, about 1 h 16 min with
+       the own checks beside it); every own check passed
+     - setup +0.713 ps at SS (``u_solver.row[1][5]`` to ``u_solver.half[0][45]``),
+       hold +7.2 ps (shift, FF), clock-pin slew 40.3 ps at TT, port skew 31.8 / 25.2
+       / 22.5 ps at SS / TT / FF, routing 0 violations on 113,655 nets, IR 1.71% /
+       1.64%, power 114.25 mW; own power 11.17%, own port skew 32.0 / 22.5 ps
+   * - 93ab65d (bench with the cycle trace, which catches mutant 96)
+     - SIGNOFF PASS, 28 passed (62 min, the own checks beside it); every own check
+       passed; mutants 29 of 30 and 17 of 20
+     - the same layout figures as the run at 8317b00 (routing 0 violations, found at
+       3,712 s); bench, coverage and gatesim pass with the cycle trace
+
+The check lines and the verdict of the closing run are in ``runs/010_signoff_eco4.txt``,
+its figures in ``runs/signoff.csv``. ``signoff run signoff/emei_rpt.toml --release`` on the
+same views and checkout, run beside it: SIGNOFF PASS, 29 passed (record included),
+in ``runs/010_release.txt``.
+
+An earlier ``make signoff`` at 1c3bcbc had passed every check but ``routing`` when the
+session that ran it ended, and its verdict was lost.
 
 
 Not run or not done
@@ -355,3 +382,5 @@ Not run or not done
 - The stages up to routing still time the held-open stream gate with a generated
   clock.
 - The shift step was not rerun after the third ECO; the sign-off judges shift hold.
+- The whole build was not repeated from an empty build folder after the fourth ECO
+  stage was added; the closing sign-off ran on this run's kept build.

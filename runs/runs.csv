@@ -55,3 +55,4 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 010,9d561d7,2ae1155,third ECO first try (SPEF only) whole route from kept guides,-35.3,-225.6,8.8,0,0,,,repair predicted +20.8 with changed nets unwired (EST-0027); 303 cells changed
 010,9d561d7,bfa0eda,third ECO (placement estimate under SPEF; earlier launch; useful skew) from kept guides,-14.0,-30.8,5.0,0,0,,,repair predicted +0.4; 424 cells changed; 729836 um; 1 h 00 min on 14 threads; peak 47.8 GB; 0 slew misses; final stage figures
 010,9d561d7,1c3bcbc,fourth ECO (third ECO steps without setup repair; row[0][8] moved) from kept guides,0.7,0.0,9.7,0,0,,,final stage figures (ECO session read -1.5); 33 cells changed; 729763 um; 53 min on 14 threads; peak 47.8 GB; 0 slew misses
+010,9d561d7,1c3bcbc,closing make signoff in the checkout of 93ab65d (fourth ECO views),0.7,0.0,7.2,0,0,16662,,SIGNOFF PASS 28 passed; every own check passes; --release SIGNOFF PASS 29 passed; power 114.25 mW; mutants 29 of 30 and 17 of 20

@@ -14,12 +14,12 @@ Run 010 took the RTL of 9d561d7 with the synthesis of f382b35 to a routed, fille
 with no routing violation, then through four ECO rounds on exact timing of the extracted
 layout (flow 1c3bcbc, `runs/010_full_layout.rst`). The last two keep the global route,
 estimate only the nets that repair changes and move the worst paths' launch registers one
-buffer up their clock tree. The final stage meets func setup at SS by 0.7 ps, a thin
-margin, and hold by 9.7 ps at FF. In the closing `make signoff` (at 1c3bcbc, pending list
-empty) every check except `routing` passed when this README was written, slack (45 of 45),
-electrical (13 of 13) and clocks (16 of 16) included, and every own check passed.
-`routing` was still running, so the verdict is not recorded here and the design is **not yet shown signed off**
-(`runs/010_signoff_eco4.txt` holds the lines as they stood). Figures below are from that
+buffer up their clock tree. The closing `make signoff THREADS=8 SIGNOFF_ARGS=--record` on
+those views, in the checkout of 93ab65d (pending list empty), gave **SIGNOFF PASS, 28 checks passed**, and every own
+check passed: the design is **signed off** (`runs/010_signoff_eco4.txt`,
+`runs/signoff.csv`). Its func setup margin at SS is thin, +0.7 ps. The same views had
+already passed a `make signoff` in the checkout of 8317b00 (SIGNOFF PASS, 28 passed),
+before the bench gained its cycle trace. `signoff run signoff/emei_rpt.toml --release` on the same views and checkout gave SIGNOFF PASS with 29 checks passed (`runs/010_release.txt`). Figures below are from the closing
 run unless a row says otherwise.
 
 ## Targets and results
@@ -28,25 +28,25 @@ run unless a row says otherwise.
 |---|---|---|---|---|
 | Throughput | 1,020 cycles per kpixel | 1,001 | bench `+test=workload` | met |
 | Pass turnaround | 1,024 cycles | 736 (frame end) | bench `+test=workload` | met |
-| Setup, func, 941 ps | >= 0 | +0.7 ps at SS (final stage); sign-off `slack` passes 45 of 45 | sign-off `slack`, run 010 fourth ECO | met |
-| Hold, func and shift | >= 0 | met at SS, TT and FF in both modes (worst +9.7 ps, func at FF) | sign-off `slack`, run 010 fourth ECO | met |
-| Clock-pin slew at TT | 60 ps | no pin over 60 ps in the final stage; sign-off `clocks` had not finished (44.0 ps after the third ECO) | final stage, run 010 fourth ECO | met in the flow |
-| Port-register skew | 47 ps from the mean arrival | own check 32.0 / 22.5 ps at SS / FF over 348 registers; sign-off `clocks` had not finished (31.1 / 24.7 / 22.1 ps after the third ECO) | `make port_skew`, run 010 fourth ECO | met in own check |
-| Signal slew | Liberty, 320 ps | no pin over at any corner | sign-off `electrical` 13 of 13, run 010 fourth ECO | met |
-| RTL against final netlist | match | equal: 52,458 compare points, 2 on 20,000 random cycles | sign-off `rtl`, run 010 fourth ECO | met |
-| Detailed routing | no violation | 0, 729,763 um, 53 min on 14 threads (the fourth ECO's route from the kept guides); sign-off `routing` had not finished | run 010 | met in the flow |
+| Setup, func, 941 ps | >= 0 | +0.7 ps at SS (`u_solver.row[1][5]` to `u_solver.half[0][45]`), +121.8 ps at TT, +164.5 ps at FF | sign-off `slack` 45 of 45, run 010 | met, thin |
+| Hold, func and shift | >= 0 | worst +7.2 ps (shift at FF, `commit_set[66]` to `cfg_compute[66]`), func at FF +9.7 ps | sign-off `slack`, run 010 | met |
+| Clock-pin slew at TT | 60 ps | 40.3 ps, 0 of 16,889 pins over | sign-off `clocks` 16 of 16, run 010 | met |
+| Port-register skew | 47 ps from the mean arrival | 31.8 / 25.2 / 22.5 ps at SS / TT / FF over 348 registers; own check 32.0 / 22.5 ps at SS / FF | sign-off `clocks`, `make port_skew`, run 010 | met |
+| Signal slew | Liberty, 320 ps | no pin over at any corner, worst 287.1 ps at SS | sign-off `electrical` 13 of 13, run 010 | met |
+| RTL against final netlist | match | equal: 52,458 compare points, 2 on 20,000 random cycles | sign-off `rtl`, run 010 | met |
+| Detailed routing | no violation | 0 violations, no open or short, 729,763 um (53 min on 14 threads, the fourth ECO's route from the kept guides) | sign-off `routing` 6 of 6, run 010 | met |
 | LVS, DRC | as locked | pass | sign-off `lvs`, `drc`, run 010 | met |
-| Static IR drop | 3% | passes | sign-off `ir`, run 010 | met |
-| Idle power at TT | at most 15% of full load | 11.17%: idle 3.68 mW, full load 32.96 mW, extracted wires | own `own_power` in run 010's closing `make signoff` | met |
-| Scan chains | 12, balanced within one flop | 12 chains, one lockup latch; shift simulation passes | `tests/gate/scan_shift.py`, run 010 | met |
-| No unknown control output after reset | none | none | `tests/gate/reset_xcheck.py`, run 010 | met |
-| SLVT share of cells | 25% | 10.6% synthesized, 5.9% placed | run 010 | met |
-| Outline | die 1.6:1, 46% starting utilization | die 305.856 x 191.160 um (1.6000, 58,467 um2), 46.46% | `scripts/check_floorplan.tcl`, run 009 | met, frozen |
+| Static IR drop | 3% | 1.71% VDD, 1.64% VSS | sign-off `ir`, run 010 | met |
+| Idle power at TT | at most 15% of full load | 11.17%: idle 3.68 mW, full load 32.96 mW, extracted wires | own `own_power`, run 010 | met |
+| Scan chains | 12, balanced within one flop | 12 chains, one lockup latch; shift simulation passes | own `own_scan`, run 010 | met |
+| No unknown control output after reset | none | none | own `own_reset`, run 010 | met |
+| SLVT share of cells | 25% | 9.68% of 112,342 cells in the final netlist | own `own_slvt`, run 010 | met |
+| Outline | die 1.6:1, 46% starting utilization | die 305.856 x 191.160 um (1.6000, 58,467 um2), 46.46% | `scripts/check_floorplan.tcl`, run 009; own `own_floorplan`, run 010 | met, frozen |
 | Global-route overflow | 0 | 0 | run 010 | met |
 | Placed cells | about 98,000 (corrected, see the specification's size section; ceiling 104,000 synthesized) | 96,920 synthesized, 99,043 placed | run 010 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | sign-off `mutants` with the bench of 9ce5b20 on RTL 9d561d7 (run 009's own sign-off, with the earlier bench, passed too) | met, survivors in `tb/README.md` |
-| Coverage | 90% lines and branches | 99.53% lines, 99.14% branches | sign-off `coverage`, bench 9ce5b20 on RTL 9d561d7 | met, in CI |
-| Whole sign-off | SIGNOFF PASS | not recorded: every check but `routing` passed and none failed when this README was written, `routing` still running | `make signoff SIGNOFF_ARGS=--record`, run 010 fourth ECO, `runs/010_signoff_eco4.txt` | open |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; every survivor argued equivalent in `tb/README.md` | sign-off `mutants`, bench with the cycle trace, RTL 9d561d7 | met |
+| Coverage | 90% lines and branches | 99.53% lines, 99.14% branches | sign-off `coverage`, RTL 9d561d7 | met, in CI |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `make signoff SIGNOFF_ARGS=--record` at 93ab65d, run 010, `runs/010_signoff_eco4.txt` | met |
 
 ## What is closed and what is open
 
@@ -56,61 +56,48 @@ Closed:
 - Full RTL at STRIPS = 2 (`rtl/`), frozen with the outline (see the specification's
   RTL freeze section), with the later changes listed there.
 - Unit benches (`tests/unit/`) and the top-level testbench with twelve runs, all
-  passing on the RTL (`tb/`).
+  passing on the RTL (`tb/`). Every mutant of the sign-off draw is caught or argued
+  equivalent; mutant 96 is caught by the cycle trace of the stalls run.
 - Constraints for `func` and `shift` (`constraints/`), with a written reason on every
-  exception; `sdc`, `constrained` and `exceptions` pass on run 010.
-- The flow from synthesis to GDS (`flow/`, `Makefile`), keyed to content, run on the
-  full design to a routed, filled layout with no routing violation (runs 009 and 010),
-  with an ECO stage that times the extracted layout as sign-off does: on run 009's
-  final database it gives sign-off's worst hold at TT, -11.896 ps.
-- Every hold item at every corner in both modes, signal and clock-pin slew,
-  port-register skew and the rtl comparison (run 010 after its third ECO; slack, slew and rtl again after its fourth).
+  exception; `sdc`, `constrained` and `exceptions` pass.
+- The flow from synthesis to GDS (`flow/`, `Makefile`), keyed to content, with four
+  scripted ECO stages on the routed database.
+- The whole sign-off: SIGNOFF PASS in `make signoff` with every own check passing
+  (run 010, checkout of 93ab65d).
 - Hand-off views and their read-back (`make handoff`, `make handoff_check`), built on
   run 010's final database after its fourth ECO: every read-back step passes.
 - Own checks for scan shift, four-state reset, idle and full-load power, port-register
   skew, SLVT share and floorplan, each seen to fail on a bad input; all pass on run 010.
 
-Open (the pending list is empty):
-- The closing sign-off's verdict is not recorded (see above). Func setup at SS is met by
-  only 0.7 ps in the final stage, after three ECO rounds in which the route cost 12.8 to
-  56 ps against repair's prediction (`runs/010_full_layout.rst`).
+Open (the pending list is empty) and known weaknesses:
+- Func setup at SS is met by only 0.7 ps. In the ECO rounds the route cost 12.8 to 56 ps
+  against repair's prediction (`runs/010_full_layout.rst`), so a further change to the
+  layout is likely to need another ECO round.
 - Setup repair on the third ECO's database stops with RSZ-0074, so the fourth ECO left it
   out.
 - The stages up to routing time the held-open stream gate with a generated clock that
   reads its registers about 100 ps early (see `runs/010_full_layout.rst`). The ECO
   corrects what that leaves; changing those stages needs a full run.
-- Mutant 96 survives: it moves some `tpl_` acceptances by up to 3 cycles when `cur_`
-  falls behind the rows, which no bound of the specification sees (`tb/README.md`).
-  With SPEED = 0 the system is singular and the pass makes no update.
-- CI (`make test`) places without timing weights and stops at global placement. The
-  whole build and sign-off takes about five hours.
+- A whole build from a clean checkout, through four ECO rounds with a full detailed route
+  each, takes about seven hours; it has not been repeated from a clean checkout since the
+  ECO stages were added, and the closing sign-off ran on the kept build.
+- The cycle trace of the bench holds the design's own cycles, not a bound of the
+  specification (`tb/README.md`).
+- With SPEED = 0 the system is singular and the pass makes no update.
+- CI (`make test`) places without timing weights and stops at global placement.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. It rests on the sign-off of run 009
-(`signoff run signoff/emei_rpt.toml --record` on the final views of RTL 9d561d7, flow
-f9972a1), whose verdict was **SIGNOFF OPEN**: the design is **not signed off**. The
-sign-off was started by hand and not through `make signoff`, because make would first
-have rebuilt the ECO stage, which was stopped on this layout, and the own checks ran
-by hand with the Makefile's commands for the same reason. `signoff run
-signoff/emei_rpt.toml --release` on the same views, where nothing may be open, gave
-SIGNOFF FAIL with 25 checks passed and rtl, slack, clocks and electrical failed. Open at
-release: slack (shift and func hold, func setup at SS), clock-pin slew and port skew,
-signal slew on 9 to 18 pins, the rtl comparison of run 009's synthesis, mutant 96, and
-the ECO stage. Integration takes the views of `make handoff` from run 009's final
-database, with these items open.
+Release 1.0 is the commit that records this section's results, on the views of run 010
+after its fourth ECO. It rests on the closing `make signoff THREADS=8
+SIGNOFF_ARGS=--record` in the checkout of 93ab65d: **SIGNOFF PASS, 28 checks passed**, with every own check
+passing. `signoff run signoff/emei_rpt.toml --release` on the same views and checkout
+gave **SIGNOFF PASS, 29 checks passed (record included; `runs/010_release.txt`)**. Integration takes the views of `make handoff` from that final
+database (`doc/integration.rst`).
 
-Since then run 010 has closed hold, clock-pin slew, port skew and the rtl comparison:
-its `make signoff` gave SIGNOFF OPEN with 26 checks passed and func setup at SS and
-signal slew on 2 pins open, and its hand-off views are built and read back.
-`signoff run signoff/emei_rpt.toml --release` on run 010's final views gave SIGNOFF FAIL
-with 27 checks passed (record included) and slack and electrical failed, as the release
-bars allow nothing open. After the third ECO, signal slew passes as well, and the same
-`--release` run on those views gave SIGNOFF FAIL with 27 checks passed and slack and
-electrical failed (electrical on the stale pending row alone). Integration takes the
-views of `make handoff` from the third ECO's final database, with func setup at SS open.
-The fourth ECO's views are built and read back (every step passes); `--release` was not
-run on them.
+Earlier states, kept for the record: run 009's sign-off was SIGNOFF OPEN (its `--release` run
+SIGNOFF FAIL, 25 passed), run 010's first sign-off SIGNOFF OPEN with 26 passed, and after its third ECO
+SIGNOFF FAIL with 26 passed (func setup at SS, -14.0 ps, and a stale pending row).
 
 ## Running
 
@@ -135,6 +122,8 @@ It runs two lanes side by side, and each goes on past a failure:
 
 In a clean clone `.ci/run` took 18 min 32 s on five cores shared with other jobs
 (machine load 3 to 19), with mutants the longest step (run 009, `runs/009_content_keys.rst`).
+The machine's CI run on a clean checkout of 8317b00 passed in 519 s (8 min 39 s); the
+cycle trace added later costs about one second per bench pass.
 The timing-driven passes of global placement would add about 11 minutes, and no CI check
 reads timing, so the flow's own placement (`place`) stays out of CI.
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 104000                 # ceiling: twice the planned 52,000 placed cells
+cells = 104000                 # twice the first estimate of 52,000; the corrected size is about 98,000 placed cells
 
 [limits]
 ir_drop_pct = 3

@@ -19,6 +19,8 @@ export DESIGN FLOW_HOME PLATFORM_DIR BUILD_DIR REPORT_DIR LIB_DIR THREADS CLOCK_
 export FLOW_DIR := flow
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+# Each stage's wall time and peak memory, appended to a table in the reports.
+TIMED = python3 scripts/stage_time.py $(REPORT_DIR)/stage_times.csv
 FLOW_COMMON := flow/common.tcl flow/strict_sdc.tcl flow/settings.tcl
 
 POST_PLACE := flow/post_place.tcl $(FLOW_COMMON)
@@ -64,16 +66,12 @@ CTS_TREE_IN := $(STITCH_OUT) flow/cts.tcl $(POST_PLACE) $(FUNC_SDC) constraints/
 CTS_TREE_SET := $(OPENROAD_SET)
 
 CTS_OUT := $(BUILD_DIR)/7_cts.odb
-CTS_IN := $(CTS_TREE_OUT) flow/cts_repair.tcl flow/port_registers.tcl flow/port_balance.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+CTS_IN := $(CTS_TREE_OUT) flow/cts_repair.tcl flow/port_registers.tcl flow/port_balance.tcl flow/skew.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
 CTS_SET := $(OPENROAD_SET)
 
-HOLD_SS_OUT := $(BUILD_DIR)/8_hold_ss.odb
-HOLD_SS_IN := $(CTS_OUT) flow/hold_shift.tcl $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
-HOLD_SS_SET := $(OPENROAD_SET) CORNER=SS
-
 HOLD_OUT := $(BUILD_DIR)/8_hold.odb
-HOLD_IN := $(HOLD_SS_OUT) flow/hold_shift.tcl $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
-HOLD_SET := $(OPENROAD_SET) CORNER=FF
+HOLD_IN := $(CTS_OUT) flow/hold_shift.tcl $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
+HOLD_SET := $(OPENROAD_SET)
 
 GRT_OUT := $(BUILD_DIR)/9_grt.odb
 GRT_IN := $(HOLD_OUT) flow/global_route.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
@@ -85,47 +83,27 @@ ROUTE_IN := $(GRT_OUT) flow/detail_route.tcl $(POST_PLACE)
 ROUTE_THREADS ?= 14
 ROUTE_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
-# The ECO runs in three sessions (flow/eco.tcl): func at SS and FF on the
-# routed database, shift at SS and FF, and shift at TT, which routes the whole
-# design again with the routing stage's thread count.
+# The ECO runs in two sessions (flow/eco.tcl): func at SS and FF on the routed
+# database, then shift at SS and FF, which routes the design again from its
+# guides, with the routing stage's thread count, where either session changed
+# a cell.
 ECO_FUNC_OUT := $(BUILD_DIR)/11_eco_func.odb
-ECO_FUNC_IN := $(ROUTE_OUT) flow/eco.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+ECO_FUNC_IN := $(ROUTE_OUT) flow/eco.tcl flow/skew.tcl scripts/spef_drop_nets.py $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
 ECO_FUNC_SET := $(OPENROAD_SET) ECO_STEP=func
 
-ECO_SHIFT_OUT := $(BUILD_DIR)/11_eco_shift.odb
-ECO_SHIFT_IN := $(ECO_FUNC_OUT) flow/eco.tcl flow/eco_timing.tcl $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
-ECO_SHIFT_SET := $(OPENROAD_SET) ECO_STEP=shift
-
 ECO_OUT := $(BUILD_DIR)/11_eco.odb
-ECO_IN := $(ECO_SHIFT_OUT) flow/eco.tcl flow/eco_timing.tcl $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
-ECO_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_STEP=tt
-
-# A second ECO on the first one's route, func at SS and FF, routed again
-# whole (flow/eco2.tcl, which also has a shift step).
-ECO2_FUNC_OUT := $(BUILD_DIR)/12_eco2_func.odb
-ECO2_FUNC_IN := $(ECO_OUT) flow/eco2.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
-ECO2_FUNC_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_STEP=func
-
-# A third ECO on the second one's route, func at SS and FF, that keeps the
-# route and routes only the nets whose pins changed (flow/eco3.tcl).
-ECO3_OUT := $(BUILD_DIR)/13_eco3.odb
-ECO3_IN := $(ECO2_FUNC_OUT) flow/eco3.tcl flow/eco_timing.tcl scripts/spef_drop_nets.py $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
-ECO3_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
-
-# A fourth ECO: the third one's steps on its own result (flow/eco4.tcl).
-ECO4_OUT := $(BUILD_DIR)/14_eco4.odb
-ECO4_IN := $(ECO3_OUT) flow/eco4.tcl flow/eco3.tcl flow/eco_timing.tcl scripts/spef_drop_nets.py $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
-ECO4_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+ECO_IN := $(ECO_FUNC_OUT) flow/eco.tcl flow/skew.tcl scripts/spef_drop_nets.py $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
+ECO_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_STEP=shift
 
 FINAL_OUT := $(BUILD_DIR)/final.odb
-FINAL_IN := $(ECO4_OUT) flow/final.tcl flow/eco_timing.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+FINAL_IN := $(ECO_OUT) flow/final.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
 FINAL_SET := $(OPENROAD_SET)
 
 GDS_OUT := $(BUILD_DIR)/final.gds
 GDS_IN := $(FINAL_OUT) scripts/def2gds.py
 GDS_SET := PLATFORM_DIR=$(PLATFORM_DIR)
 
-STAGES := SYNTH FLOORPLAN SCAN PDN GLOBAL_PLACE PLACE STITCH CTS_TREE CTS HOLD_SS HOLD GRT ROUTE ECO_FUNC ECO_SHIFT ECO ECO2_FUNC ECO3 ECO4 FINAL GDS
+STAGES := SYNTH FLOORPLAN SCAN PDN GLOBAL_PLACE PLACE STITCH CTS_TREE CTS HOLD GRT ROUTE ECO_FUNC ECO FINAL GDS
 
 # CONTENT KEYS
 # A fresh checkout dates every file anew, so file dates alone would rebuild a
@@ -157,7 +135,7 @@ cts: $(CTS_OUT)
 hold: $(HOLD_OUT)
 grt: $(GRT_OUT)
 route: $(ROUTE_OUT)
-eco: $(ECO4_OUT)
+eco: $(ECO_OUT)
 final: $(FINAL_OUT)
 gds: $(GDS_OUT)
 
@@ -177,119 +155,89 @@ $(SYNTH_OUT): $(SYNTH_IN) | $(LIB_DIR)/.unpacked
 	rm -f $@.key
 	git log -1 --format=%h -- rtl design.json > $(REPORT_DIR)/rtl_commit.txt
 	git diff --quiet HEAD -- rtl design.json || echo modified >> $(REPORT_DIR)/rtl_commit.txt
-	$(SYNTH_SET) yosys -c flow/synth.tcl -l $(LOG_DIR)/1_synth.log > /dev/null
+	$(SYNTH_SET) $(TIMED) 1_synth yosys -c flow/synth.tcl -l $(LOG_DIR)/1_synth.log > /dev/null
 	python3 scripts/slvt_share.py $@ | tee $(REPORT_DIR)/synth_slvt.txt
 	@$(call record_key,SYNTH)
 
 $(FLOORPLAN_OUT): $(FLOORPLAN_IN)
 	rm -f $@.key
-	$(FLOORPLAN_SET) $(OPENROAD) flow/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 || (tail -20 $(LOG_DIR)/2_floorplan.log; exit 1)
+	$(FLOORPLAN_SET) $(TIMED) 2_floorplan $(OPENROAD) flow/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 || (tail -20 $(LOG_DIR)/2_floorplan.log; exit 1)
 	@$(call record_key,FLOORPLAN)
 
 $(SCAN_OUT): $(SCAN_IN)
 	rm -f $@.key
-	$(SCAN_SET) $(OPENROAD) flow/scan_replace.tcl > $(LOG_DIR)/3_scan.log 2>&1 || (tail -20 $(LOG_DIR)/3_scan.log; exit 1)
+	$(SCAN_SET) $(TIMED) 3_scan $(OPENROAD) flow/scan_replace.tcl > $(LOG_DIR)/3_scan.log 2>&1 || (tail -20 $(LOG_DIR)/3_scan.log; exit 1)
 	@$(call record_key,SCAN)
 
 $(PDN_OUT): $(PDN_IN)
 	rm -f $@.key
-	$(PDN_SET) $(OPENROAD) flow/pdn.tcl > $(LOG_DIR)/4_pdn.log 2>&1 || (tail -20 $(LOG_DIR)/4_pdn.log; exit 1)
+	$(PDN_SET) $(TIMED) 4_pdn $(OPENROAD) flow/pdn.tcl > $(LOG_DIR)/4_pdn.log 2>&1 || (tail -20 $(LOG_DIR)/4_pdn.log; exit 1)
 	@$(call record_key,PDN)
 
 # CI's placement: global placement of the power-grid database, for the checks
 # that need placed cells. The flow's placement starts again from the power grid.
 $(GLOBAL_PLACE_OUT): $(GLOBAL_PLACE_IN)
 	rm -f $@.key
-	$(GLOBAL_PLACE_SET) $(OPENROAD) flow/global_place.tcl > $(LOG_DIR)/5_global_place.log 2>&1 || (tail -20 $(LOG_DIR)/5_global_place.log; exit 1)
+	$(GLOBAL_PLACE_SET) $(TIMED) 5_global_place $(OPENROAD) flow/global_place.tcl > $(LOG_DIR)/5_global_place.log 2>&1 || (tail -20 $(LOG_DIR)/5_global_place.log; exit 1)
 	@$(call record_key,GLOBAL_PLACE)
 
 $(PLACE_OUT): $(PLACE_IN)
 	rm -f $@.key
-	$(PLACE_SET) $(OPENROAD) flow/place.tcl > $(LOG_DIR)/5_place.log 2>&1 || (tail -20 $(LOG_DIR)/5_place.log; exit 1)
+	$(PLACE_SET) $(TIMED) 5_place $(OPENROAD) flow/place.tcl > $(LOG_DIR)/5_place.log 2>&1 || (tail -20 $(LOG_DIR)/5_place.log; exit 1)
 	python3 scripts/slvt_share.py $@ | tee $(REPORT_DIR)/place_slvt.txt
 	@$(call record_key,PLACE)
 
 $(STITCH_OUT): $(STITCH_IN)
 	rm -f $@.key
-	$(STITCH_SET) $(OPENROAD) flow/scan_stitch.tcl > $(LOG_DIR)/6_stitch.log 2>&1 || (tail -20 $(LOG_DIR)/6_stitch.log; exit 1)
+	$(STITCH_SET) $(TIMED) 6_stitch $(OPENROAD) flow/scan_stitch.tcl > $(LOG_DIR)/6_stitch.log 2>&1 || (tail -20 $(LOG_DIR)/6_stitch.log; exit 1)
 	cat $(REPORT_DIR)/6_scan_chains.txt
 	@$(call record_key,STITCH)
 
 $(CTS_TREE_OUT): $(CTS_TREE_IN)
 	rm -f $@.key
-	$(CTS_TREE_SET) $(OPENROAD) flow/cts.tcl > $(LOG_DIR)/7_cts.log 2>&1 || (tail -20 $(LOG_DIR)/7_cts.log; exit 1)
+	$(CTS_TREE_SET) $(TIMED) 7_cts $(OPENROAD) flow/cts.tcl > $(LOG_DIR)/7_cts.log 2>&1 || (tail -20 $(LOG_DIR)/7_cts.log; exit 1)
 	grep "Clock gate clones" $(LOG_DIR)/7_cts.log
 	@$(call record_key,CTS_TREE)
 
 $(CTS_OUT): $(CTS_IN)
 	rm -f $@.key
-	$(CTS_SET) $(OPENROAD) flow/cts_repair.tcl > $(LOG_DIR)/7_cts_repair.log 2>&1 || (tail -20 $(LOG_DIR)/7_cts_repair.log; exit 1)
+	$(CTS_SET) $(TIMED) 7_cts_repair $(OPENROAD) flow/cts_repair.tcl > $(LOG_DIR)/7_cts_repair.log 2>&1 || (tail -20 $(LOG_DIR)/7_cts_repair.log; exit 1)
 	grep "^Timing\|^Port registers" $(LOG_DIR)/7_cts_repair.log
 	@$(call record_key,CTS)
 
-$(HOLD_SS_OUT): $(HOLD_SS_IN)
-	rm -f $@.key
-	$(HOLD_SS_SET) $(OPENROAD) flow/hold_shift.tcl > $(LOG_DIR)/8_hold_ss.log 2>&1 || (tail -20 $(LOG_DIR)/8_hold_ss.log; exit 1)
-	grep "^Timing" $(LOG_DIR)/8_hold_ss.log
-	@$(call record_key,HOLD_SS)
-
 $(HOLD_OUT): $(HOLD_IN)
 	rm -f $@.key
-	$(HOLD_SET) $(OPENROAD) flow/hold_shift.tcl > $(LOG_DIR)/8_hold_ff.log 2>&1 || (tail -20 $(LOG_DIR)/8_hold_ff.log; exit 1)
-	grep "^Timing" $(LOG_DIR)/8_hold_ff.log
+	$(HOLD_SET) $(TIMED) 8_hold $(OPENROAD) flow/hold_shift.tcl > $(LOG_DIR)/8_hold.log 2>&1 || (tail -20 $(LOG_DIR)/8_hold.log; exit 1)
+	grep "^Timing" $(LOG_DIR)/8_hold.log
 	@$(call record_key,HOLD)
 
 $(GRT_OUT): $(GRT_IN)
 	rm -f $@.key
-	$(GRT_SET) $(OPENROAD) flow/global_route.tcl > $(LOG_DIR)/9_grt.log 2>&1 || (tail -20 $(LOG_DIR)/9_grt.log; exit 1)
+	$(GRT_SET) $(TIMED) 9_grt $(OPENROAD) flow/global_route.tcl > $(LOG_DIR)/9_grt.log 2>&1 || (tail -20 $(LOG_DIR)/9_grt.log; exit 1)
 	grep "^Timing" $(LOG_DIR)/9_grt.log
 	@$(call record_key,GRT)
 
 $(ROUTE_OUT): $(ROUTE_IN)
 	rm -f $@.key
-	$(ROUTE_SET) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/detail_route.tcl > $(LOG_DIR)/10_route.log 2>&1 || (tail -20 $(LOG_DIR)/10_route.log; exit 1)
+	$(ROUTE_SET) $(TIMED) 10_route openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/detail_route.tcl > $(LOG_DIR)/10_route.log 2>&1 || (tail -20 $(LOG_DIR)/10_route.log; exit 1)
 	grep "Total wire length\|violations" $(LOG_DIR)/10_route.log | tail -3
 	@$(call record_key,ROUTE)
 
 $(ECO_FUNC_OUT): $(ECO_FUNC_IN)
 	rm -f $@.key
-	$(ECO_FUNC_SET) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/11_eco_func.log 2>&1 || (tail -20 $(LOG_DIR)/11_eco_func.log; exit 1)
+	$(ECO_FUNC_SET) $(TIMED) 11_eco_func $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/11_eco_func.log 2>&1 || (tail -20 $(LOG_DIR)/11_eco_func.log; exit 1)
 	grep "^Timing\|^ECO" $(LOG_DIR)/11_eco_func.log
 	@$(call record_key,ECO_FUNC)
 
-$(ECO_SHIFT_OUT): $(ECO_SHIFT_IN)
-	rm -f $@.key
-	$(ECO_SHIFT_SET) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/11_eco_shift.log 2>&1 || (tail -20 $(LOG_DIR)/11_eco_shift.log; exit 1)
-	grep "^Timing\|^ECO" $(LOG_DIR)/11_eco_shift.log
-	@$(call record_key,ECO_SHIFT)
-
 $(ECO_OUT): $(ECO_IN)
 	rm -f $@.key
-	$(ECO_SET) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOG_DIR)/11_eco.log 2>&1 || (tail -20 $(LOG_DIR)/11_eco.log; exit 1)
-	grep "^Timing\|^ECO\|^Clock" $(LOG_DIR)/11_eco.log
+	$(ECO_SET) $(TIMED) 11_eco openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOG_DIR)/11_eco.log 2>&1 || (tail -20 $(LOG_DIR)/11_eco.log; exit 1)
+	grep "^Timing\|^ECO" $(LOG_DIR)/11_eco.log
 	@$(call record_key,ECO)
-
-$(ECO2_FUNC_OUT): $(ECO2_FUNC_IN)
-	rm -f $@.key
-	$(ECO2_FUNC_SET) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco2.tcl > $(LOG_DIR)/12_eco2_func.log 2>&1 || (tail -20 $(LOG_DIR)/12_eco2_func.log; exit 1)
-	grep "^Timing\|^ECO2\|^Slew" $(LOG_DIR)/12_eco2_func.log
-	@$(call record_key,ECO2_FUNC)
-
-$(ECO3_OUT): $(ECO3_IN)
-	rm -f $@.key
-	$(ECO3_SET) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco3.tcl > $(LOG_DIR)/13_eco3.log 2>&1 || (tail -20 $(LOG_DIR)/13_eco3.log; exit 1)
-	grep "^Timing\|^ECO3\|^Slew" $(LOG_DIR)/13_eco3.log
-	@$(call record_key,ECO3)
-
-$(ECO4_OUT): $(ECO4_IN)
-	rm -f $@.key
-	$(ECO4_SET) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco4.tcl > $(LOG_DIR)/14_eco4.log 2>&1 || (tail -20 $(LOG_DIR)/14_eco4.log; exit 1)
-	grep "^Timing\|^ECO3\|^Slew" $(LOG_DIR)/14_eco4.log
-	@$(call record_key,ECO4)
 
 $(FINAL_OUT): $(FINAL_IN)
 	rm -f $@.key
-	$(FINAL_SET) $(OPENROAD) flow/final.tcl > $(LOG_DIR)/11_final.log 2>&1 || (tail -20 $(LOG_DIR)/11_final.log; exit 1)
+	$(FINAL_SET) $(TIMED) 11_final $(OPENROAD) flow/final.tcl > $(LOG_DIR)/11_final.log 2>&1 || (tail -20 $(LOG_DIR)/11_final.log; exit 1)
 	grep "^Timing" $(LOG_DIR)/11_final.log
 	@$(call record_key,FINAL)
 

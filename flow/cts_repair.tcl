@@ -1,14 +1,11 @@
 source $::env(FLOW_DIR)/post_place.tcl
 source $::env(FLOW_DIR)/port_registers.tcl
 source $::env(FLOW_DIR)/port_balance.tcl
+source $::env(FLOW_DIR)/skew.tcl
 
 # TIMING WITH THE TREE
 # A session of its own, in which the SDC is read once, with the tree built, so
-# that the port budgets take the registers' mean clock arrival and each held-open
-# gate gets its clock once. In run 008 the balancing below ran in the tree's
-# own session, after a second reading of the SDC, and saw the registers behind
-# the always-open stream gates at 261 ps or later, where a fresh session at SS
-# reads 183 ps: they were left unbalanced.
+# that the port budgets take the registers' mean clock arrival.
 read_db $build/7_cts_tree.odb
 read_signoff_corners
 set ::clock_tree_built 1
@@ -36,10 +33,18 @@ report_clock_min_period >> $reports/7_cts_skew.rpt
 set before [timing_figures before_repair $reports/7_cts_before_repair.rpt]
 
 # REPAIR
-# Setup first at ss, then hold at both corners with 10 ps beyond the cells'
-# own hold, which for the SRAM inputs is 50 ps.
+# Setup first at ss, then the clock moves on what is left, then hold at both
+# corners with 10 ps beyond the cells' own hold, which for the SRAM inputs is
+# 50 ps. The skew thresholds are those of the ECO rounds of run 010.
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
+set skew_nets [earlier_launch -5 100 40]
+estimate_parasitics -placement
+lappend skew_nets {*}[useful_skew 10 60 30 cts_skew]
+if {[llength $skew_nets]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose

@@ -1,267 +1,236 @@
 source $::env(FLOW_DIR)/post_place.tcl
-source $::env(FLOW_DIR)/eco_timing.tcl
-source $::env(FLOW_DIR)/port_registers.tcl
+source $::env(FLOW_DIR)/skew.tcl
 
 # ECO ON THE ROUTED DATABASE
-# The routed layout is timed on its extracted wires, read back into the timer,
-# with the clock gates timed on their master clock (flow/eco_timing.tcl), so
-# that no generated clock mixes the corners and SS and FF share a session:
-#   func   SS+FF  func    slew, capacitance, setup and hold   10_route -> 11_eco_func
-#   shift  SS+FF  shift   hold                                -> 11_eco_shift
-#   tt     TT     shift   clock-pin slew and hold, then every -> 11_eco
-#                         signal wire is taken off and the whole design is
-#                         routed again from a new global route.
-# Only new and resized cells move, and their nets lose their wires; until the
-# last session those nets are timed without wires. In run 009 the detailed
-# router, started on the routed database with such nets open, worked the whole
-# design against the old wires (1.1 million violations at 30% of its first
-# pass), which is why the last session routes everything again.
+# Two sessions time the routed layout on its extracted wires, each with SS and
+# FF loaded:
+#   func   func SDC    slew, setup (20 ps margin) and hold       10_route -> 11_eco_func
+#   shift  shift SDC   hold (8 ps margin), then the route         -> 11_eco
+# Each session repairs on the placement estimate of the nets it changes, with
+# the SPEF of the route read over every other net, places only new and resized
+# cells, and gives new guides to the changed nets by incremental global route.
+# The shift session then takes every signal wire off and routes the whole
+# design from the guides. Where neither session finds a miss, nothing changes
+# and nothing is routed.
+#
+# Both ways of routing less were tried in run 010. Routing only the changed
+# nets with the other wires in place left 1.1 to 1.8 million violations in the
+# first pass, and 2,572 after the second with 8 cells changed. A whole new
+# global route moved paths that repair had not touched (+19.2 to -36.3 ps).
+# Timing the changed nets without wires (EST-0027) let repair predict +20.8 ps
+# where the route gave -35.3 ps.
 set step $::env(ECO_STEP)
-set corner [dict get {func SS+FF shift SS+FF tt TT} $step]
-set sdc [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC) tt $::env(SHIFT_SDC)] $step]
-set stage_in [dict get {func 10_route shift 11_eco_func tt 11_eco_shift} $step]
-set stage_out [dict get {func 11_eco_func shift 11_eco_shift tt 11_eco} $step]
+set sdc [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $step]
+set stage_in [dict get {func 10_route shift 11_eco_func} $step]
+set stage_out [dict get {func 11_eco_func shift 11_eco} $step]
+set route_spef $build/11_eco_route.spef
+set changed_file $build/11_eco_changed_nets.txt
 read_db $build/$stage_in.odb
-if {$step eq "tt"} {
-  read_timing_corner TT
-  set spef_corners {}
-} else {
-  read_timing_corners
-  set spef_corners {ss ff}
-}
-load_sdc_routed $sdc
+read_signoff_corners
+set ::clock_tree_built 1
+load_sdc $sdc
 set block [ord::get_db_block]
 
-proc eco_figures {tag} {
-  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-  set setup_violators 0
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    incr setup_violators
+proc figures {tag} {
+  set figures {}
+  foreach corner {ss ff} {
+    set setup [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e12}]
+    set hold [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12}]
+    utl::report [format "Timing %s %s at %s: worst setup %.1f ps, worst hold %.1f ps" $::step $tag $corner $setup $hold]
+    lappend figures ${tag}_setup_${corner}_ps [format %.1f $setup] ${tag}_hold_${corner}_ps [format %.1f $hold]
   }
-  set hold_violators 0
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    incr hold_violators
-  }
-  utl::report [format "Timing %s at %s: worst setup %.1f ps (%d endpoints below 0), worst hold %.1f ps (%d endpoints below 0)" \
-    $tag $::corner $setup $setup_violators $hold $hold_violators]
-  return [list setup_ps [format %.1f $setup] setup_violators $setup_violators \
-    hold_ps [format %.1f $hold] hold_violators $hold_violators]
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  set file $::reports/${::stage_out}_electrical_$tag.rpt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set in [open $file]
+  set electrical [regexp -all {VIOLATED} [read $in]]
+  close $in
+  utl::report [format "Timing %s %s: setup TNS %.1f ps, %d slew or capacitance misses" $::step $tag $tns $electrical]
+  lappend figures ${tag}_tns_ps [format %.1f $tns] ${tag}_electrical_misses $electrical
+  return $figures
 }
 
-# CLOCK-PIN SLEW
-# Register, gate and SRAM clock pins over a limit, worst first.
-proc clock_pins_over {limit} {
-  set over {}
-  foreach pin [concat [get_pins -quiet */CLK] [get_pins -quiet */clk]] {
-    set slew [get_property $pin slew_max]
-    if {$slew > $limit} {
-      lappend over [list $slew [get_full_name $pin]]
-    }
+proc figure {figures key} {
+  dict get $figures $key
+}
+
+# EXTRACTED TIMING
+# The func session extracts the route once. The shift session reads the same
+# SPEF, without the nets that the func session changed.
+set func_changed {}
+if {$step eq "func"} {
+  extract_annotate $route_spef {ss ff}
+} else {
+  set in [open $changed_file]
+  set func_changed [split [string trim [read $in]] \n]
+  close $in
+  set spef $route_spef
+  if {[llength $func_changed]} {
+    exec python3 scripts/spef_drop_nets.py $route_spef $build/11_eco_shift_in.spef --net-file $changed_file --new-ok
+    set spef $build/11_eco_shift_in.spef
   }
-  lsort -real -decreasing -index 0 $over
-}
-
-proc report_clock_pins {tag limit} {
-  set over [clock_pins_over $limit]
-  set worst [expr {[llength $over] ? [lindex $over 0] : {0 -}}]
-  utl::report [format "Clock-pin slew %s at %s: %d pins over %.0f ps, worst %.1f ps at %s" \
-    $tag $::corner [llength $over] $limit {*}$worst]
-  return [list clock_pins_over_${limit}ps [llength $over] worst_clock_pin_slew_ps [format %.1f [lindex $worst 0]]]
-}
-
-# The driver of each clock net whose pins read over 54 ps at TT (the
-# specification's 60 ps less a tenth, for the new route) takes the next size.
-set clock_buffer_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set clock_gate_sizes {ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
-proc upsize_clock_drivers {limit} {
-  set db [ord::get_db]
-  set drivers {}
-  foreach item [clock_pins_over $limit] {
-    set pin_name [lindex $item 1]
-    set at [string last / $pin_name]
-    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$at - 1}]]]
-    if {$inst eq "NULL" || $inst eq ""} {
-      continue
-    }
-    set term [$inst findITerm [string range $pin_name [expr {$at + 1}] end]]
-    if {$term eq "NULL" || $term eq ""} {
-      continue
-    }
-    set net [$term getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
-      }
-    }
+  set_wire_parasitics_routed_clock
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
   }
-  set resized 0
-  dict for {name inst} $drivers {
-    set master [[$inst getMaster] getName]
-    foreach sizes [list $::clock_buffer_sizes $::clock_gate_sizes] {
-      set at [lsearch -exact $sizes $master]
-      if {$at >= 0 && $at < [llength $sizes] - 1} {
-        $inst swapMaster [$db findMaster [lindex $sizes $at+1]]
-        incr resized
-      }
-    }
-  }
-  utl::report "Clock drivers given the next size: $resized of [dict size $drivers]"
-  return $resized
 }
+set before [figures before]
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 \
+  > $reports/${stage_out}_before.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 \
+  >> $reports/${stage_out}_before.rpt
 
-# LATE PORT REGISTERS
-# The tree stage balanced the port registers with the held-open stream gate
-# timed by a generated clock, which read its registers about 100 ps early, so
-# the skid buffers' control registers got chains of seven clock buffers and
-# came out about 100 ps late at TT (run 010). A late port register's chain
-# buffers are taken out one at a time, from the register's end, until its
-# arrival is within the target of the mean at SS.
-proc bypass_buffer {inst} {
-  set in_net [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm Y] getNet]
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm getInst] eq $inst} {
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $in_net
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out_net
-}
+set setup_miss [expr {$step eq "func" && min([figure $before before_setup_ss_ps], [figure $before before_setup_ff_ps]) < 0}]
+set hold_miss [expr {min([figure $before before_hold_ss_ps], [figure $before before_hold_ff_ps]) < 0}]
+set electrical_miss [expr {$step eq "func" && [figure $before before_electrical_misses] > 0}]
+set work [expr {$setup_miss || $hold_miss || $electrical_miss}]
 
-proc remove_late_port_chains {target_ps} {
-  set block [ord::get_db_block]
-  set mean [mean_clock_arrival clk ss]
-  set removed 0
-  set late 0
-  foreach name [port_registers $block] {
-    set inst [$block findInst [string map {\\ {}} $name]]
-    if {$inst eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set pin [get_pins -quiet [$inst getName]/CLK]
-    if {![llength $pin] || [get_property $pin arrival_max_rise] <= $mean + $target_ps} {
-      continue
-    }
-    incr late
-    while {[get_property $pin arrival_max_rise] > $mean + $target_ps} {
-      set driver ""
-      foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || ![string match clkport_* [$driver getName]]} {
-        break
-      }
-      bypass_buffer $driver
-      incr removed
-    }
-    utl::report [format "Late port register %s: %.1f ps after the mean at SS" [$inst getName] \
-      [expr {[get_property $pin arrival_max_rise] - $mean}]]
-  }
-  utl::report "Late port registers: $late, clock buffers taken out: $removed"
-  return $removed
-}
-
-extract_annotate $build/${stage_out}_in.spef $spef_corners
-set before [eco_figures eco_before]
-if {$step eq "tt"} {
-  lappend before {*}[report_clock_pins eco_before 60]
-}
-report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/${stage_out}_before.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/${stage_out}_before.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage_out}_electrical_before.rpt
-
-# CELLS BEFORE
+# CONNECTIONS BEFORE
+# Each cell's master and the net on each of its pins.
 set masters {}
+set connections {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  set name [$inst getName]
+  dict set masters $name [[$inst getMaster] getName]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [expr {$net eq "NULL" || $net eq "" ? "" : [$net getName]}]
+  }
+  dict set connections $name $pins
 }
 
-# REPAIR
-# The margins cover the difference between this route and the new one.
 set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
 foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-remove_fillers
-set_repair_cells
-# Repair estimates the wires of the nets that it changes from the kit's layer
-# values; every other net keeps its extracted parasitics.
-set_wire_parasitics_routed_clock
-eco_figures eco_wire_values_set
-if {$step eq "func"} {
-  remove_late_port_chains 10.0
-  eco_figures eco_port_chains
-}
-if {$step eq "tt"} {
-  # Two rounds: a larger driver loads the net above it.
-  for {set round 0} {$round < 2} {incr round} {
-    if {![upsize_clock_drivers 54]} {
-      break
+set clock_nets {}
+if {$work} {
+  remove_fillers
+  global_route -start_incremental
+
+  # REPAIR
+  # Repair estimates each net it changes from placement, and every other net
+  # keeps its extracted parasitics, because the estimate is made first and the
+  # SPEF read over it. The clock nets that the moves change are left out of
+  # the SPEF. Any change to the database between the estimate and repair stops
+  # repair (EST-0104).
+  set_repair_cells
+  if {$step eq "func"} {
+    set clock_nets [earlier_launch -5 100 40]
+    set spef $route_spef
+    if {[llength $clock_nets]} {
+      exec python3 scripts/spef_drop_nets.py $route_spef $build/11_eco_func_in.spef {*}$clock_nets
+      set spef $build/11_eco_func_in.spef
     }
+    set_wire_parasitics_routed_clock
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+      read_spef -corner $corner $spef
+    }
+    figures moved
+    repair_design -slew_margin 10
+    repair_timing -setup -setup_margin 20 -repair_tns 100
+    set skewed [useful_skew 10 60 30 eco_skew]
+    if {[llength $skewed]} {
+      lappend clock_nets {*}$skewed
+      repair_timing -setup -setup_margin 20 -repair_tns 100
+    }
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 1
+  } else {
+    repair_timing -hold -hold_margin 8 -max_buffer_percent 1
   }
 }
-repair_design
-if {$step eq "func"} {
-  repair_timing -setup -setup_margin 20 -repair_tns 100
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 2
-} else {
-  repair_timing -hold -hold_margin 8 -max_buffer_percent 2
-}
+set repaired [figures repaired]
 
-# PLACEMENT OF NEW AND RESIZED CELLS
+# CHANGED CELLS
+# New, resized or connected otherwise: only these move, and every net on them
+# gets new guides.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set same [expr {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]}]
+  if {$same} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [expr {$net eq "NULL" || $net eq "" ? "" : [$net getName]}]
+    }
+    set same [expr {$pins eq [dict get $connections $name]}]
+  }
+  if {$same} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
-  } elseif {![[$inst getMaster] isBlock]} {
+  } else {
     lappend changed $inst
   }
 }
-if {![llength $changed]} {
-  utl::report "ECO $step: nothing to change"
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-# NETS TO ROUTE AGAIN
 set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || $net eq "" || [$net isSpecial]} {
-      continue
+foreach name $clock_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $net ne ""} {
+    dict set rerouted $name $net
+  }
+}
+if {$work} {
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
     }
-    dict set rerouted [$net getName] $net
+  }
+  check_placement -verbose
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq "" || [$net isSpecial]} {
+        continue
+      }
+      dict set rerouted [$net getName] $net
+    }
+  }
+  dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/${stage_out}_congestion.rpt
+} else {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && $wire ne ""} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::report "ECO $step: [llength $changed] new or resized cells, [dict size $rerouted] nets to route again"
-if {$step ne "tt"} {
-  write_figures $reports/${stage_out}_metrics.txt [concat [list changed_cells [llength $changed]] \
-    {*}[lmap {k v} $before {list before_$k $v}]]
+utl::report "ECO $step: [llength $changed] new, resized or reconnected cells, [dict size $rerouted] nets to route again"
+
+# Nets changed in either session, for the shift session's SPEF.
+set all_changed [lsort -unique [concat $func_changed [dict keys $rerouted]]]
+set out [open $changed_file w]
+puts -nonewline $out [join $all_changed \n]
+close $out
+set metrics [concat [list changed_cells [llength $changed] rerouted_nets [dict size $rerouted]] $before $repaired]
+
+if {$step eq "func"} {
+  write_figures $reports/${stage_out}_metrics.txt $metrics
   write_stage $stage_out
   exit
 }
 
-# GLOBAL ROUTE
+# ROUTE FROM THE GUIDES
+if {![llength $all_changed]} {
+  utl::report "ECO: no miss in either mode, the route is kept"
+  write_figures $reports/${stage_out}_metrics.txt [concat $metrics [list routed 0]]
+  write_stage $stage_out
+  exit
+}
+remove_fillers
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -271,10 +240,6 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -congestion_iterations 100 -congestion_report_file $reports/${stage_out}_congestion.rpt -verbose
-write_stage ${stage_out}_grt
-
-# ROUTING
 detailed_route -output_drc $reports/${stage_out}_drc.rpt -verbose 1
 filler_placement $filler_cells
 global_connect
@@ -282,11 +247,7 @@ check_placement -verbose
 check_antennas -report_file $reports/${stage_out}_antenna.rpt
 write_stage $stage_out
 
-# The new route, timed at TT in shift mode; the final stage times func at SS and FF.
-extract_annotate $build/${stage_out}.spef
-set after [eco_figures eco_after]
-lappend after {*}[report_clock_pins eco_after 60]
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${stage_out}_after.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage_out}_electrical_after.rpt
-write_figures $reports/${stage_out}_metrics.txt [concat [list changed_cells [llength $changed]] \
-  {*}[lmap {k v} $before {list before_$k $v}] $after]
+extract_annotate $build/${stage_out}.spef {ss ff}
+set after [figures after]
+report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $reports/${stage_out}_after.rpt
+write_figures $reports/${stage_out}_metrics.txt [concat $metrics $after [list routed 1]]

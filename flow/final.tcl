@@ -1,9 +1,9 @@
 source $::env(FLOW_DIR)/post_place.tcl
-source $::env(FLOW_DIR)/eco_timing.tcl
 
-read_db $build/14_eco4.odb
-read_timing_corners
-load_sdc_routed $::env(FUNC_SDC)
+read_db $build/11_eco.odb
+read_signoff_corners
+set ::clock_tree_built 1
+load_sdc $::env(FUNC_SDC)
 set block [ord::get_db_block]
 
 # NET NAMES

@@ -12,8 +12,7 @@ read_physical_libraries
 read_corner_libraries SS
 read_verilog $build/synth.v
 link_design $design
-read_sdc $::env(FUNC_SDC)
-clock_open_gates
+load_sdc $::env(FUNC_SDC)
 check_constraints
 
 set block [ord::get_db_block]

@@ -4,8 +4,7 @@ source $::env(FLOW_DIR)/settings.tcl
 
 read_db $build/4_pdn.odb
 read_corner_libraries SS
-read_sdc $::env(FUNC_SDC)
-clock_open_gates
+load_sdc $::env(FUNC_SDC)
 check_constraints
 
 # PORT BUFFERS

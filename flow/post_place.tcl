@@ -1,5 +1,3 @@
-# Shared by the stages after placement: both sign-off corners, the clock gates
-# held open once the tree is built, and the stage figures.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/strict_sdc.tcl
 source $::env(FLOW_DIR)/settings.tcl
@@ -13,13 +11,9 @@ set grt_layer_adjustments {M2 0.55 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 proc read_signoff_corners {} {
   define_corners ss ff
   foreach {corner tag} {ss SS ff FF} {
-    foreach vt {LVT SLVT RVT} {
-      foreach group {SIMPLE AO OA INVBUF SEQ} {
-        read_liberty -corner $corner [lindex [lsort [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib]] 0]
-      }
+    foreach file [corner_libraries_list $tag] {
+      read_liberty -corner $corner $file
     }
-    read_liberty -corner $corner $::platform/lib/NLDM/fakeram_256x128.lib
-    read_liberty -corner $corner $::platform/lib/NLDM/fakeregfile_128x64.lib
   }
 }
 
@@ -30,52 +24,20 @@ proc set_wire_parasitics_routed_clock {} {
   set_wire_rc -clock -layer M5
 }
 
-# OPEN CLOCK GATES AFTER THE TREE
-# As clock_open_gates, with the tree's latency up to the gate added as source
-# latency: OpenSTA gives a generated clock none from the master to its source
-# pin. The early figure is the least arrival at the gate's clock pin over both
-# corners and the late one the greatest, which is pessimistic at each corner.
-proc clock_open_gates_built {} {
-  # The gates are found before any clock is made: each new clock would make
-  # OpenSTA propagate constants again, which took minutes for 360 gates.
-  set open {}
-  foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
-    set name [get_full_name $gate]
-    if {[sta::pin_sim_logic_value [get_pins $name/ENA]] eq "1" || [sta::pin_sim_logic_value [get_pins $name/SE]] eq "1"} {
-      lappend open $name [lindex [get_property [get_pins $name/CLK] clocks] 0]
+# EXTRACTION
+# The kit's extraction rules, written as SPEF and read back: extraction alone
+# does not annotate the timer (run 009's final figures were on unannotated
+# wires, 11.7 ps of clock slew at u_solver.my[14] against 136.2 ps read back).
+proc extract_annotate {spef {corners {}}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  if {[llength $corners]} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
     }
-  }
-  set opened 0
-  foreach {name master} $open {
-    create_generated_clock -name open_gate_$opened -source [get_property $master sources] \
-      -master_clock $master -divide_by 1 [get_pins $name/GCLK]
-    incr opened
-  }
-  utl::report "Clock gates held open: $opened"
-
-  # All arrivals are read before any latency is set, so timing is updated once.
-  set latencies {}
-  foreach clock [get_clocks -quiet open_gate_*] {
-    foreach source [get_property $clock sources] {
-      set gate_clock_pin [get_pins [get_full_name [get_cells -of_objects $source]]/CLK]
-    }
-    lappend latencies $clock [get_property $gate_clock_pin arrival_min_rise] \
-      [get_property $gate_clock_pin arrival_max_rise]
-  }
-  foreach {clock early late} $latencies {
-    set_clock_latency -source -early $early $clock
-    set_clock_latency -source -late $late $clock
-    set_propagated_clock $clock
-  }
-  utl::report "Open gates given source latency: [expr {[llength $latencies] / 3}]"
-}
-
-proc load_sdc {sdc} {
-  read_sdc $sdc
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    clock_open_gates_built
   } else {
-    clock_open_gates
+    read_spef $spef
   }
 }
 

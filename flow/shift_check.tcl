@@ -3,8 +3,7 @@ source $::env(FLOW_DIR)/strict_sdc.tcl
 
 read_db $build/5_place.odb
 read_corner_libraries SS
-read_sdc $::env(SHIFT_SDC)
-clock_open_gates
+load_sdc $::env(SHIFT_SDC)
 set_wire_parasitics
 check_constraints
 

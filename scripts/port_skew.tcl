@@ -1,13 +1,13 @@
 # Port-register skew against the mean clock arrival, and the tree's insertion
 # delay, at one corner (env CORNER: SS or FF) on the final database.
 source $::env(FLOW_DIR)/post_place.tcl
-source $::env(FLOW_DIR)/eco_timing.tcl
 
 set corner $::env(CORNER)
 set limit_ps [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 47.0}]
 read_db $build/final.odb
-read_timing_corner $corner
-load_sdc_routed $::env(FUNC_SDC)
+read_corner_libraries $corner
+set ::clock_tree_built 1
+load_sdc $::env(FUNC_SDC)
 # A database without wires (ESTIMATE=1) takes the placement estimate instead.
 if {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE)} {
   source $platform/setRC.tcl

@@ -1,4 +1,5 @@
 """Copy a SPEF without the D_NET sections of the named nets."""
+import argparse
 import sys
 
 
@@ -7,34 +8,49 @@ def unescape(name):
 
 
 def main():
-    source, target, *nets = sys.argv[1:]
-    wanted = {unescape(net) for net in nets}
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("nets", nargs="*")
+    parser.add_argument("--net-file", help="more net names, one a line")
+    parser.add_argument("--new-ok", action="store_true",
+                        help="nets that the SPEF does not hold (made after it) are counted, not an error")
+    args = parser.parse_args()
+    wanted = {unescape(net) for net in args.nets}
+    if args.net_file:
+        with open(args.net_file) as names:
+            wanted |= {unescape(line.strip()) for line in names if line.strip()}
     dropped_ids = set()
-    dropped = 0
+    found = set()
     skipping = False
-    with open(source) as spef_in, open(target, "w") as spef_out:
+    with open(args.source) as spef_in, open(args.target, "w") as spef_out:
         in_map = False
+        names = {}
         for line in spef_in:
             if line.startswith("*D_NET"):
                 in_map = False
                 fields = line.split()
-                if fields[1] in dropped_ids or unescape(fields[1]) in wanted:
+                name = names.get(fields[1], unescape(fields[1]))
+                if fields[1] in dropped_ids or name in wanted:
                     skipping = True
-                    dropped += 1
+                    found.add(name)
                     continue
             elif line.startswith("*NAME_MAP"):
                 in_map = True
             elif in_map and line.startswith("*") and " " in line:
                 index, name = line.split(None, 1)
-                if unescape(name.strip()) in wanted:
+                name = unescape(name.strip())
+                names[index] = name
+                if name in wanted:
                     dropped_ids.add(index)
             if skipping:
                 if line.startswith("*END"):
                     skipping = False
                 continue
             spef_out.write(line)
-    print(f"spef_drop_nets: {dropped} of {len(wanted)} nets left out of {target}")
-    if dropped != len(wanted):
+    missing = len(wanted - found)
+    print(f"spef_drop_nets: {len(found)} of {len(wanted)} nets left out of {args.target}, {missing} not in the SPEF")
+    if missing and not args.new_ok:
         sys.exit(1)
 
 

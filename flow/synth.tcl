@@ -99,7 +99,17 @@ techmap -map $::env(FLOW_DIR)/enable_over_reset.v
 opt_clean
 
 # FINE
-synth -top $top -noabc -run fine:check
+# Carry lookahead is Kogge-Stone, in place of the Brent-Kung tree of the
+# default map: with Brent-Kung the solver's half sum (u_solver.row to
+# u_solver.half) was run 010's worst path, logic-limited at about 870 ps of
+# 941 after routing. Timed with ideal wires at SS on the whole netlist, it goes
+# from 801.8 to 683.3 ps and the worst register path from 817.9 to 701.8 ps,
+# for 866 more cells (0.4% of the area). The multipliers' $macc cells reach
+# $alu and $lcu only inside the fine map, so the lookahead map is passed there
+# too.
+techmap -max_iter 1 -map +/techmap.v {t:$alu}
+techmap -map +/choices/kogge-stone.v {t:$lcu}
+synth -top $top -noabc -extra-map +/choices/kogge-stone.v -run fine:check
 opt -purge
 
 # CLOCK GATES

@@ -92,11 +92,11 @@ ECO_FUNC_IN := $(ROUTE_OUT) flow/eco.tcl flow/skew.tcl scripts/spef_drop_nets.py
 ECO_FUNC_SET := $(OPENROAD_SET) ECO_STEP=func
 
 ECO_OUT := $(BUILD_DIR)/11_eco.odb
-ECO_IN := $(ECO_FUNC_OUT) flow/eco.tcl flow/skew.tcl scripts/spef_drop_nets.py $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
-ECO_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_STEP=shift
+ECO_IN := $(ECO_FUNC_OUT) flow/eco.tcl flow/skew.tcl flow/detail_route.tcl scripts/spef_drop_nets.py $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
+ECO_SET := $(OPENROAD_SET) ECO_STEP=shift ROUTE_THREADS=$(ROUTE_THREADS)
 
 FINAL_OUT := $(BUILD_DIR)/final.odb
-FINAL_IN := $(ECO_OUT) flow/final.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+FINAL_IN := $(ECO_OUT) flow/final.tcl flow/final_shift.tcl $(POST_PLACE) $(FUNC_SDC) $(SHIFT_SDC) constraints/interfaces.tcl
 FINAL_SET := $(OPENROAD_SET)
 
 GDS_OUT := $(BUILD_DIR)/final.gds
@@ -230,15 +230,22 @@ $(ECO_FUNC_OUT): $(ECO_FUNC_IN)
 	@$(call record_key,ECO_FUNC)
 
 $(ECO_OUT): $(ECO_IN)
-	rm -f $@.key
-	$(ECO_SET) $(TIMED) 11_eco openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOG_DIR)/11_eco.log 2>&1 || (tail -20 $(LOG_DIR)/11_eco.log; exit 1)
+	rm -f $@.key $(BUILD_DIR)/11_eco_guides.odb
+	$(ECO_SET) $(TIMED) 11_eco $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/11_eco.log 2>&1 || (tail -20 $(LOG_DIR)/11_eco.log; exit 1)
 	grep "^Timing\|^ECO" $(LOG_DIR)/11_eco.log
+	if [ -f $(BUILD_DIR)/11_eco_guides.odb ]; then \
+	  ROUTE_IN=11_eco_guides ROUTE_OUT=11_eco $(ROUTE_SET) $(TIMED) 11_eco_route openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) \
+	    flow/detail_route.tcl > $(LOG_DIR)/11_eco_route.log 2>&1 || { tail -20 $(LOG_DIR)/11_eco_route.log; exit 1; }; \
+	  grep "Total wire length\|violations" $(LOG_DIR)/11_eco_route.log | tail -3; \
+	fi
 	@$(call record_key,ECO)
 
 $(FINAL_OUT): $(FINAL_IN)
 	rm -f $@.key
 	$(FINAL_SET) $(TIMED) 11_final $(OPENROAD) flow/final.tcl > $(LOG_DIR)/11_final.log 2>&1 || (tail -20 $(LOG_DIR)/11_final.log; exit 1)
 	grep "^Timing" $(LOG_DIR)/11_final.log
+	$(FINAL_SET) $(TIMED) 11_final_shift $(OPENROAD) flow/final_shift.tcl > $(LOG_DIR)/11_final_shift.log 2>&1 || (tail -20 $(LOG_DIR)/11_final_shift.log; exit 1)
+	grep "^Timing" $(LOG_DIR)/11_final_shift.log
 	@$(call record_key,FINAL)
 
 $(GDS_OUT): $(GDS_IN)

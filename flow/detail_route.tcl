@@ -1,12 +1,15 @@
 source $::env(FLOW_DIR)/post_place.tcl
 
-read_db $build/9_grt.odb
+# The routing stage routes the global route; the ECO routes its own guides.
+set stage_in [expr {[info exists ::env(ROUTE_IN)] ? $::env(ROUTE_IN) : "9_grt"}]
+set stage_out [expr {[info exists ::env(ROUTE_OUT)] ? $::env(ROUTE_OUT) : "10_route"}]
+read_db $build/$stage_in.odb
 set block [ord::get_db_block]
 
 # DETAILED ROUTE
-# On the global route's guides, M2 to M7.
+# On the guides, M2 to M7.
 set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
-detailed_route -output_drc $reports/10_route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${stage_out}_drc.rpt -verbose 1
 
 # FILL
 # Filler cells close the rows; they carry only the supply rails. Each gap takes
@@ -14,6 +17,6 @@ detailed_route -output_drc $reports/10_route_drc.rpt -verbose 1
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-check_antennas -report_file $reports/10_route_antenna.rpt
+check_antennas -report_file $reports/${stage_out}_antenna.rpt
 
-write_stage 10_route
+write_stage $stage_out

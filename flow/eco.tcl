@@ -5,13 +5,14 @@ source $::env(FLOW_DIR)/skew.tcl
 # Two sessions time the routed layout on its extracted wires, each with SS and
 # FF loaded:
 #   func   func SDC    slew, setup (20 ps margin) and hold       10_route -> 11_eco_func
-#   shift  shift SDC   hold (8 ps margin), then the route         -> 11_eco
+#   shift  shift SDC   hold (8 ps margin)                         -> 11_eco, or
+#                                                                 -> 11_eco_guides to route
 # Each session repairs on the placement estimate of the nets it changes, with
 # the SPEF of the route read over every other net, places only new and resized
 # cells, and gives new guides to the changed nets by incremental global route.
-# The shift session then takes every signal wire off and routes the whole
-# design from the guides. Where neither session finds a miss, nothing changes
-# and nothing is routed.
+# Where either changed a cell, the shift session takes every signal wire off
+# and the whole design is routed again from the guides. Where neither session
+# finds a miss, nothing changes and nothing is routed.
 #
 # Both ways of routing less were tried in run 010. Routing only the changed
 # nets with the other wires in place left 1.1 to 1.8 million violations in the
@@ -224,6 +225,9 @@ if {$step eq "func"} {
 }
 
 # ROUTE FROM THE GUIDES
+# The route runs in a session of its own (flow/detail_route.tcl), without the
+# timer's corners and parasitics: routed in this session in run 010, the
+# design peaked at 45.5 to 47.8 GB against 42.5 GB alone.
 if {![llength $all_changed]} {
   utl::report "ECO: no miss in either mode, the route is kept"
   write_figures $reports/${stage_out}_metrics.txt [concat $metrics [list routed 0]]
@@ -240,14 +244,6 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-detailed_route -output_drc $reports/${stage_out}_drc.rpt -verbose 1
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-check_antennas -report_file $reports/${stage_out}_antenna.rpt
-write_stage $stage_out
-
-extract_annotate $build/${stage_out}.spef {ss ff}
-set after [figures after]
-report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $reports/${stage_out}_after.rpt
-write_figures $reports/${stage_out}_metrics.txt [concat $metrics $after [list routed 1]]
+utl::report "ECO: [llength $all_changed] nets changed in the two sessions, the design is routed again from its guides"
+write_figures $reports/${stage_out}_metrics.txt [concat $metrics [list routed 1]]
+write_stage ${stage_out}_guides

@@ -67,9 +67,15 @@ proc earlier_launch {miss_ps setup_ps hold_ps} {
 # through a buffer of its own on its leaf net. BUFx2 SLVT adds about 15 ps at
 # SS. Returns the clock nets it changed.
 proc useful_skew {near_ps launch_ps hold_ps name} {
-  set late {}
+  # Each query below ends the paths of the one before, so the endpoints are
+  # named first.
+  set endpoints {}
   foreach path [find_timing_paths -path_delay max -slack_max $near_ps -group_path_count 200 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  set late {}
+  foreach name $endpoints {
+    set pin [get_pins $name]
     if {[get_property $pin lib_pin_name] ne "D"} {
       continue
     }

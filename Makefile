@@ -79,8 +79,11 @@ GRT_SET := $(OPENROAD_SET)
 
 ROUTE_OUT := $(BUILD_DIR)/10_route.odb
 ROUTE_IN := $(GRT_OUT) flow/detail_route.tcl $(POST_PLACE)
-# Detailed routing has a thread count of its own: 14 threads peaked at 42 GB in run 008.
-ROUTE_THREADS ?= 14
+# Detailed routing has a thread count of its own. Its memory follows the
+# routed design more than the threads: on run 010's global route the first
+# pass read 11.7, 24.5 and 28.1 GB at 10, 20 and 30% on 8 threads against 12.9,
+# 25.7 and 28.9 GB on 14, and the whole route peaked at 42.5 GB on 14.
+ROUTE_THREADS ?= 8
 ROUTE_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 # The ECO runs in two sessions (flow/eco.tcl): func at SS and FF on the routed

@@ -95,6 +95,16 @@ passing. `signoff run signoff/emei_rpt.toml --release` on the same views and che
 gave **SIGNOFF PASS, 29 checks passed (record included; `runs/010_release.txt`)**. Integration takes the views of `make handoff` from that final
 database (`doc/integration.rst`).
 
+Release 1.0 is rebuilt by `make signoff THREADS=8` in a checkout of f1dd77f. On a
+machine of the project's kind (15 cores, 48 GiB) that rebuild, from a clean clone and an
+empty build folder, gave run 010's recorded figures exactly through the first ECO, but
+the second ECO's detailed route on 14 threads was killed by the kernel for memory
+(46.7 GiB resident) at 80% of its first pass, 4 h 21 min after the start, and `make
+signoff` stopped at `12_eco2_func.odb`. Started again on the same build, the route passed
+that point at 47.4 GB and was stopped for lack of time. Release 1.0 therefore does not
+rebuild within a working session on this machine kind, and one of two tries of that
+route ran out of memory.
+
 Earlier states, kept for the record: run 009's sign-off was SIGNOFF OPEN (its `--release` run
 SIGNOFF FAIL, 25 passed), run 010's first sign-off SIGNOFF OPEN with 26 passed, and after its third ECO
 SIGNOFF FAIL with 26 passed (func setup at SS, -14.0 ps, and a stale pending row).
@@ -138,8 +148,14 @@ It builds every stage below, streams the GDS, runs `signoff run signoff/emei_rpt
 in full (both modes, every corner) and then the project's own checks. Each own check
 runs even when an earlier one fails, and the target fails if any of them does.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Detailed routing runs on
-`ROUTE_THREADS` (14 by default; 11 threads peaked at 41 GB in run 009), the other
-stages on `THREADS`.
+`ROUTE_THREADS` (8 by default), the other stages on `THREADS`. Each stage appends its
+wall time and peak memory to `build/emei_rpt/reports/stage_times.csv`.
+
+Every stage from the floorplan on times the clock gates as sign-off does. The sequential
+libraries are read from copies in the build in which each ICG cell's CLK to GCLK arc has
+no condition, so the master clock passes a gate held open and no generated clock is
+needed, and every stage that extracts the layout reads its parasitics back before it
+reports.
 
 | Stage | Target | Script | Database |
 |---|---|---|---|
@@ -151,15 +167,12 @@ stages on `THREADS`.
 | Placement and repair | `place` | `flow/place.tcl` | `5_place.odb` |
 | Scan chains | `stitch` | `flow/scan_stitch.tcl` | `6_stitch.odb` |
 | Clock tree | | `flow/cts.tcl` | `7_cts_tree.odb` |
-| Port-register balancing, func repair | `cts` | `flow/cts_repair.tcl` | `7_cts.odb` |
-| Shift-mode hold, one corner a session | `hold` | `flow/hold_shift.tcl` | `8_hold_ss.odb`, `8_hold.odb` |
+| Port-register balancing, func repair with clock-skew moves | `cts` | `flow/cts_repair.tcl`, `flow/skew.tcl` | `7_cts.odb` |
+| Shift-mode hold at SS and FF | `hold` | `flow/hold_shift.tcl` | `8_hold.odb` |
 | Global route and repair | `grt` | `flow/global_route.tcl` | `9_grt.odb` |
 | Detailed route and fill | `route` | `flow/detail_route.tcl` | `10_route.odb` |
-| ECO: func at SS and FF, shift at SS and FF, shift at TT with a new whole route | | `flow/eco.tcl`, `flow/eco_timing.tcl` | `11_eco_func.odb`, `11_eco_shift.odb`, `11_eco.odb` |
-| Second ECO: func at SS and FF with wider margins, new whole route | | `flow/eco2.tcl` | `12_eco2_func.odb` |
-| Third ECO: func at SS and FF on the kept global route, earlier launch and useful skew, detailed route from the guides | | `flow/eco3.tcl`, `scripts/spef_drop_nets.py` | `13_eco3.odb` |
-| Fourth ECO: the third's steps on its result, without setup repair | `eco` | `flow/eco4.tcl` | `14_eco4.odb` |
-| Final views, extracted timing | `final` | `flow/final.tcl` | `final.odb`, `final.def`, `final.v` |
+| ECO on the extracted route: func at SS and FF, then shift at SS and FF; where either changed a cell, the whole design is routed again from its guides | `eco` | `flow/eco.tcl`, `flow/skew.tcl`, `scripts/spef_drop_nets.py`, `flow/detail_route.tcl` | `11_eco_func.odb`, `11_eco.odb` |
+| Final views, extracted timing in both modes | `final` | `flow/final.tcl`, `flow/final_shift.tcl` | `final.odb`, `final.def`, `final.v` |
 | GDS | `gds` | `scripts/def2gds.py` | `final.gds` |
 
 Everything lands in `build/emei_rpt/`, with logs and reports beside the databases.

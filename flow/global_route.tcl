@@ -30,9 +30,11 @@ set before [timing_figures grt_before_repair $reports/9_grt_before_repair.rpt]
 # setup move (GRT-0228, an edge usage of 65535, an underflow), so the whole
 # design is routed again after the repair instead. The repaired database is
 # written first.
+# Setup keeps 20 ps, which the detailed route and the ECO's own margin can
+# spend: with 5 ps, run 011's global route ended at -1.0 ps at SS.
 set_repair_cells
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose

@@ -84,7 +84,13 @@ ROUTE_IN := $(GRT_OUT) flow/detail_route.tcl $(POST_PLACE)
 # pass read 11.7, 24.5 and 28.1 GB at 10, 20 and 30% on 8 threads against 12.9,
 # 25.7 and 28.9 GB on 14, and the whole route peaked at 42.5 GB on 14.
 ROUTE_THREADS ?= 8
-ROUTE_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+# The router runs on jemalloc (Debian's libjemalloc2). With glibc's allocator
+# its memory only grows: 6 of 27.5 GB held at 40% of the first pass was freed
+# memory kept, and the whole route peaked at 42.5 GB in run 010. On jemalloc
+# the same 40% read 19.5 GB, with the same violation counts. Capping glibc's
+# arenas instead slowed pin access about sevenfold.
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_SET := THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LD_PRELOAD=$(JEMALLOC)
 
 # The ECO runs in two sessions (flow/eco.tcl): func at SS and FF on the routed
 # database, then shift at SS and FF, which routes the design again from its
@@ -222,6 +228,7 @@ $(GRT_OUT): $(GRT_IN)
 
 $(ROUTE_OUT): $(ROUTE_IN)
 	rm -f $@.key
+	@test -f $(JEMALLOC) || { echo "detailed routing needs $(JEMALLOC) (apt-get install libjemalloc2)"; exit 1; }
 	$(ROUTE_SET) $(TIMED) 10_route openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/detail_route.tcl > $(LOG_DIR)/10_route.log 2>&1 || (tail -20 $(LOG_DIR)/10_route.log; exit 1)
 	grep "Total wire length\|violations" $(LOG_DIR)/10_route.log | tail -3
 	@$(call record_key,ROUTE)
@@ -237,6 +244,7 @@ $(ECO_OUT): $(ECO_IN)
 	$(ECO_SET) $(TIMED) 11_eco $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/11_eco.log 2>&1 || (tail -20 $(LOG_DIR)/11_eco.log; exit 1)
 	grep "^Timing\|^ECO" $(LOG_DIR)/11_eco.log
 	if [ -f $(BUILD_DIR)/11_eco_guides.odb ]; then \
+	  test -f $(JEMALLOC) || { echo "detailed routing needs $(JEMALLOC) (apt-get install libjemalloc2)"; exit 1; }; \
 	  ROUTE_IN=11_eco_guides ROUTE_OUT=11_eco $(ROUTE_SET) $(TIMED) 11_eco_route openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) \
 	    flow/detail_route.tcl > $(LOG_DIR)/11_eco_route.log 2>&1 || { tail -20 $(LOG_DIR)/11_eco_route.log; exit 1; }; \
 	  grep "Total wire length\|violations" $(LOG_DIR)/11_eco_route.log | tail -3; \

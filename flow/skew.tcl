@@ -74,8 +74,8 @@ proc useful_skew {near_ps launch_ps hold_ps name} {
     lappend endpoints [get_full_name [get_property $path endpoint]]
   }
   set late {}
-  foreach name $endpoints {
-    set pin [get_pins $name]
+  foreach endpoint $endpoints {
+    set pin [get_pins $endpoint]
     if {[get_property $pin lib_pin_name] ne "D"} {
       continue
     }

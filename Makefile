@@ -102,7 +102,12 @@ ECO_FUNC_SET := $(OPENROAD_SET) ECO_STEP=func
 
 ECO_OUT := $(BUILD_DIR)/11_eco.odb
 ECO_IN := $(ECO_FUNC_OUT) flow/eco.tcl flow/skew.tcl flow/detail_route.tcl scripts/spef_drop_nets.py $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
-ECO_SET := $(OPENROAD_SET) ECO_STEP=shift ROUTE_THREADS=$(ROUTE_THREADS)
+# The ECO's route is a whole detailed route from the guides. It runs on more
+# threads than the first route, which took 85 min on 8 threads in run 011 and
+# peaked at 35.0 GB; threads barely change the router's memory.
+ECO_ROUTE_THREADS ?= 14
+ECO_ROUTE_SET := THREADS=$(ECO_ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LD_PRELOAD=$(JEMALLOC)
+ECO_SET := $(OPENROAD_SET) ECO_STEP=shift ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS)
 
 FINAL_OUT := $(BUILD_DIR)/final.odb
 FINAL_IN := $(ECO_OUT) flow/final.tcl flow/final_shift.tcl $(POST_PLACE) $(FUNC_SDC) $(SHIFT_SDC) constraints/interfaces.tcl
@@ -245,7 +250,7 @@ $(ECO_OUT): $(ECO_IN)
 	grep "^Timing\|^ECO" $(LOG_DIR)/11_eco.log
 	if [ -f $(BUILD_DIR)/11_eco_guides.odb ]; then \
 	  test -f $(JEMALLOC) || { echo "detailed routing needs $(JEMALLOC) (apt-get install libjemalloc2)"; exit 1; }; \
-	  ROUTE_IN=11_eco_guides ROUTE_OUT=11_eco $(ROUTE_SET) $(TIMED) 11_eco_route openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) \
+	  ROUTE_IN=11_eco_guides ROUTE_OUT=11_eco $(ECO_ROUTE_SET) $(TIMED) 11_eco_route openroad -exit -no_init -no_splash -threads $(ECO_ROUTE_THREADS) \
 	    flow/detail_route.tcl > $(LOG_DIR)/11_eco_route.log 2>&1 || { tail -20 $(LOG_DIR)/11_eco_route.log; exit 1; }; \
 	  grep "Total wire length\|violations" $(LOG_DIR)/11_eco_route.log | tail -3; \
 	fi

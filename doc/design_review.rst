@@ -364,7 +364,7 @@ run of the flow that covers them.
        clock slew at ``u_solver.my[14]`` on run 009, where sign-off read 136.2 ps).
      - high
      - Each writes the SPEF and reads it back at each corner
-       (``flow/eco_timing.tcl``).
+       (``extract_annotate`` in ``flow/post_place.tcl``).
      - run 009's final database read back: 136.2 ps, sign-off's figure
      - closed at 417674c
    * - C10
@@ -373,13 +373,13 @@ run of the flow that covers them.
        the skid buffers' control registers seven-buffer clock chains, and they came
        out about 100 ps late (run 009's port skew and ``u_skid_tpl.ready_q`` hold).
      - high
-     - The ECO, final and port-skew sessions read the sequential libraries without
-       the ICG arc's ``when`` condition and time every gate on its master clock; the
-       ECO takes the late chains out.
-     - run 009's final database (-11.8959 ps hold at TT, as sign-off); run 010's
-       ECO and sign-off
-     - closed for the ECO and sign-off; the stages up to routing still use the
-       generated clock
+     - Every stage from the floorplan on reads the sequential libraries without
+       the ICG arc's ``when`` condition and times every gate on its master clock
+       (``timing_library`` in ``flow/common.tcl``); no generated clock is made.
+     - run 009's final database (-11.8959 ps hold at TT, as sign-off); run 011's
+       tree stage: port registers 307.1 to 360.8 ps against a mean of 324.6 ps at SS
+       with one buffer on each of two early groups
+     - closed in every stage (run 011)
    * - C11
      - The power check's idle run dumped to the end of the bench, which since the roll
        case (9ce5b20) runs on after the idle window: 24.89 mW idle, 75.56% (run 010).
@@ -393,7 +393,7 @@ run of the flow that covers them.
        it after: +20.8 ps predicted against -35.3 ps routed on the same path, whose
        data path came out 10 ps slower where repair had counted it 46 ps faster.
      - high
-     - The third ECO (``flow/eco3.tcl``) estimates every net from placement and reads
+     - The ECO (``flow/eco.tcl``) estimates every net from placement and reads
        the SPEF over it, so only changed nets are estimated; it keeps the global
        route, moves the worst path's launch register one buffer up its clock tree and
        gives capture registers with setup to spare a clock buffer.
@@ -401,3 +401,35 @@ run of the flow that covers them.
      - run 010's fourth ECO moved ``u_solver.row[0][8]`` as well: final stage +0.7 ps
        at SS, sign-off ``slack`` 45 of 45 and SIGNOFF PASS in the closing ``make
        signoff``; closed, with a thin margin
+   * - C13
+     - The solver's half sum (``u_solver.row`` to ``u_solver.half``) was limited by
+       its logic: 859 to 877 ps of data path at SS in run 010's tree, route and
+       sign-off, against about 881 ps with no skew, in 26 levels of SLVT cells. Four
+       ECO rounds met it only by moving clock pins.
+     - high
+     - Synthesis maps every carry lookahead as Kogge-Stone in place of Brent-Kung
+       (``flow/synth.tcl``).
+     - ideal-wire timing of the whole synthesized netlist at SS: half sum 801.8 to
+       683.3 ps, worst register path 817.9 to 701.8 ps, 866 more cells; run 011's
+       placement -10.9 ps before repair against -107.2 ps in run 010
+     - closed in synthesis (run 011)
+   * - C14
+     - The detailed router's memory only grew on the system allocator: 42.5 GB on
+       14 threads in run 010's route, 45.5 to 47.8 GB in its ECO routes, and a
+       clean rebuild of release 1.0 was killed for memory in its second ECO route.
+       Fewer threads gave nearly the same memory.
+     - high
+     - The router runs on jemalloc, and the ECO routes in a session of its own
+       without the timer (``Makefile``, ``flow/eco.tcl``).
+     - first pass to 40% on run 010's global route: 19.5 GB on jemalloc against
+       27.4 GB on the system allocator, the same violation counts
+     - see run 011's stage table (``runs/011_clean_build.rst``)
+   * - C15
+     - Run 010 needed four ECO rounds, two of them with a whole new route, and a
+       clean build took about eight hours.
+     - high
+     - One ECO stage with a margin, guides for the changed nets only and a route
+       from the kept guides; a global-route repair margin of 20 ps; the tree
+       stage's clock-skew moves (``flow/skew.tcl``).
+     - run 011 (``runs/011_clean_build.rst``)
+     - see run 011

@@ -25,7 +25,10 @@ set sdc [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $step]
 set stage_in [dict get {func 10_route shift 11_eco_func} $step]
 set stage_out [dict get {func 11_eco_func shift 11_eco} $step]
 set route_spef $build/11_eco_route.spef
-set changed_file $build/11_eco_changed_nets.txt
+# Each session writes the nets changed so far to a file of its own, so that a
+# session run again reads what the session before it wrote.
+set func_changed_file $build/11_eco_func_changed_nets.txt
+set changed_file [dict get [list func $func_changed_file shift $build/11_eco_changed_nets.txt] $step]
 read_db $build/$stage_in.odb
 read_signoff_corners
 set ::clock_tree_built 1
@@ -62,12 +65,12 @@ set func_changed {}
 if {$step eq "func"} {
   extract_annotate $route_spef {ss ff}
 } else {
-  set in [open $changed_file]
+  set in [open $func_changed_file]
   set func_changed [split [string trim [read $in]] \n]
   close $in
   set spef $route_spef
   if {[llength $func_changed]} {
-    exec python3 scripts/spef_drop_nets.py $route_spef $build/11_eco_shift_in.spef --net-file $changed_file --new-ok
+    exec python3 scripts/spef_drop_nets.py $route_spef $build/11_eco_shift_in.spef --net-file $func_changed_file --new-ok
     set spef $build/11_eco_shift_in.spef
   }
   set_wire_parasitics_routed_clock

@@ -56,3 +56,14 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 010,9d561d7,bfa0eda,third ECO (placement estimate under SPEF; earlier launch; useful skew) from kept guides,-14.0,-30.8,5.0,0,0,,,repair predicted +0.4; 424 cells changed; 729836 um; 1 h 00 min on 14 threads; peak 47.8 GB; 0 slew misses; final stage figures
 010,9d561d7,1c3bcbc,fourth ECO (third ECO steps without setup repair; row[0][8] moved) from kept guides,0.7,0.0,9.7,0,0,,,final stage figures (ECO session read -1.5); 33 cells changed; 729763 um; 53 min on 14 threads; peak 47.8 GB; 0 slew misses
 010,9d561d7,1c3bcbc,closing make signoff in the checkout of 93ab65d (fourth ECO views),0.7,0.0,7.2,0,0,16662,,SIGNOFF PASS 28 passed; every own check passes; --release SIGNOFF PASS 29 passed; power 114.25 mW; mutants 29 of 30 and 17 of 20
+011a,9d561d7,47b4d23 (run 010's synthesis),global placement before / after repair,-47.1,-403.6,16.6,,,,,one timing view with the Brent-Kung netlist of run 010; worst u_solver.my[20] to u_solver.partial[1][32]; stopped in the tree repair once run 011 passed it
+011,9d561d7,c9d5c4f,synthesis,,,,,,25041,97796,Kogge-Stone carry lookahead; SLVT 14.2%; 5.5 min
+011,9d561d7,c9d5c4f,global placement before repair,-10.9,-14.2,16.3,,,,,ideal clocks at SS
+011,9d561d7,c9d5c4f,global placement after repair,10.1,0.0,16.5,,,26575,97515,utilization 48.99%; SLVT 9.2%; 14.6 min
+011,9d561d7,c9d5c4f and 6228cb4,clock tree before / after repair,-22.2,-75.7,6.0,,,,,before -770.7 ps; port registers 307.1 to 360.8 ps against a mean of 324.6 ps at SS with 4 buffers; 28 capture registers given useful skew; worst u_win_writer.hold_valid to an SRAM data pin through a hold buffer
+011,9d561d7,6228cb4,shift-mode hold (SS and FF in one session),,,9.7,,,,,hold -28.3 ps at FF before repair
+011,9d561d7,1eee310,global route after repair (5 ps setup margin),-1.0,-1.0,8.4,0,,,,first try of the stage; margin raised to 20 ps
+011,9d561d7,6228cb4,global route before / after repair (20 ps setup margin),8.1,0.0,6.6,0,,,,before -49.7 ps and TNS -1253.2 ps; 920460 um of global route; 8.3 min
+011,9d561d7,6228cb4,detailed route,,,,,0,,,7 passes (25215 2641 1429 ... 5 5 0); 723002 um; 8 threads 1 h 25 min on jemalloc; peak 35.0 GB
+011,9d561d7,6228cb4,ECO func on the extracted route,-0.1,-0.1,1.0,,,,,before repair; 2 slew or capacitance misses; repaired to +21.5 ps at SS and +10.0 ps hold at FF; 583 cells changed
+011,9d561d7,8660871,ECO shift,,,-3.7,,,,,before repair at FF; repaired to +8.0 ps; 508 cells changed; 2300 nets changed in both sessions

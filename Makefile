@@ -104,7 +104,7 @@ ECO_OUT := $(BUILD_DIR)/11_eco.odb
 ECO_IN := $(ECO_FUNC_OUT) flow/eco.tcl flow/skew.tcl flow/detail_route.tcl scripts/spef_drop_nets.py $(POST_PLACE) $(SHIFT_SDC) constraints/interfaces.tcl
 # The ECO's route is a whole detailed route from the guides. It runs on more
 # threads than the first route, which took 85 min on 8 threads in run 011 and
-# peaked at 35.0 GB; threads barely change the router's memory.
+# peaked at 34.2 GiB; threads barely change the router's memory.
 ECO_ROUTE_THREADS ?= 14
 ECO_ROUTE_SET := THREADS=$(ECO_ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LD_PRELOAD=$(JEMALLOC)
 ECO_SET := $(OPENROAD_SET) ECO_STEP=shift ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS)

@@ -423,7 +423,8 @@ run of the flow that covers them.
        without the timer (``Makefile``, ``flow/eco.tcl``).
      - first pass to 40% on run 010's global route: 19.5 GB on jemalloc against
        27.4 GB on the system allocator, the same violation counts
-     - see run 011's stage table (``runs/011_clean_build.rst``)
+     - closed: run 011's route peaked at 34.2 GiB on 8 threads and its ECO route at
+       36.0 GiB on 14 (``runs/011_clean_build.rst``)
    * - C15
      - Run 010 needed four ECO rounds, two of them with a whole new route, and a
        clean build took about eight hours.
@@ -431,5 +432,8 @@ run of the flow that covers them.
      - One ECO stage with a margin, guides for the changed nets only and a route
        from the kept guides; a global-route repair margin of 20 ps; the tree
        stage's clock-skew moves (``flow/skew.tcl``).
-     - run 011 (``runs/011_clean_build.rst``)
-     - see run 011
+     - run 011 (``runs/011_clean_build.rst``): global route +8.1 ps at SS, detailed
+       route -0.1 ps, one ECO with one route from the guides, final stage +1.3 ps;
+       186.9 min from synthesis to GDS
+     - closed for the build time; the route still missed by 0.1 ps, so the ECO
+       routed a second time

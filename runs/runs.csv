@@ -64,6 +64,8 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 011,9d561d7,6228cb4,shift-mode hold (SS and FF in one session),,,9.7,,,,,hold -28.3 ps at FF before repair
 011,9d561d7,1eee310,global route after repair (5 ps setup margin),-1.0,-1.0,8.4,0,,,,first try of the stage; margin raised to 20 ps
 011,9d561d7,6228cb4,global route before / after repair (20 ps setup margin),8.1,0.0,6.6,0,,,,before -49.7 ps and TNS -1253.2 ps; 920460 um of global route; 8.3 min
-011,9d561d7,6228cb4,detailed route,,,,,0,,,7 passes (25215 2641 1429 ... 5 5 0); 723002 um; 8 threads 1 h 25 min on jemalloc; peak 35.0 GB
+011,9d561d7,6228cb4,detailed route,,,,,0,,,7 passes (25215 2641 1429 ... 5 5 0); 723002 um; 8 threads 1 h 25 min on jemalloc; peak 34.2 GiB
 011,9d561d7,6228cb4,ECO func on the extracted route,-0.1,-0.1,1.0,,,,,before repair; 2 slew or capacitance misses; repaired to +21.5 ps at SS and +10.0 ps hold at FF; 583 cells changed
 011,9d561d7,8660871,ECO shift,,,-3.7,,,,,before repair at FF; repaired to +8.0 ps; 508 cells changed; 2300 nets changed in both sessions
+011,9d561d7,f5fcc55,ECO route from the guides,,,,,0,,,7 passes; 723320 um; 14 threads 52 min on jemalloc; peak 36.0 GiB
+011,9d561d7,f5fcc55,final views (func and shift extracted at SS and FF),1.3,0.0,5.2,0,0,,,worst job_start to u_solver.word[19] through a hold buffer on job_start; func hold +5.6 ps at FF; shift hold +5.2 ps at FF; clock-pin slew at most 56.5 ps over SS and FF; 186.9 min from synthesis to GDS

@@ -111,7 +111,7 @@ for scan shift at 100 MHz on both clocks. The block has 12 chains on ``scan_in``
 ``scan_out``, balanced to within one flop, with a lockup latch where a chain passes
 from ``ring_clk`` flops to ``clk`` flops.
 
-In run 008 each chain holds 1,370 flops. Chain 0 starts with the 731 ``ring_clk``
+In run 011 each chain holds 1,407 flops. Chain 0 starts with the 881 ``ring_clk``
 flops, then passes the lockup latch (``DLLx1``, open while ``ring_clk`` is low) to its
 ``clk`` flops. Every scan flop has only an inverting output, so a bit leaves a chain
 inverted once per flop it passed. The order of every chain is written to
@@ -138,9 +138,9 @@ Idle power is saved by clock gating inside the block, with no help from the SoC.
 no pass running, only the ring station, the stream skid buffers, the pass sequencer's
 wake logic, a pending record and the irq logic stay clocked, and the SRAM clocks stop.
 The specification's idle limit is 15% of full-load standard-cell power at TT. We
-measure both with the testbench's activity on the final netlist and the extracted
-parasitics of run 009 (``tests/power/run.sh``, SPEF of the routed layout), at TT with
-the SRAMs taken out:
+measure both with the testbench's activity on run 011's final netlist and extracted
+parasitics (``tests/power/run.sh``, SPEF of the routed layout), at TT with the SRAMs
+taken out:
 
 .. list-table::
    :header-rows: 1
@@ -152,28 +152,26 @@ the SRAMs taken out:
      - Standard cells (mW)
    * - Full load: streaming part of the last level-0 pass of frame 1 of
        ``+test=workload`` (18,863 cycles)
-     - 11.73
-     - 10.03
-     - 11.57
-     - 33.32
-   * - Idle: 3,010 cycles with both streams empty and the ring idle
-     - 3.08
-     - 0.51
-     - 0.15
+     - 12.00
+     - 10.00
+     - 11.20
+     - 33.25
+   * - Idle: 3,001 cycles with both streams empty and the ring idle
+     - 3.05
+     - 0.50
+     - 0.17
      - 3.73
 
-The idle figure is 11.2% of full load. Most of it is the clock tree (3.08 mW), whose
+The idle figure is 11.22% of full load. Most of it is the clock tree (3.05 mW), whose
 root and trunk above the clock gates keep toggling while the block is idle.
-On run 010's final netlist and parasitics after its third ECO, from which the views now
-come, the same windows give 32.97 mW at full load and 3.69 mW idle, which is 11.18%.
 
 The SRAMs add 52 mW at the specification's figures (6 mW for each of the eight window
 banks and 2 mW for each of the two line buffers), which the IR-drop analysis assumes.
-Sign-off's ``power`` figure for run 009 is 114.97 mW. It differs from the full-load
-figure above in two ways. Its standard cells (30.1 mW: clock 10.7, registers 9.0,
-logic 10.4, at TT) are a mean over the whole ``workload`` run,
+Sign-off's ``power`` figure for run 011 is 114.47 mW. It differs from the full-load
+figure above in two ways. Its standard cells (29.4 mW: clock 10.8, registers 8.8,
+logic 9.9, at TT) are a mean over the whole ``workload`` run,
 reset, register traffic, small levels and idle stretches included, not over the
-busy window. Its SRAM share (84.85 mW) is what the macros' Liberty and the
+busy window. Its SRAM share (85.02 mW) is what the macros' Liberty and the
 configuration's stated powers give together, which is more than the specification's
 52 mW. The SoC should budget the full-load standard-cell figure plus the SRAM figures
 of the specification for a pass in progress.
@@ -184,11 +182,10 @@ Outline and pins
 
 The block is a rectangle of 305.856 x 191.160 um (1.6:1) with its origin at the lower
 left corner of the die, and the core lies 4.32 um inside the die on every side. This
-is the outline of the current flow, from run 009 on. Run 008, the last routed layout,
-had a die of 303.264 x 192.780 um, of which only the core was 1.6:1.
+is the outline frozen with the RTL.
 
 Pins are placed in the floorplan and do not move later. The positions below are the
-pin centres in run 009's floorplan, and ``emei_rpt_pins.txt`` among the views lists
+pin centres in run 011's floorplan, and ``emei_rpt_pins.txt`` among the views lists
 every pin.
 
 .. list-table::
@@ -248,8 +245,8 @@ the block.
 
 The static IR-drop analysis takes 6 mW for each of the eight 256x128 window banks and
 2 mW for each of the two 128x64 line buffers, 52 mW in all, on top of the standard
-cells' power on the workload. With these figures, sign-off's drop check on run 008's
-layout passed at the 3% limit. The share of the limit above the M9 pins is the SoC's.
+cells' power on the workload. With these figures, sign-off's drop check on run 011's
+layout read 1.70% against the 3% limit. The share of the limit above the M9 pins is the SoC's.
 
 
 Clock arrival
@@ -270,50 +267,23 @@ so a top timed with them needs no further latency for the block.
      - SS
      - TT
      - FF
-   * - Run 008, extracted: registers' insertion delay
-     - 68.9 to 240.9
-     - not measured
-     - not measured
-   * - Run 008, extracted: mean arrival at the registers
-     - 187.7
-     - not measured
-     - not measured
-   * - Run 008, extracted: port registers' arrival
-     - 136.4 to 201.9
-     - not measured
-     - not measured
-   * - Run 010 final (fourth ECO), extracted, without derates: insertion delay
-     - 185.0 to 317.9
-     - 148.8 to 250.7
-     - 128.5 to 213.7
-   * - Run 010 final (fourth ECO): mean arrival at the registers
-     - 266.1
-     - 212.4
-     - 183.2
-   * - Run 010 final (fourth ECO): port registers' arrival
-     - 196.6 to 282.7
-     - 157.3 to 226.4
-     - 135.9 to 195.5
-   * - Run 009 after hold repair, wires estimated: insertion delay
-     - 171.4 to 395.3
-     - 138.9 to 310.6
-     - 121.2 to 274.8
-   * - Run 009 after hold repair, wires estimated: mean arrival
-     - 281.6
-     - 225.5
-     - 194.8
-   * - Run 009 after hold repair, wires estimated: port registers
-     - 215.8 to 395.3
-     - 174.5 to 306.9
-     - 151.8 to 257.2
+   * - Run 011 final, extracted: registers' insertion delay
+     - 176.8 to 340.2
+     - 141.3 to 265.4
+     - 121.4 to 224.3
+   * - Run 011 final: mean arrival at the registers
+     - 262.6
+     - 207.8
+     - 178.0
+   * - Run 011 final: port registers' arrival
+     - 195.1 to 280.2
+     - 155.7 to 224.9
+     - 134.5 to 194.7
 
-Run 008's figures come from the port-register skew check on its final database, with
-5% OCV. Run 009's come from the hand-off's model sessions on its hold-repair
-database, nominal, with the wires estimated from the placement and the clock wires on
-M5, so they are estimates until the routed layout is extracted. There ``ring_clk``
-reaches its registers at a mean of 218.9 ps at SS, 181.1 ps at TT and 160.9 ps at FF.
-The hand-off writes these figures for the layout it is built from
-(``emei_rpt_clocks_SS.txt`` and the like).
+The figures come from the hand-off's model sessions on run 011's final database,
+extracted and read back, one corner a session, without derates. ``ring_clk`` reaches
+its registers at a mean of 194.9, 159.6, 140.5 ps at SS, TT and FF. The hand-off writes these
+figures for the layout it is built from (``emei_rpt_clocks_SS.txt`` and the like).
 
 
 Hand-off views
@@ -398,9 +368,8 @@ clock tree path off the required time a second time ("macro clock tree delay", 1
 at SS), although the arcs already hold the insertion delay, and ``res_ready`` then
 read -102.8 ps instead of +64.4 ps. A top that times the models must do the same.
 
-The views of run 010's final database (after its fourth ECO) were built and read back
-with ``make handoff`` and ``make handoff_check``, and every step passed, ``physical``
-included. The timing models meet every port budget, with these worst slacks (ps):
+The views of run 011's final database were built and read back with ``make handoff``
+and ``make handoff_check``. Every step passed, ``physical`` included. The timing models' worst slacks (ps):
 
 .. list-table::
    :header-rows: 1
@@ -414,119 +383,61 @@ included. The timing models meet every port budget, with these worst slacks (ps)
      - Setup FF
      - Hold FF
    * - ``tpl_*`` in
-     - 154.7
-     - 95.4
-     - 267.4
-     - 60.9
-     - 329.7
-     - 41.4
+     - 169.4
+     - 82.9
+     - 290.0
+     - 54.0
+     - 354.3
+     - 34.3
    * - ``cur_*`` in
-     - 274.6
-     - 94.9
-     - 361.7
-     - 60.8
-     - 407.8
-     - 41.1
+     - 261.4
+     - 86.2
+     - 359.1
+     - 56.4
+     - 415.9
+     - 36.2
    * - ``tpl_ready``
-     - 336.9
-     - 189.4
-     - 400.0
-     - 128.9
-     - 435.3
-     - 92.5
+     - 329.5
+     - 197.4
+     - 394.3
+     - 134.7
+     - 430.2
+     - 97.2
    * - ``cur_ready``
-     - 320.9
-     - 202.6
-     - 389.3
-     - 139.3
-     - 427.2
-     - 100.4
+     - 314.7
+     - 207.9
+     - 385.1
+     - 143.3
+     - 423.5
+     - 103.9
    * - ``res_ready``
-     - 84.4
-     - 92.2
-     - 161.5
-     - 65.6
-     - 197.6
+     - 93.0
+     - 98.2
+     - 178.7
+     - 67.6
+     - 227.2
      - 46.3
    * - ``res_*`` out
-     - 98.8
-     - 157.5
-     - 197.5
-     - 108.2
-     - 252.6
-     - 79.4
+     - 120.6
+     - 160.6
+     - 212.7
+     - 112.3
+     - 263.9
+     - 83.8
    * - ``ring_*`` in
-     - 4769.4
-     - 111.9
-     - 4898.7
-     - 80.7
-     - 4971.7
-     - 63.4
+     - 4778.3
+     - 123.3
+     - 4912.3
+     - 87.8
+     - 4987.1
+     - 68.8
    * - ``ring_*`` out
-     - 5107.7
-     - 62.4
-     - 5143.3
-     - 37.0
-     - 5162.4
-     - 21.2
-
-Earlier, before any routed layout of the current flow, the views were read back on run
-009's hold-repair database (``8_hold.odb``, commit f9972a1) with ``ESTIMATE=1``, where
-``physical`` failed on hold buffers not yet connected to the supply. The slacks of
-that read-back were:
-
-   :header-rows: 1
-   :widths: 24 12 12 12 12 12 12
-
-   * - Ports
-     - Setup SS
-     - Hold SS
-     - Setup TT
-     - Hold TT
-     - Setup FF
-     - Hold FF
-   * - ``tpl_*``, ``cur_*`` in
-     - 132.4
-     - 92.1
-     - 252.2
-     - 50.6
-     - 314.3
-     - 27.8
-   * - ``tpl_ready``, ``cur_ready``
-     - 177.6
-     - 337.1
-     - 289.0
-     - 231.1
-     - 351.1
-     - 168.8
-   * - ``res_ready``
-     - 64.4
-     - 101.6
-     - 168.1
-     - 72.1
-     - 221.8
-     - 52.5
-   * - ``res_*`` out
-     - 129.5
-     - 154.4
-     - 219.5
-     - 105.3
-     - 270.0
-     - 76.1
-   * - ``ring_in``
-     - 4,780.8
-     - 133.1
-     - 4,915.5
-     - 95.7
-     - 4,986.8
-     - 75.3
-   * - ``ring_out``
-     - 5,076.7
-     - 86.4
-     - 5,115.5
-     - 58.6
-     - 5,139.3
-     - 41.2
+     - 5024.1
+     - 63.7
+     - 5089.4
+     - 38.3
+     - 5122.6
+     - 22.6
 
 Each step was also seen to fail on a bad copy of the views:
 
@@ -543,16 +454,10 @@ Each step was also seen to fail on a bad copy of the views:
 Known weaknesses and open items
 -------------------------------
 
-The block is signed off: the closing ``make signoff`` of run 010 after its fourth ECO
-gave SIGNOFF PASS with 28 checks passed, and every own check passed (the README names
-the checkout and the release run). The README lists every open item and known
-weakness. Those that matter at integration are:
+Run 011's ``make signoff`` gave SIGNOFF FAIL with 26 checks passed, and every own check passed. The README lists every open item and known weakness. Those that
+matter at integration are:
 
-- The views come from run 010 after its fourth ECO (``make handoff``, every read-back
-  step passed). It meets func setup at SS by 0.7 ps in sign-off, a thin margin, on
-  solver paths inside the block (``u_solver.row[1][5]`` to ``u_solver.half[0][45]``)
-  that the SoC cannot see at the ports. The worst hold in sign-off is +7.2 ps, shift
-  mode at FF, from ``u_ring_node.commit_set[66]`` to ``cfg_compute[66]``.
+- The views come from run 011's final database (``make handoff``). It meets func setup at SS by +1.3 ps in sign-off, a thin margin, on paths inside the block that the SoC cannot see at the ports. Hold: worst +5.2 ps (shift at FF, `u_ring_node.commit_set[60]` to `cfg_compute[60]`), func at FF +5.6 ps.
 - The SRAM views are typical only, and their arcs carry 10% at every corner.
 - There is no timing model of shift mode. Shift timing must be taken from the
   netlist with the SPEF and the shift SDC.

@@ -8,19 +8,14 @@ ASAP7 block, `emei_rpt`, with a 1.0625 GHz compute clock (941 ps at SS), a 100 M
 register ring and ten SRAM macros (eight `fakeram_256x128` window banks, two
 `fakeregfile_128x64` template line buffers).
 
-![Run 010, routed after its fourth ECO: cells coloured by unit (names, and by nets for cells that synthesis renamed), macros outlined](runs/010_eco4_units.png)
+![Run 011, routed after its ECO: cells coloured by unit (names, and by nets for cells that synthesis renamed), macros outlined](runs/011_units.png)
 
-Run 010 took the RTL of 9d561d7 with the synthesis of f382b35 to a routed, filled layout
-with no routing violation, then through four ECO rounds on exact timing of the extracted
-layout (flow 1c3bcbc, `runs/010_full_layout.rst`). The last two keep the global route,
-estimate only the nets that repair changes and move the worst paths' launch registers one
-buffer up their clock tree. The closing `make signoff THREADS=8 SIGNOFF_ARGS=--record` on
-those views, in the checkout of 93ab65d (pending list empty), gave **SIGNOFF PASS, 28 checks passed**, and every own
-check passed: the design is **signed off** (`runs/010_signoff_eco4.txt`,
-`runs/signoff.csv`). Its func setup margin at SS is thin, +0.7 ps. The same views had
-already passed a `make signoff` in the checkout of 8317b00 (SIGNOFF PASS, 28 passed),
-before the bench gained its cycle trace. `signoff run signoff/emei_rpt.toml --release` on the same views and checkout gave SIGNOFF PASS with 29 checks passed (`runs/010_release.txt`). Figures below are from the closing
-run unless a row says otherwise.
+Run 011 took the RTL of 9d561d7 from an empty build folder to a routed, filled layout
+with the flow of release 1.1 (`runs/011_clean_build.rst`). Every stage times the clock
+gates as sign-off does, synthesis maps the adders as Kogge-Stone, and one ECO stage
+follows the route. The stages took 3 h 07 min from synthesis to GDS on the project's 15-core, 48 GiB
+machine, with detailed routing at 36.0 GiB at most. `make signoff THREADS=8 SIGNOFF_ARGS=--record` on its views, in the checkout of f5fcc55, gave **SIGNOFF FAIL** with 26 checks passed and every own check passing (`runs/011_signoff.txt`): `electrical` failed on 27 pins at FF, 7.9 ps at most over the 320 ps slew limit, and `lock` was N/A in that worktree (it passes in this checkout). Run 011 is therefore not signed off. The signed-off design remains release 1.0, run 010 (SIGNOFF PASS, 28 checks passed). Figures below are
+from run 011 unless a row says otherwise.
 
 ## Targets and results
 
@@ -28,25 +23,25 @@ run unless a row says otherwise.
 |---|---|---|---|---|
 | Throughput | 1,020 cycles per kpixel | 1,001 | bench `+test=workload` | met |
 | Pass turnaround | 1,024 cycles | 736 (frame end) | bench `+test=workload` | met |
-| Setup, func, 941 ps | >= 0 | +0.7 ps at SS (`u_solver.row[1][5]` to `u_solver.half[0][45]`), +121.8 ps at TT, +164.5 ps at FF | sign-off `slack` 45 of 45, run 010 | met, thin |
-| Hold, func and shift | >= 0 | worst +7.2 ps (shift at FF, `commit_set[66]` to `cfg_compute[66]`), func at FF +9.7 ps | sign-off `slack`, run 010 | met |
-| Clock-pin slew at TT | 60 ps | 40.3 ps, 0 of 16,889 pins over | sign-off `clocks` 16 of 16, run 010 | met |
-| Port-register skew | 47 ps from the mean arrival | 31.8 / 25.2 / 22.5 ps at SS / TT / FF over 348 registers; own check 32.0 / 22.5 ps at SS / FF | sign-off `clocks`, `make port_skew`, run 010 | met |
-| Signal slew | Liberty, 320 ps | no pin over at any corner, worst 287.1 ps at SS | sign-off `electrical` 13 of 13, run 010 | met |
-| RTL against final netlist | match | equal: 52,458 compare points, 2 on 20,000 random cycles | sign-off `rtl`, run 010 | met |
-| Detailed routing | no violation | 0 violations, no open or short, 729,763 um (53 min on 14 threads, the fourth ECO's route from the kept guides) | sign-off `routing` 6 of 6, run 010 | met |
-| LVS, DRC | as locked | pass | sign-off `lvs`, `drc`, run 010 | met |
-| Static IR drop | 3% | 1.71% VDD, 1.64% VSS | sign-off `ir`, run 010 | met |
-| Idle power at TT | at most 15% of full load | 11.17%: idle 3.68 mW, full load 32.96 mW, extracted wires | own `own_power`, run 010 | met |
-| Scan chains | 12, balanced within one flop | 12 chains, one lockup latch; shift simulation passes | own `own_scan`, run 010 | met |
-| No unknown control output after reset | none | none | own `own_reset`, run 010 | met |
-| SLVT share of cells | 25% | 9.68% of 112,342 cells in the final netlist | own `own_slvt`, run 010 | met |
-| Outline | die 1.6:1, 46% starting utilization | die 305.856 x 191.160 um (1.6000, 58,467 um2), 46.46% | `scripts/check_floorplan.tcl`, run 009; own `own_floorplan`, run 010 | met, frozen |
-| Global-route overflow | 0 | 0 | run 010 | met |
-| Placed cells | about 98,000 (corrected, see the specification's size section; ceiling 104,000 synthesized) | 96,920 synthesized, 99,043 placed | run 010 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; every survivor argued equivalent in `tb/README.md` | sign-off `mutants`, bench with the cycle trace, RTL 9d561d7 | met |
+| Setup, func, 941 ps | >= 0 | +1.3 ps at SS (`job_start` to `u_solver.word[19]`), +146.7 ps at TT, +196.9 ps at FF | sign-off `slack` 45 of 45, run 011 | met, thin |
+| Hold, func and shift | >= 0 | worst +5.2 ps (shift at FF, `u_ring_node.commit_set[60]` to `cfg_compute[60]`), func at FF +5.6 ps | sign-off `slack`, run 011 | met |
+| Clock-pin slew at TT | 60 ps | 52.0 ps, 0 of 16,889 pins over | sign-off `clocks`, run 011 | met |
+| Port-register skew | 47 ps from the mean arrival | 34.4 / 27.4 / 24.5 ps at SS / TT / FF over 348 registers; own check 32.9 / 26.8 ps at SS / FF | sign-off `clocks`, `make port_skew`, run 011 | met |
+| Signal slew | Liberty, 320 ps | 27 pins over at FF, worst 327.9 ps (`_110119_/A`); none at SS or TT | sign-off `electrical` 11 of 13, run 011 | not met, pending |
+| RTL against final netlist | match | 17169 of 17171 registers' next states proved equal to the RTL; not a full proof: 2 of 52458 compare points rest on 20000 random cycles (u_warp_sampler.s2_bottom[12], u_warp_sampler.s2_top[12]) | sign-off `rtl`, run 011 | met |
+| Detailed routing | no violation | 0 violations, 723,320 um (the ECO's route from the guides, 52 min on 14 threads) | sign-off `routing`, run 011 | met |
+| LVS, DRC | as locked | pass | sign-off `lvs`, `drc`, run 011 | met |
+| Static IR drop | 3% | 1.70% | sign-off `ir`, run 011 | met |
+| Idle power at TT | at most 15% of full load | 11.22%: idle 3.73 mW, full load 33.25 mW, extracted wires | own `own_power`, run 011 | met |
+| Scan chains | 12, balanced within one flop | 12 chains of 1,407 flops, one lockup latch; shift simulation passes | own `own_scan`, run 011 | met |
+| No unknown control output after reset | none | none | own `own_reset`, run 011 | met |
+| SLVT share of cells | 25% | 11.28% of 108,875 cells in the final netlist | own `own_slvt`, run 011 | met |
+| Outline | die 1.6:1, 46% starting utilization | die 305.856 x 191.160 um (1.6000, 58,467 um2), 46.46% | `scripts/check_floorplan.tcl`, run 009; own `own_floorplan`, run 011 | met, frozen |
+| Global-route overflow | 0 | 0 | run 011 | met |
+| Placed cells | about 98,000 (corrected, see the specification's size section; ceiling 104,000 synthesized) | 97,786 synthesized, 108,875 placed in the final netlist; 97,515 after placement | run 011 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% overall, 85.0% in control; every survivor argued equivalent in `tb/README.md` | sign-off `mutants`, RTL 9d561d7 | met |
 | Coverage | 90% lines and branches | 99.53% lines, 99.14% branches | sign-off `coverage`, RTL 9d561d7 | met, in CI |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `make signoff SIGNOFF_ARGS=--record` at 93ab65d, run 010, `runs/010_signoff_eco4.txt` | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed | `make signoff SIGNOFF_ARGS=--record` at f5fcc55, run 011, `runs/011_signoff.txt` | not met |
 
 ## What is closed and what is open
 
@@ -60,31 +55,57 @@ Closed:
   equivalent; mutant 96 is caught by the cycle trace of the stalls run.
 - Constraints for `func` and `shift` (`constraints/`), with a written reason on every
   exception; `sdc`, `constrained` and `exceptions` pass.
-- The flow from synthesis to GDS (`flow/`, `Makefile`), keyed to content, with four
-  scripted ECO stages on the routed database.
-- The whole sign-off: SIGNOFF PASS in `make signoff` with every own check passing
-  (run 010, checkout of 93ab65d).
+- The flow from synthesis to GDS (`flow/`, `Makefile`), keyed to content, with one
+  timing view in every stage and one scripted ECO stage on the routed database. Run
+  011's stages took 3 h 07 min to GDS, and a clean clone rebuilt its databases byte for
+  byte through the global route.
+- The whole sign-off of release 1.0: SIGNOFF PASS in `make signoff` with every own check
+  passing (run 010, checkout of 93ab65d). Run 011's `make signoff` passed 26 checks and
+  every own check, and failed `electrical` (see below).
 - Hand-off views and their read-back (`make handoff`, `make handoff_check`), built on
-  run 010's final database after its fourth ECO: every read-back step passes.
+  run 011's final database: every read-back step passes.
 - Own checks for scan shift, four-state reset, idle and full-load power, port-register
-  skew, SLVT share and floorplan, each seen to fail on a bad input; all pass on run 010.
+  skew, SLVT share and floorplan, each seen to fail on a bad input; all pass on run 011.
 
 Open (the pending list is empty) and known weaknesses:
-- Func setup at SS is met by only 0.7 ps. In the ECO rounds the route cost 12.8 to 56 ps
-  against repair's prediction (`runs/010_full_layout.rst`), so a further change to the
-  layout is likely to need another ECO round.
-- Setup repair on the third ECO's database stops with RSZ-0074, so the fourth ECO left it
-  out.
-- The stages up to routing time the held-open stream gate with a generated clock that
-  reads its registers about 100 ps early (see `runs/010_full_layout.rst`). The ECO
-  corrects what that leaves; changing those stages needs a full run.
-- A whole build from a clean checkout, through four ECO rounds with a full detailed route
-  each, takes about seven hours; it has not been repeated from a clean checkout since the
-  ECO stages were added, and the closing sign-off ran on the kept build.
+- Signal slew at FF: 27 pins over 320 ps after the ECO's route (worst 327.9 ps), listed in
+  `signoff/pending`. The ECO repaired slew with 10% margin on the placement estimate and
+  its route moved these pins; the final stage's own report lists the same 27, but the flow
+  does not stop on it. Func setup at SS is met by only +1.3 ps; the ECO's route cost
+  about 20 ps against its repair's prediction.
+- Run 011 was built in one build folder over several `make` calls while the flow
+  changed, with every stage key matching the last commit (`runs/011_clean_build.rst`).
+  One `make signoff THREADS=8` from a clean clone straight through to the verdict has
+  not been run; the clean clone that ran beside it stopped after the global route.
+- The detailed route missed func setup at SS by 0.1 ps and had two slew misses, so the
+  ECO routed the whole design a second time (52 min on 14 threads). The tree still balances
+  gated branches coarsely: at the global route the worst path's launch clock came
+  56 ps after its capture clock.
 - The cycle trace of the bench holds the design's own cycles, not a bound of the
   specification (`tb/README.md`).
 - With SPEED = 0 the system is singular and the pass makes no update.
 - CI (`make test`) places without timing weights and stops at global placement.
+
+## Release 1.1
+
+Release 1.1 is run 011, built with the flow of f5fcc55, and is not signed off. Its `make signoff` gave SIGNOFF FAIL with 26 checks passed, every own check passing, and `signoff run --release` on the same views had not finished at landing; with `electrical` failing it cannot pass. It is rebuilt by
+`make signoff THREADS=8` in a clean checkout of the commit that records this section
+(libjemalloc2 must be installed for detailed routing). Against release 1.0 the flow
+changed as follows:
+- Every stage from the floorplan on times each clock gate on its master clock, with the
+  ICG cells' GCLK arc read without its condition; no generated clock is made.
+- Synthesis maps every carry lookahead as Kogge-Stone, which took the solver's half
+  sum, run 010's worst path, off the top.
+- The tree stage gives capture registers near their limit a clock buffer of useful
+  skew, and would move a failing path's launch register up its tree; the global
+  route's repair keeps 20 ps of setup margin.
+- One ECO stage (`flow/eco.tcl`) replaces the four of release 1.0: func and shift at SS
+  and FF on the extracted route, guides for the changed nets only, and a route from the
+  kept guides in a session of its own, or nothing where nothing misses.
+- Detailed routing runs on jemalloc, 8 threads for the route and 14 for the ECO's,
+  and every stage records its wall time and peak memory.
+
+The RTL, constraints, bench and limit values are those of release 1.0.
 
 ## Release 1.0
 
@@ -175,7 +196,10 @@ reports.
 | Final views, extracted timing in both modes | `final` | `flow/final.tcl`, `flow/final_shift.tcl` | `final.odb`, `final.def`, `final.v` |
 | GDS | `gds` | `scripts/def2gds.py` | `final.gds` |
 
-Everything lands in `build/emei_rpt/`, with logs and reports beside the databases.
+Everything lands in `build/emei_rpt/`, with logs and reports beside the databases. In
+run 011 the stages took 186.9 min from synthesis to GDS, the longest being the detailed
+route (84.7 min on 8 threads, 34.2 GiB at most) and the ECO's route (52.4 min on 14
+threads, 36.0 GiB), and the sign-off with the own checks beside it took 64 min.
 
 Make judges a stage by content, not by file dates. Each stage records a key beside its
 output (`2_floorplan.odb.key`) with the hash of every input file, the upstream database

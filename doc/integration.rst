@@ -454,10 +454,17 @@ Each step was also seen to fail on a bad copy of the views:
 Known weaknesses and open items
 -------------------------------
 
-Run 011's ``make signoff`` gave SIGNOFF FAIL with 26 checks passed, and every own check passed. The README lists every open item and known weakness. Those that
-matter at integration are:
+These views are not signed off. Run 011's ``make signoff`` passed 26 checks and every
+own check, and failed ``electrical``: 27 pins inside the block slew up to 327.9 ps at
+FF against the 320 ps limit. The README lists every open item and known weakness.
+Those that matter at integration are:
 
-- The views come from run 011's final database (``make handoff``). It meets func setup at SS by +1.3 ps in sign-off, a thin margin, on paths inside the block that the SoC cannot see at the ports. Hold: worst +5.2 ps (shift at FF, `u_ring_node.commit_set[60]` to `cfg_compute[60]`), func at FF +5.6 ps.
+- The views come from run 011's final database (``make handoff``). It meets func setup
+  at SS by +1.3 ps in sign-off, a thin margin, on paths inside the block that the SoC
+  cannot see at the ports. The worst hold is +5.2 ps, shift mode at FF, from
+  ``u_ring_node.commit_set[60]`` to ``cfg_compute[60]``, and func at FF +5.6 ps.
+- The signed-off views are still those of release 1.0 (run 010). Its pins, outline and
+  grid are the same as run 011's.
 - The SRAM views are typical only, and their arcs carry 10% at every corner.
 - There is no timing model of shift mode. Shift timing must be taken from the
   netlist with the SPEF and the shift SDC.

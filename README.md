@@ -155,7 +155,8 @@ In a clean clone `.ci/run` took 18 min 32 s on five cores shared with other jobs
 (machine load 3 to 19), with mutants the longest step (run 009, `runs/009_content_keys.rst`).
 The machine's CI run on a clean checkout of 8317b00 passed in 519 s (8 min 39 s); the
 cycle trace added later costs about one second per bench pass. A clean clone of 7cd764c
-passed `.ci/run` in 8 min 17 s with an empty HOME, on a machine otherwise idle.
+passed `.ci/run` in 8 min 17 s with an empty HOME, on a machine otherwise idle, and a
+clean clone of f5fcc55 passed it in 10 min 20 s beside run 011's sign-off.
 The timing-driven passes of global placement would add about 11 minutes, and no CI check
 reads timing, so the flow's own placement (`place`) stays out of CI.
 

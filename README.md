@@ -67,7 +67,7 @@ Closed:
 - Own checks for scan shift, four-state reset, idle and full-load power, port-register
   skew, SLVT share and floorplan, each seen to fail on a bad input; all pass on run 011.
 
-Open (the pending list is empty) and known weaknesses:
+Open (the pending list holds one row) and known weaknesses:
 - Signal slew at FF: 27 pins over 320 ps after the ECO's route (worst 327.9 ps), listed in
   `signoff/pending`. The ECO repaired slew with 10% margin on the placement estimate and
   its route moved these pins; the final stage's own report lists the same 27, but the flow
@@ -88,8 +88,10 @@ Open (the pending list is empty) and known weaknesses:
 
 ## Release 1.1
 
-Release 1.1 is run 011, built with the flow of f5fcc55, and is not signed off. Its `make signoff` gave SIGNOFF FAIL with 26 checks passed, every own check passing, and `signoff run --release` on the same views had not finished at landing; with `electrical` failing it cannot pass. It is rebuilt by
-`make signoff THREADS=8` in a clean checkout of the commit that records this section
+Release 1.1 is run 011, built with the flow of f5fcc55, and is not signed off. Its `make
+signoff` gave SIGNOFF FAIL with 26 checks passed, every own check passing, and `signoff
+run --release` on the same views had not finished at landing; with `electrical` failing
+it cannot pass. It is rebuilt by `make signoff THREADS=8` in a clean checkout of the commit that records this section
 (libjemalloc2 must be installed for detailed routing). Against release 1.0 the flow
 changed as follows:
 - Every stage from the floorplan on times each clock gate on its master clock, with the

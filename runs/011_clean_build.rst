@@ -388,7 +388,9 @@ What failed or went unchecked
 - The detailed route's extraction missed by 0.1 ps at SS and had two slew or
   capacitance misses, so the ECO had to route the design a second time.
 - Sign-off failed ``electrical``: 27 pins at FF over the 320 ps slew limit after the
-  ECO's route (worst 327.9 ps), listed in ``signoff/pending``. The final stage's own
+  ECO's route (worst 327.9 ps), listed in ``signoff/pending``. All 27 are loads of one
+  net, ``net9537`` (fanout 105), driven by the placement-repair buffer ``place9537``
+  (BUFx10); splitting that net is the next step. The final stage's own
   electrical report lists the same pins, but the flow did not stop on it, and no
   further ECO round was run for lack of time.
 - Not done in this run: a single ``make signoff`` call from a clean clone through to

@@ -68,7 +68,8 @@ Closed:
   skew, SLVT share and floorplan, each seen to fail on a bad input; all pass on run 011.
 
 Open (the pending list holds one row) and known weaknesses:
-- Signal slew at FF: 27 pins over 320 ps after the ECO's route (worst 327.9 ps), listed in
+- Signal slew at FF: 27 pins over 320 ps after the ECO's route (worst 327.9 ps), all loads
+  of one net of fanout 105 (`net9537`, from the BUFx10 `place9537`), listed in
   `signoff/pending`. The ECO repaired slew with 10% margin on the placement estimate and
   its route moved these pins; the final stage's own report lists the same 27, but the flow
   does not stop on it. Func setup at SS is met by only +1.3 ps; the ECO's route cost

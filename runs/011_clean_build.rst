@@ -402,10 +402,9 @@ Sign-off
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in the worktree at f5fcc55 on these
 views: SIGNOFF FAIL, 26 checks passed, ``electrical`` failed on 27 pins at FF over the
 320 ps slew limit (worst ``_110119_/A`` 327.9 ps), none at SS or TT; own checks: own_slvt PASS, own_floorplan PASS, port_skew PASS, own_scan PASS, own_reset PASS, own_power PASS.
-``signoff run signoff/emei_rpt.toml --release`` on the same views had not finished at
-landing; with ``electrical`` failing it cannot pass. The check lines are in
-``runs/011_signoff.txt``, and the release run's lines up to landing in
-``runs/011_release.txt``. Both ran in a git
+``signoff run signoff/emei_rpt.toml --release`` on the same views gave SIGNOFF FAIL with
+27 checks passed, failing ``electrical`` alone. The check lines are in
+``runs/011_signoff.txt`` and ``runs/011_release.txt``. Both ran in a git
 worktree outside the project's usual folder, where the ``lock`` check finds no locked
 files to compare and reports N/A; ``signoff run --only lock`` in the main checkout,
 with the same limits and configuration files, passed.

@@ -69,4 +69,4 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 011,9d561d7,8660871,ECO shift,,,-3.7,,,,,before repair at FF; repaired to +8.0 ps; 508 cells changed; 2300 nets changed in both sessions
 011,9d561d7,f5fcc55,ECO route from the guides,,,,,0,,,7 passes; 723320 um; 14 threads 52 min on jemalloc; peak 36.0 GiB
 011,9d561d7,f5fcc55,final views (func and shift extracted at SS and FF),1.3,0.0,5.2,0,0,,,worst job_start to u_solver.word[19] through a hold buffer on job_start; func hold +5.6 ps at FF; shift hold +5.2 ps at FF; clock-pin slew at most 56.5 ps over SS and FF; 186.9 min from synthesis to GDS
-011,9d561d7,f5fcc55,make signoff (record) on the final views,1.3,0.0,5.2,0,0,16898,,SIGNOFF FAIL 26 passed; electrical failed on 27 pins at FF (worst 327.9 ps against 320); every own check passes; power 114.47 mW; IR 1.70%; --release not finished at landing
+011,9d561d7,f5fcc55,make signoff (record) on the final views,1.3,0.0,5.2,0,0,16898,,SIGNOFF FAIL 26 passed; electrical failed on 27 pins at FF (worst 327.9 ps against 320); every own check passes; power 114.47 mW; IR 1.70%; --release SIGNOFF FAIL 27 passed (electrical)

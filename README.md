@@ -91,8 +91,8 @@ Open (the pending list holds one row) and known weaknesses:
 
 Release 1.1 is run 011, built with the flow of f5fcc55, and is not signed off. Its `make
 signoff` gave SIGNOFF FAIL with 26 checks passed, every own check passing, and `signoff
-run --release` on the same views had not finished at landing; with `electrical` failing
-it cannot pass. It is rebuilt by `make signoff THREADS=8` in a clean checkout of the commit that records this section
+run --release` on the same views gave SIGNOFF FAIL with 27 checks passed, failing
+`electrical` alone (`runs/011_release.txt`). It is rebuilt by `make signoff THREADS=8` in a clean checkout of the commit that records this section
 (libjemalloc2 must be installed for detailed routing). Against release 1.0 the flow
 changed as follows:
 - Every stage from the floorplan on times each clock gate on its master clock, with the

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/skew.tcl
 # ECO ON THE ROUTED DATABASE
 # Two sessions time the routed layout on its extracted wires, each with SS and
 # FF loaded:
-#   func   func SDC    slew, setup (20 ps margin) and hold       10_route -> 11_eco_func
+#   func   func SDC    slew (20%), setup (30 ps) and hold margins  10_route -> 11_eco_func
 #   shift  shift SDC   hold (8 ps margin)                         -> 11_eco, or
 #                                                                 -> 11_eco_guides to route
 # Each session repairs on the placement estimate of the nets it changes, with
@@ -134,12 +134,17 @@ if {$work} {
       read_spef -corner $corner $spef
     }
     figures moved
-    repair_design -slew_margin 10
-    repair_timing -setup -setup_margin 20 -repair_tns 100
+    # Margins for the route from the guides, which moves every wire. In run
+    # 011 it took the worst setup from +21.5 ps after repair to +1.3 ps, and
+    # the slew of net9537's loads from 285.3 to 327.9 ps at FF (+15%) while
+    # the next worst nets moved by under 5%: setup is repaired to 30 ps and
+    # slew to 20% under the limit.
+    repair_design -slew_margin 20
+    repair_timing -setup -setup_margin 30 -repair_tns 100
     set skewed [useful_skew 10 60 30 eco_skew]
     if {[llength $skewed]} {
       lappend clock_nets {*}$skewed
-      repair_timing -setup -setup_margin 20 -repair_tns 100
+      repair_timing -setup -setup_margin 30 -repair_tns 100
     }
     repair_timing -hold -hold_margin 10 -max_buffer_percent 1
   } else {

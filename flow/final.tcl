@@ -37,5 +37,10 @@ set figures [timing_figures final $reports/11_final_timing.rpt]
 report_clock_skew -setup -digits 1 > $reports/11_final_skew.rpt
 report_clock_skew -hold -digits 1 >> $reports/11_final_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_final_electrical.rpt
+set in [open $reports/11_final_electrical.rpt]
+set electrical_misses [regexp -all {VIOLATED} [read $in]]
+close $in
+utl::report "Timing final: $electrical_misses slew, capacitance or fanout misses"
+lappend figures electrical_misses $electrical_misses
 report_clock_pin_slew final $reports/11_final_clock_slew.rpt
 write_figures $reports/11_final_metrics.txt $figures

@@ -6,7 +6,7 @@ limits and mode changes, and the budgets. Every finding below comes with its fai
 case, and the plan was changed for each. A second review of the changed plan gave
 four more cases (S1 to S4), the RTL against the port rule one more (D1), and the
 Jacobian scaling on full-size levels, worked with the reference model, J1. The
-closure review of run 008's sign-off gave C1 to C8, and run 010 C9 to C12. A finding is closed when its test
+closure review of run 008's sign-off gave C1 to C8, run 010 C9 to C15, and run 011 C16. A finding is closed when its test
 or run has passed, and stays open until then. States are as of the layout run that
 they name, and of run 008 otherwise.
 
@@ -437,3 +437,17 @@ run of the flow that covers them.
        186.9 min from synthesis to GDS
      - closed for the build time; the route still missed by 0.1 ps, so the ECO
        routed a second time
+   * - C16
+     - Run 011 failed sign-off's ``electrical`` on 27 pins at FF (worst 327.9 ps
+       against 320), all loads of ``net9537`` (fanout 105, from the placement-repair
+       BUFx10 ``place9537``). The ECO had repaired slew to 10% under the limit; the
+       net read 285.3 ps on the detailed route and its route from the guides added
+       15%, where the next worst nets moved by under 5%. The same route took setup
+       from +21.5 ps after repair to +1.3 ps.
+     - high
+     - The ECO repairs slew to 20% under the limit and setup to 30 ps
+       (``flow/eco.tcl``); the final stage counts its electrical misses.
+     - run 012 (``runs/012_clean_build.rst``): 22 buffers on 13 nets, final stage
+       +14.8 ps at SS with no slew, capacitance or fanout miss; sign-off
+       ``electrical`` @C16_ELEC@
+     - @C16_STATE@

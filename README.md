@@ -10,6 +10,8 @@ register ring and ten SRAM macros (eight `fakeram_256x128` window banks, two
 
 ![Run 011, routed after its ECO: cells coloured by unit (names, and by nets for cells that synthesis renamed), macros outlined](runs/011_units.png)
 
+**Run 012 (in progress when this was written).** One `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of c5e1dbb, whose ECO repairs slew to 20% and setup to 30 ps under the limits, reached its sign-off step: its final stage read +14.8 ps of func setup at SS with no slew, capacitance or fanout miss, and `make handoff` / `make handoff_check` passed on its views (`runs/012_clean_build.rst`). The rest of this README describes run 011 and release 1.0 until run 012's verdict is recorded.
+
 Run 011 took the RTL of 9d561d7 from an empty build folder to a routed, filled layout
 with the flow of release 1.1 (`runs/011_clean_build.rst`). Every stage times the clock
 gates as sign-off does, synthesis maps the adders as Kogge-Stone, and one ECO stage

@@ -449,5 +449,5 @@ run of the flow that covers them.
        (``flow/eco.tcl``); the final stage counts its electrical misses.
      - run 012 (``runs/012_clean_build.rst``): 22 buffers on 13 nets, final stage
        +14.8 ps at SS with no slew, capacitance or fanout miss; sign-off
-       ``electrical`` @C16_ELEC@
-     - @C16_STATE@
+       ``electrical`` running at this state
+     - open until the sign-off of run 012 ends

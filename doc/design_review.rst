@@ -435,8 +435,9 @@ run of the flow that covers them.
      - run 011 (``runs/011_clean_build.rst``): global route +8.1 ps at SS, detailed
        route -0.1 ps, one ECO with one route from the guides, final stage +1.3 ps;
        186.9 min from synthesis to GDS
-     - closed for the build time; the route still missed by 0.1 ps, so the ECO
-       routed a second time
+     - closed for the number of routes; the route still missed by 0.1 ps, so the ECO
+       routed a second time. Run 012's whole ``make signoff`` from a clean clone took
+       5 h 15 min on a shared and slower session
    * - C16
      - Run 011 failed sign-off's ``electrical`` on 27 pins at FF (worst 327.9 ps
        against 320), all loads of ``net9537`` (fanout 105, from the placement-repair
@@ -449,5 +450,5 @@ run of the flow that covers them.
        (``flow/eco.tcl``); the final stage counts its electrical misses.
      - run 012 (``runs/012_clean_build.rst``): 22 buffers on 13 nets, final stage
        +14.8 ps at SS with no slew, capacitance or fanout miss; sign-off
-       ``electrical`` running at this state
-     - open until the sign-off of run 012 ends
+       ``electrical`` 13 of 13, worst slew 270.4 ps at FF, and SIGNOFF PASS
+     - closed (run 012)

@@ -111,7 +111,7 @@ for scan shift at 100 MHz on both clocks. The block has 12 chains on ``scan_in``
 ``scan_out``, balanced to within one flop, with a lockup latch where a chain passes
 from ``ring_clk`` flops to ``clk`` flops.
 
-In run 011 each chain holds 1,407 flops. Chain 0 starts with the 881 ``ring_clk``
+In run 012 each chain holds 1,407 flops. Chain 0 starts with the 881 ``ring_clk``
 flops, then passes the lockup latch (``DLLx1``, open while ``ring_clk`` is low) to its
 ``clk`` flops. Every scan flop has only an inverting output, so a bit leaves a chain
 inverted once per flop it passed. The order of every chain is written to
@@ -138,7 +138,7 @@ Idle power is saved by clock gating inside the block, with no help from the SoC.
 no pass running, only the ring station, the stream skid buffers, the pass sequencer's
 wake logic, a pending record and the irq logic stay clocked, and the SRAM clocks stop.
 The specification's idle limit is 15% of full-load standard-cell power at TT. We
-measure both with the testbench's activity on run 011's final netlist and extracted
+measure both with the testbench's activity on run 012's final netlist and extracted
 parasitics (``tests/power/run.sh``, SPEF of the routed layout), at TT with the SRAMs
 taken out:
 
@@ -155,20 +155,20 @@ taken out:
      - 12.00
      - 10.00
      - 11.20
-     - 33.25
+     - 33.26
    * - Idle: 3,001 cycles with both streams empty and the ring idle
-     - 3.05
+     - 3.06
      - 0.50
      - 0.17
      - 3.73
 
-The idle figure is 11.22% of full load. Most of it is the clock tree (3.05 mW), whose
+The idle figure is 11.22% of full load. Most of it is the clock tree (3.06 mW), whose
 root and trunk above the clock gates keep toggling while the block is idle.
 
 The SRAMs add 52 mW at the specification's figures (6 mW for each of the eight window
 banks and 2 mW for each of the two line buffers), which the IR-drop analysis assumes.
-Sign-off's ``power`` figure for run 011 is 114.47 mW. It differs from the full-load
-figure above in two ways. Its standard cells (29.4 mW: clock 10.8, registers 8.8,
+Sign-off's ``power`` figure for run 012 is 114.47 mW. It differs from the full-load
+figure above in two ways. Its standard cells (29.5 mW: clock 10.8, registers 8.8,
 logic 9.9, at TT) are a mean over the whole ``workload`` run,
 reset, register traffic, small levels and idle stretches included, not over the
 busy window. Its SRAM share (85.02 mW) is what the macros' Liberty and the
@@ -185,7 +185,7 @@ left corner of the die, and the core lies 4.32 um inside the die on every side. 
 is the outline frozen with the RTL.
 
 Pins are placed in the floorplan and do not move later. The positions below are the
-pin centres in run 011's floorplan, and ``emei_rpt_pins.txt`` among the views lists
+pin centres in run 012's floorplan, and ``emei_rpt_pins.txt`` among the views lists
 every pin.
 
 .. list-table::
@@ -245,7 +245,7 @@ the block.
 
 The static IR-drop analysis takes 6 mW for each of the eight 256x128 window banks and
 2 mW for each of the two 128x64 line buffers, 52 mW in all, on top of the standard
-cells' power on the workload. With these figures, sign-off's drop check on run 011's
+cells' power on the workload. With these figures, sign-off's drop check on run 012's
 layout read 1.70% against the 3% limit. The share of the limit above the M9 pins is the SoC's.
 
 
@@ -267,22 +267,22 @@ so a top timed with them needs no further latency for the block.
      - SS
      - TT
      - FF
-   * - Run 011 final, extracted: registers' insertion delay
-     - 176.8 to 340.2
-     - 141.3 to 265.4
-     - 121.4 to 224.3
-   * - Run 011 final: mean arrival at the registers
-     - 262.6
-     - 207.8
-     - 178.0
-   * - Run 011 final: port registers' arrival
-     - 195.1 to 280.2
-     - 155.7 to 224.9
-     - 134.5 to 194.7
+   * - Run 012 final, extracted: registers' insertion delay
+     - 176.5 to 340.4
+     - 141.1 to 265.5
+     - 121.3 to 224.5
+   * - Run 012 final: mean arrival at the registers
+     - 263.0
+     - 208.1
+     - 178.3
+   * - Run 012 final: port registers' arrival
+     - 194.6 to 280.1
+     - 155.5 to 224.8
+     - 134.4 to 194.6
 
-The figures come from the hand-off's model sessions on run 011's final database,
+The figures come from the hand-off's model sessions on run 012's final database,
 extracted and read back, one corner a session, without derates. ``ring_clk`` reaches
-its registers at a mean of 194.9, 159.6, 140.5 ps at SS, TT and FF. The hand-off writes these
+its registers at a mean of 195.3, 159.9, 140.8 ps at SS, TT and FF. The hand-off writes these
 figures for the layout it is built from (``emei_rpt_clocks_SS.txt`` and the like).
 
 
@@ -368,7 +368,7 @@ clock tree path off the required time a second time ("macro clock tree delay", 1
 at SS), although the arcs already hold the insertion delay, and ``res_ready`` then
 read -102.8 ps instead of +64.4 ps. A top that times the models must do the same.
 
-The views of run 011's final database were built and read back with ``make handoff``
+The views of run 012's final database were built and read back with ``make handoff``
 and ``make handoff_check``. Every step passed, ``physical`` included. The timing models' worst slacks (ps):
 
 .. list-table::
@@ -383,61 +383,61 @@ and ``make handoff_check``. Every step passed, ``physical`` included. The timing
      - Setup FF
      - Hold FF
    * - ``tpl_*`` in
-     - 169.4
-     - 82.9
-     - 290.0
-     - 54.0
-     - 354.3
-     - 34.3
+     - 169.8
+     - 83.3
+     - 290.3
+     - 54.2
+     - 354.2
+     - 34.6
    * - ``cur_*`` in
-     - 261.4
-     - 86.2
-     - 359.1
-     - 56.4
+     - 261.9
+     - 86.5
+     - 359.5
+     - 56.6
      - 415.9
-     - 36.2
+     - 36.4
    * - ``tpl_ready``
-     - 329.5
-     - 197.4
-     - 394.3
-     - 134.7
-     - 430.2
-     - 97.2
+     - 329.9
+     - 197.0
+     - 394.5
+     - 134.4
+     - 430.4
+     - 96.9
    * - ``cur_ready``
-     - 314.7
+     - 314.6
      - 207.9
      - 385.1
      - 143.3
      - 423.5
-     - 103.9
+     - 103.8
    * - ``res_ready``
-     - 93.0
-     - 98.2
-     - 178.7
-     - 67.6
-     - 227.2
-     - 46.3
+     - 91.9
+     - 98.7
+     - 178.0
+     - 67.8
+     - 227.0
+     - 46.4
    * - ``res_*`` out
-     - 120.6
-     - 160.6
-     - 212.7
-     - 112.3
-     - 263.9
-     - 83.8
+     - 126.9
+     - 159.8
+     - 219.3
+     - 111.8
+     - 267.1
+     - 83.3
    * - ``ring_*`` in
-     - 4778.3
+     - 4781.6
      - 123.3
-     - 4912.3
+     - 4914.5
      - 87.8
-     - 4987.1
-     - 68.8
+     - 4987.3
+     - 68.9
    * - ``ring_*`` out
      - 5024.1
-     - 63.7
-     - 5089.4
-     - 38.3
-     - 5122.6
-     - 22.6
+     - 63.9
+     - 5089.3
+     - 38.6
+     - 5122.7
+     - 22.8
 
 Each step was also seen to fail on a bad copy of the views:
 
@@ -454,17 +454,13 @@ Each step was also seen to fail on a bad copy of the views:
 Known weaknesses and open items
 -------------------------------
 
-These views are not signed off. Run 011's ``make signoff`` passed 26 checks and every
-own check, and failed ``electrical``: 27 pins inside the block slew up to 327.9 ps at
-FF against the 320 ps limit. The README lists every open item and known weakness.
+These are the views of release 1.1. Run 012's ``make signoff`` gave SIGNOFF PASS with 28 checks passed and every own check passing; the ``--release`` run on them had not finished when this was written. The README lists every open item and known weakness.
 Those that matter at integration are:
 
-- The views come from run 011's final database (``make handoff``). It meets func setup
-  at SS by +1.3 ps in sign-off, a thin margin, on paths inside the block that the SoC
-  cannot see at the ports. The worst hold is +5.2 ps, shift mode at FF, from
-  ``u_ring_node.commit_set[60]`` to ``cfg_compute[60]``, and func at FF +5.6 ps.
-- The signed-off views are still those of release 1.0 (run 010). Its pins, outline and
-  grid are the same as run 011's.
+- The views come from run 012's final database (``make handoff``). It meets func setup
+  at SS by +14.8 ps in sign-off, on paths inside the block that the SoC
+  cannot see at the ports. Hold: worst +5.5 ps (shift at SS, ``scan_in[11]`` to ``u_ne_array.accumulator[812]``), func at FF +8.4 ps.
+- Release 1.0 (run 010) has the same pins, outline and grid.
 - The SRAM views are typical only, and their arcs carry 10% at every corner.
 - There is no timing model of shift mode. Shift timing must be taken from the
   netlist with the SPEF and the shift SDC.

@@ -5,7 +5,7 @@ The RTL of commit 9d561d7 and the flow of c5e1dbb, built by one ``make signoff T
 SIGNOFF_ARGS=--record`` in a fresh ``git clone`` of the project with an empty build
 folder, from synthesis through the GDS, the sign-off and the own checks, with no other
 ``make`` call on that build before its sign-off began; ``make handoff``, ``make
-handoff_check`` and ``make unit_map`` then ran in the same clone beside the sign-off. The call started at 12:53; the GDS was written at 17:23, and the sign-off was still running when this state was recorded.
+handoff_check`` and ``make unit_map`` then ran in the same clone beside the sign-off. The call started at 12:53 and ended at 18:08, 5 h 15 min later.
 The layout picture, coloured by unit, is ``runs/012_units.png``.
 
 Two other jobs shared the machine during the first part of the run, and the stage times
@@ -44,7 +44,8 @@ run repeats run 011 through the detailed route:
 through the same violation counts (25,215, 2,641, 1,429, then down to 0).
 ``5_place.odb`` alone differs in its bytes, with the same tree database after it.
 The ECO's func database and guides are the same bytes as in the test on run 011's
-copy, and so is the ECO's routed database (``11_eco.odb``), so the two builds' final views agree.
+copy, and so is the ECO's routed database (``11_eco.odb``): the test's final views and
+this run's come from the same layout.
 
 The ECO of this run
 -------------------
@@ -121,8 +122,8 @@ the ECO.
    * - Sign-off
      - +0.7
      - +7.2 (worst, shift at FF)
-     - (sign-off running)
-     - (sign-off running)
+     - +14.8
+     - +5.5 (worst, shift at SS); func at FF +8.4
 
 Run 010's route figure is its first ECO's reading on the master clock, which the
 stages up to routing did not use. The detailed route took 7 passes in both runs
@@ -160,8 +161,8 @@ Worst setup path at SS
      - +14.8
      - 232.0 / 279.4
    * - Sign-off
-     - (sign-off running)
-     - (sign-off running)
+     - ``job_start`` to ``u_solver.word[19]``
+     - +14.8
      - not reported by the check
 
 The paths up to the route are run 011's, described in its record. After the ECO the
@@ -269,16 +270,16 @@ Wire length and power
      - 723,265 um
    * - Idle standard-cell power at TT (own check)
      - 3.68 mW
-     - (sign-off running)
+     - 3.73 mW
    * - Full-load standard-cell power at TT (own check)
      - 32.96 mW
-     - (sign-off running)
+     - 33.26 mW
    * - Idle share
      - 11.17%
-     - (sign-off running)
+     - 11.22%
    * - Sign-off ``power`` (whole workload, SRAMs included)
      - 114.25 mW
-     - (sign-off running)
+     - 114.47 mW
 
 Wall time and peak memory
 -------------------------
@@ -357,12 +358,12 @@ memory is the largest resident size of the stage's processes.
    * - Sign-off with the own checks beside it
      -
      - 64
-     - (sign-off running)
+     - 45
      -
    * - The whole ``make signoff`` call
      -
      - (several calls)
-     - (sign-off running)
+     - 315
      -
 
 Run 012's stages before the ECO's route shared the machine with the test of the ECO on
@@ -376,10 +377,39 @@ kind; run 011's stages, alone and on a faster session, summed to 186.9 minutes w
 for the sign-off. Memory stayed below 40 GiB in every stage: the largest peaked at 36.0
 GiB, and the machine's memory in use at 41.4 GB while both routes ran.
 
+What failed or went unchecked
+-----------------------------
+
+- No stage of this run failed or was run twice.
+- The test of the ECO margins on run 011's copy ran at c558f23, where the pending list
+  still held run 011's electrical row. Its sign-off timing group passed slack (45 of
+  45), clocks (16 of 16) and every slew and capacitance item of ``electrical``, and
+  failed only the pending row, which had nothing left under it; c5e1dbb removed the row.
+- ``5_place.odb`` differs from run 011's in its bytes (at one place in 55.7 MB), while
+  the databases written after it and the netlist are the same; the cause was not
+  looked for.
+- The ECO's sessions read the route's SPEF with 14 useful-skew clock nets named like
+  their instances, and OpenSTA drops those nets' internal nodes (STA-1652), so the ECO
+  times them with fewer parasitics. The final stage renames the nets, extracts afresh
+  and read +14.8 ps on the worst setup path, where sign-off read +14.81 ps.
+- The ECO's margins act only where its func session finds a miss. Had only shift hold
+  missed, the route from the guides could have moved a func net near its limit; the
+  final stage's counts and sign-off would show it, but no stage would mend it.
+- The whole call took 5 h 15 min, so it did not show a build within about five hours on
+  this machine kind (see above).
+
 Sign-off
 --------
 
-``make signoff`` had reached its sign-off step, which was still running when this state
-was recorded. ``make handoff`` and ``make handoff_check`` on the final database, run
-beside it in the same clone, passed every step (``files``, ``lef``, ``netlist_func``,
+``make signoff THREADS=8 SIGNOFF_ARGS=--record``, the one call that built this run:
+**SIGNOFF PASS, 28 checks passed**, not applicable: frozen, antenna, rebuilt, levels,
+faults, record. Every own check passed: own_slvt, own_floorplan, port_skew (32.4 / 26.4
+ps at SS / FF), own_scan, own_reset and own_power (11.22%). The check lines are in
+``runs/012_signoff.txt`` and the recorded figures in ``runs/signoff.csv``. ``lock``
+passed in this clone.
+
+``make handoff`` and ``make handoff_check`` on the final database, beside the sign-off
+in the same clone, passed every step (``files``, ``lef``, ``netlist_func``,
 ``netlist_shift``, ``physical``, ``model_SS``, ``model_TT``, ``model_FF``).
+
+``signoff run signoff/emei_rpt.toml --release`` on the same views, in the same clone after ``make signoff`` had recorded ``runs/signoff.csv``, had not finished when this was written.

@@ -8,16 +8,15 @@ ASAP7 block, `emei_rpt`, with a 1.0625 GHz compute clock (941 ps at SS), a 100 M
 register ring and ten SRAM macros (eight `fakeram_256x128` window banks, two
 `fakeregfile_128x64` template line buffers).
 
-![Run 011, routed after its ECO: cells coloured by unit (names, and by nets for cells that synthesis renamed), macros outlined](runs/011_units.png)
+![Run 012, routed after its ECO: cells coloured by unit (names, and by nets for cells that synthesis renamed), macros outlined](runs/012_units.png)
 
-**Run 012 (in progress when this was written).** One `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of c5e1dbb, whose ECO repairs slew to 20% and setup to 30 ps under the limits, reached its sign-off step: its final stage read +14.8 ps of func setup at SS with no slew, capacitance or fanout miss, and `make handoff` / `make handoff_check` passed on its views (`runs/012_clean_build.rst`). The rest of this README describes run 011 and release 1.0 until run 012's verdict is recorded.
-
-Run 011 took the RTL of 9d561d7 from an empty build folder to a routed, filled layout
-with the flow of release 1.1 (`runs/011_clean_build.rst`). Every stage times the clock
-gates as sign-off does, synthesis maps the adders as Kogge-Stone, and one ECO stage
-follows the route. The stages took 3 h 07 min from synthesis to GDS on the project's 15-core, 48 GiB
-machine, with detailed routing at 36.0 GiB at most. `make signoff THREADS=8 SIGNOFF_ARGS=--record` on its views, in the checkout of f5fcc55, gave **SIGNOFF FAIL** with 26 checks passed and every own check passing (`runs/011_signoff.txt`): `electrical` failed on 27 pins at FF, 7.9 ps at most over the 320 ps slew limit, and `lock` was N/A in that worktree (it passes in this checkout). Run 011 is therefore not signed off. The signed-off design remains release 1.0, run 010 (SIGNOFF PASS, 28 checks passed). Figures below are
-from run 011 unless a row says otherwise.
+Run 012 took the RTL of 9d561d7 from a fresh clone of c5e1dbb and an empty build folder
+to a routed, filled layout and its sign-off in one `make signoff` call
+(`runs/012_clean_build.rst`). Every stage times the clock gates as sign-off does,
+synthesis maps the adders as Kogge-Stone, and one ECO stage follows the route. The call
+took 5 h 15 min on the project's 15-core, 48 GiB machine, 4 h 30 min of it from synthesis to
+GDS while other jobs shared the machine, with detailed routing at 36.0 GiB at most.
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` in that clone gave **SIGNOFF PASS, 28 checks passed**, with every own check passing (`runs/012_signoff.txt`). The `--release` run on the same views had not finished when this was written. Run 012 is release 1.1. Figures below are from run 012 unless a row says otherwise.
 
 ## Targets and results
 
@@ -25,25 +24,25 @@ from run 011 unless a row says otherwise.
 |---|---|---|---|---|
 | Throughput | 1,020 cycles per kpixel | 1,001 | bench `+test=workload` | met |
 | Pass turnaround | 1,024 cycles | 736 (frame end) | bench `+test=workload` | met |
-| Setup, func, 941 ps | >= 0 | +1.3 ps at SS (`job_start` to `u_solver.word[19]`), +146.7 ps at TT, +196.9 ps at FF | sign-off `slack` 45 of 45, run 011 | met, thin |
-| Hold, func and shift | >= 0 | worst +5.2 ps (shift at FF, `u_ring_node.commit_set[60]` to `cfg_compute[60]`), func at FF +5.6 ps | sign-off `slack`, run 011 | met |
-| Clock-pin slew at TT | 60 ps | 52.0 ps, 0 of 16,889 pins over | sign-off `clocks`, run 011 | met |
-| Port-register skew | 47 ps from the mean arrival | 34.4 / 27.4 / 24.5 ps at SS / TT / FF over 348 registers; own check 32.9 / 26.8 ps at SS / FF | sign-off `clocks`, `make port_skew`, run 011 | met |
-| Signal slew | Liberty, 320 ps | 27 pins over at FF, worst 327.9 ps (`_110119_/A`); none at SS or TT | sign-off `electrical` 11 of 13, run 011 | not met, pending |
-| RTL against final netlist | match | 17169 of 17171 registers' next states proved equal to the RTL; not a full proof: 2 of 52458 compare points rest on 20000 random cycles (u_warp_sampler.s2_bottom[12], u_warp_sampler.s2_top[12]) | sign-off `rtl`, run 011 | met |
-| Detailed routing | no violation | 0 violations, 723,320 um (the ECO's route from the guides, 52 min on 14 threads) | sign-off `routing`, run 011 | met |
-| LVS, DRC | as locked | pass | sign-off `lvs`, `drc`, run 011 | met |
-| Static IR drop | 3% | 1.70% | sign-off `ir`, run 011 | met |
-| Idle power at TT | at most 15% of full load | 11.22%: idle 3.73 mW, full load 33.25 mW, extracted wires | own `own_power`, run 011 | met |
-| Scan chains | 12, balanced within one flop | 12 chains of 1,407 flops, one lockup latch; shift simulation passes | own `own_scan`, run 011 | met |
-| No unknown control output after reset | none | none | own `own_reset`, run 011 | met |
-| SLVT share of cells | 25% | 11.28% of 108,875 cells in the final netlist | own `own_slvt`, run 011 | met |
-| Outline | die 1.6:1, 46% starting utilization | die 305.856 x 191.160 um (1.6000, 58,467 um2), 46.46% | `scripts/check_floorplan.tcl`, run 009; own `own_floorplan`, run 011 | met, frozen |
-| Global-route overflow | 0 | 0 | run 011 | met |
-| Placed cells | about 98,000 (corrected, see the specification's size section; ceiling 104,000 synthesized) | 97,786 synthesized, 108,875 placed in the final netlist; 97,515 after placement | run 011 | met |
+| Setup, func, 941 ps | >= 0 | +14.8 ps at SS (`job_start` to `u_solver.word[19]`), +145.8 ps at TT, +196.5 ps at FF | sign-off `slack`, run 012 | met |
+| Hold, func and shift | >= 0 | worst +5.5 ps (shift at SS, `scan_in[11]` to `u_ne_array.accumulator[812]`), func at FF +8.4 ps | sign-off `slack`, run 012 | met |
+| Clock-pin slew at TT | 60 ps | 53.3 ps, 0 of 16,889 pins over | sign-off `clocks`, run 012 | met |
+| Port-register skew | 47 ps from the mean arrival | 35.1 / 28.0 / 24.9 ps at SS / TT / FF over 348 registers; own check 32.4 / 26.4 ps at SS / FF | sign-off `clocks`, `make port_skew`, run 012 | met |
+| Signal slew | Liberty, 320 ps | 0 pins over at SS, TT and FF; worst 270.4 ps at FF (`_167748_/A1`) | sign-off `electrical`, run 012 | met |
+| RTL against final netlist | match | 17169 of 17171 registers' next states proved equal to the RTL; not a full proof: 2 of 52458 compare points rest on 20000 random cycles (u_warp_sampler.s2_bottom[12], u_warp_sampler.s2_top[12]) | sign-off `rtl`, run 012 | met |
+| Detailed routing | no violation | 0 violations, 723,266 um (the ECO's route from the guides) | sign-off `routing`, run 012 | met |
+| LVS, DRC | as locked | pass | sign-off `lvs`, `drc`, run 012 | met |
+| Static IR drop | 3% | 1.70% | sign-off `ir`, run 012 | met |
+| Idle power at TT | at most 15% of full load | 11.22%: idle 3.73 mW, full load 33.26 mW, extracted wires | own `own_power`, run 012 | met |
+| Scan chains | 12, balanced within one flop | 12 chains of 1,407 flops, one lockup latch; shift simulation passes | own `own_scan`, run 012 | met |
+| No unknown control output after reset | none | none | own `own_reset`, run 012 | met |
+| SLVT share of cells | 25% | 11.28% of 108,883 cells in the final netlist | own `own_slvt`, run 012 | met |
+| Outline | die 1.6:1, 46% starting utilization | die 305.856 x 191.160 um (1.6000, 58,467 um2), 46.46% | `scripts/check_floorplan.tcl`, run 009; own `own_floorplan`, run 012 | met, frozen |
+| Global-route overflow | 0 | 0 | run 012 | met |
+| Placed cells | about 98,000 (corrected, see the specification's size section; ceiling 104,000 synthesized) | 97,786 synthesized, 108,883 placed in the final netlist; 97,515 after placement | run 012 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% overall, 85.0% in control; every survivor argued equivalent in `tb/README.md` | sign-off `mutants`, RTL 9d561d7 | met |
 | Coverage | 90% lines and branches | 99.53% lines, 99.14% branches | sign-off `coverage`, RTL 9d561d7 | met, in CI |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed | `make signoff SIGNOFF_ARGS=--record` at f5fcc55, run 011, `runs/011_signoff.txt` | not met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of c5e1dbb, run 012, `runs/012_signoff.txt` | met |
 
 ## What is closed and what is open
 
@@ -59,31 +58,34 @@ Closed:
   exception; `sdc`, `constrained` and `exceptions` pass.
 - The flow from synthesis to GDS (`flow/`, `Makefile`), keyed to content, with one
   timing view in every stage and one scripted ECO stage on the routed database. Run
-  011's stages took 3 h 07 min to GDS, and a clean clone rebuilt its databases byte for
-  byte through the global route.
-- The whole sign-off of release 1.0: SIGNOFF PASS in `make signoff` with every own check
-  passing (run 010, checkout of 93ab65d). Run 011's `make signoff` passed 26 checks and
-  every own check, and failed `electrical` (see below).
+  012 ran it from a clean clone in one `make signoff` call, and its databases through the
+  detailed route are the same bytes as run 011's.
+- The whole sign-off of release 1.1: SIGNOFF PASS in one `make signoff THREADS=8` from a clean clone of c5e1dbb with an empty build folder, with every own check passing (run 012); the `--release` run on the same views had not finished when this was written. Release 1.0 (run 010, checkout of 93ab65d) was signed off by `make signoff` on a kept build.
 - Hand-off views and their read-back (`make handoff`, `make handoff_check`), built on
-  run 011's final database: every read-back step passes.
+  run 012's final database: every read-back step passes.
 - Own checks for scan shift, four-state reset, idle and full-load power, port-register
-  skew, SLVT share and floorplan, each seen to fail on a bad input; all pass on run 011.
+  skew, SLVT share and floorplan, each seen to fail on a bad input; all pass on run 012.
 
-Open (the pending list holds one row) and known weaknesses:
-- Signal slew at FF: 27 pins over 320 ps after the ECO's route (worst 327.9 ps), all loads
-  of one net of fanout 105 (`net9537`, from the BUFx10 `place9537`), listed in
-  `signoff/pending`. The ECO repaired slew with 10% margin on the placement estimate and
-  its route moved these pins; the final stage's own report lists the same 27, but the flow
-  does not stop on it. Func setup at SS is met by only +1.3 ps; the ECO's route cost
-  about 20 ps against its repair's prediction.
-- Run 011 was built in one build folder over several `make` calls while the flow
-  changed, with every stage key matching the last commit (`runs/011_clean_build.rst`).
-  One `make signoff THREADS=8` from a clean clone straight through to the verdict has
-  not been run; the clean clone that ran beside it stopped after the global route.
-- The detailed route missed func setup at SS by 0.1 ps and had two slew misses, so the
-  ECO routed the whole design a second time (52 min on 14 threads). The tree still balances
-  gated branches coarsely: at the global route the worst path's launch clock came
-  56 ps after its capture clock.
+Open (the pending list is empty) and known weaknesses:
+- Run 012's whole `make signoff` call took 5 h 15 min, above the intended five hours or so:
+  its stages shared the machine with other jobs for their first 2 h 20 min, its detailed
+  route was stopped for 7.75 min to keep two routes within memory, and the ECO's route,
+  alone, took 69.5 min against run 011's 52.4 for the same passes. Run 011's stages,
+  alone, summed to 186.9 min to GDS with 64 min of sign-off.
+- Func setup at SS is met by +14.8 ps. The ECO's route from the guides
+  moves every wire; in run 012 it cost 16.0 ps against its repair's figure (run 011:
+  20.2 ps), and the ECO now repairs to 30 ps of setup and 20% of slew margin for it.
+  The worst path passes a 127 ps hold buffer on `job_start`'s output.
+- The detailed route misses func setup at SS by 0.1 ps and has two slew misses, so the
+  ECO routes the whole design a second time. The tree still balances gated branches
+  coarsely: at the global route the worst path's launch clock came 56 ps after its
+  capture clock.
+- The ECO's margins act only where its func session finds a miss. Where only shift hold
+  misses, the route from the guides could still move a func net near its limit; the
+  final stage's counts and sign-off would show it.
+- The ECO's timing reads the route's SPEF, whose nets named like instances (the 14
+  useful-skew buffers' nets) lose their internal nodes (STA-1652); the final stage
+  renames those nets and extracts afresh.
 - The cycle trace of the bench holds the design's own cycles, not a bound of the
   specification (`tb/README.md`).
 - With SPEED = 0 the system is singular and the pass makes no update.
@@ -91,12 +93,9 @@ Open (the pending list holds one row) and known weaknesses:
 
 ## Release 1.1
 
-Release 1.1 is run 011, built with the flow of f5fcc55, and is not signed off. Its `make
-signoff` gave SIGNOFF FAIL with 26 checks passed, every own check passing, and `signoff
-run --release` on the same views gave SIGNOFF FAIL with 27 checks passed, failing
-`electrical` alone (`runs/011_release.txt`). It is rebuilt by `make signoff THREADS=8` in a clean checkout of the commit that records this section
-(libjemalloc2 must be installed for detailed routing). Against release 1.0 the flow
-changed as follows:
+Release 1.1 is run 012, built with the flow of c5e1dbb: one `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone with an empty build folder gave SIGNOFF PASS with 28 checks passed and every own check passing; the `--release` run on the same views had not finished when this was written. `make handoff` and `make handoff_check` ran on its final database: every read-back step passes. It is rebuilt by `make signoff THREADS=8` in a clean checkout of the commit that
+records this section (libjemalloc2 must be installed for detailed routing). Against
+release 1.0 the flow changed as follows:
 - Every stage from the floorplan on times each clock gate on its master clock, with the
   ICG cells' GCLK arc read without its condition; no generated clock is made.
 - Synthesis maps every carry lookahead as Kogge-Stone, which took the solver's half
@@ -105,12 +104,15 @@ changed as follows:
   skew, and would move a failing path's launch register up its tree; the global
   route's repair keeps 20 ps of setup margin.
 - One ECO stage (`flow/eco.tcl`) replaces the four of release 1.0: func and shift at SS
-  and FF on the extracted route, guides for the changed nets only, and a route from the
-  kept guides in a session of its own, or nothing where nothing misses.
+  and FF on the extracted route, repair to 30 ps of setup and 20% under the slew limit,
+  guides for the changed nets only, and a route from the kept guides in a session of
+  its own, or nothing where nothing misses.
 - Detailed routing runs on jemalloc, 8 threads for the route and 14 for the ECO's,
   and every stage records its wall time and peak memory.
 
-The RTL, constraints, bench and limit values are those of release 1.0.
+The RTL, constraints, bench and limit values are those of release 1.0. Run 011, the
+same flow with the ECO's earlier margins (10% of slew, 20 ps of setup), failed sign-off's
+`electrical` on 27 pins at FF (`runs/011_clean_build.rst`, `runs/011_signoff.txt`).
 
 ## Release 1.0
 
@@ -160,8 +162,9 @@ In a clean clone `.ci/run` took 18 min 32 s on five cores shared with other jobs
 (machine load 3 to 19), with mutants the longest step (run 009, `runs/009_content_keys.rst`).
 The machine's CI run on a clean checkout of 8317b00 passed in 519 s (8 min 39 s); the
 cycle trace added later costs about one second per bench pass. A clean clone of 7cd764c
-passed `.ci/run` in 8 min 17 s with an empty HOME, on a machine otherwise idle, and a
-clean clone of f5fcc55 passed it in 10 min 20 s beside run 011's sign-off.
+passed `.ci/run` in 8 min 17 s with an empty HOME, on a machine otherwise idle, a
+clean clone of f5fcc55 passed it in 10 min 20 s beside run 011's sign-off, and a clean
+clone of c5e1dbb in 13 min 41 s at low priority beside run 012's detailed route.
 The timing-driven passes of global placement would add about 11 minutes, and no CI check
 reads timing, so the flow's own placement (`place`) stays out of CI.
 
@@ -203,9 +206,11 @@ reports.
 | GDS | `gds` | `scripts/def2gds.py` | `final.gds` |
 
 Everything lands in `build/emei_rpt/`, with logs and reports beside the databases. In
-run 011 the stages took 186.9 min from synthesis to GDS, the longest being the detailed
-route (84.7 min on 8 threads, 34.2 GiB at most) and the ECO's route (52.4 min on 14
-threads, 36.0 GiB), and the sign-off with the own checks beside it took 64 min.
+run 012 the stages took 270.1 min from synthesis to GDS on a shared machine, the longest
+being the detailed route (138.1 min on 8 threads, 7.75 min of it stopped, 34.3 GiB at
+most) and the ECO's route (69.5 min on 14 threads, 36.0 GiB), and the sign-off with the
+own checks beside it took 45 min; in run 011, alone, the stages took 186.9 min (84.7 and
+52.4 min for the two routes) and the sign-off 64 min.
 
 Make judges a stage by content, not by file dates. Each stage records a key beside its
 output (`2_floorplan.odb.key`) with the hash of every input file, the upstream database

@@ -450,5 +450,6 @@ run of the flow that covers them.
        (``flow/eco.tcl``); the final stage counts its electrical misses.
      - run 012 (``runs/012_clean_build.rst``): 22 buffers on 13 nets, final stage
        +14.8 ps at SS with no slew, capacitance or fanout miss; sign-off
-       ``electrical`` 13 of 13, worst slew 270.4 ps at FF, and SIGNOFF PASS
+       ``electrical`` 13 of 13, worst slew 270.4 ps at FF; SIGNOFF PASS, and
+       ``--release`` SIGNOFF PASS
      - closed (run 012)

@@ -454,7 +454,7 @@ Each step was also seen to fail on a bad copy of the views:
 Known weaknesses and open items
 -------------------------------
 
-These are the views of release 1.1. Run 012's ``make signoff`` gave SIGNOFF PASS with 28 checks passed and every own check passing; the ``--release`` run on them had not finished when this was written. The README lists every open item and known weakness.
+These are the views of release 1.1. Run 012's ``make signoff`` gave SIGNOFF PASS with 28 checks passed and every own check passing; ``signoff run --release`` on them gave SIGNOFF PASS with 29 checks passed. The README lists every open item and known weakness.
 Those that matter at integration are:
 
 - The views come from run 012's final database (``make handoff``). It meets func setup

@@ -412,4 +412,8 @@ passed in this clone.
 in the same clone, passed every step (``files``, ``lef``, ``netlist_func``,
 ``netlist_shift``, ``physical``, ``model_SS``, ``model_TT``, ``model_FF``).
 
-``signoff run signoff/emei_rpt.toml --release`` on the same views, in the same clone after ``make signoff`` had recorded ``runs/signoff.csv``, had not finished when this was written.
+``signoff run signoff/emei_rpt.toml --release --out build/signoff_release`` on the same
+views, in the same clone after ``make signoff`` had recorded ``runs/signoff.csv``
+(the file committed with this record): **SIGNOFF PASS, 29 checks passed**, ``record``
+included (21 of 21 items), not applicable: frozen, antenna, rebuilt,
+levels, faults. It took 45 min. The check lines are in ``runs/012_release.txt``.

@@ -16,7 +16,7 @@ to a routed, filled layout and its sign-off in one `make signoff` call
 synthesis maps the adders as Kogge-Stone, and one ECO stage follows the route. The call
 took 5 h 15 min on the project's 15-core, 48 GiB machine, 4 h 30 min of it from synthesis to
 GDS while other jobs shared the machine, with detailed routing at 36.0 GiB at most.
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` in that clone gave **SIGNOFF PASS, 28 checks passed**, with every own check passing (`runs/012_signoff.txt`). The `--release` run on the same views had not finished when this was written. Run 012 is release 1.1. Figures below are from run 012 unless a row says otherwise.
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` in that clone gave **SIGNOFF PASS, 28 checks passed**, with every own check passing (`runs/012_signoff.txt`). `signoff run signoff/emei_rpt.toml --release` on the same views gave **SIGNOFF PASS, 29 checks passed** (record included; `runs/012_release.txt`). Run 012 is release 1.1. Figures below are from run 012 unless a row says otherwise.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ GDS while other jobs shared the machine, with detailed routing at 36.0 GiB at mo
 | Placed cells | about 98,000 (corrected, see the specification's size section; ceiling 104,000 synthesized) | 97,786 synthesized, 108,883 placed in the final netlist; 97,515 after placement | run 012 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% overall, 85.0% in control; every survivor argued equivalent in `tb/README.md` | sign-off `mutants`, RTL 9d561d7 | met |
 | Coverage | 90% lines and branches | 99.53% lines, 99.14% branches | sign-off `coverage`, RTL 9d561d7 | met, in CI |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of c5e1dbb, run 012, `runs/012_signoff.txt` | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; `--release`: SIGNOFF PASS, 29 checks passed | `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of c5e1dbb, then `signoff run --release`, run 012, `runs/012_signoff.txt`, `runs/012_release.txt` | met |
 
 ## What is closed and what is open
 
@@ -60,7 +60,7 @@ Closed:
   timing view in every stage and one scripted ECO stage on the routed database. Run
   012 ran it from a clean clone in one `make signoff` call, and its databases through the
   detailed route are the same bytes as run 011's.
-- The whole sign-off of release 1.1: SIGNOFF PASS in one `make signoff THREADS=8` from a clean clone of c5e1dbb with an empty build folder, with every own check passing (run 012); the `--release` run on the same views had not finished when this was written. Release 1.0 (run 010, checkout of 93ab65d) was signed off by `make signoff` on a kept build.
+- The whole sign-off of release 1.1: SIGNOFF PASS in one `make signoff THREADS=8` from a clean clone of c5e1dbb with an empty build folder, with every own check passing (run 012); `--release` on the same views: SIGNOFF PASS, 29 checks passed, record included. Release 1.0 (run 010, checkout of 93ab65d) was signed off by `make signoff` on a kept build.
 - Hand-off views and their read-back (`make handoff`, `make handoff_check`), built on
   run 012's final database: every read-back step passes.
 - Own checks for scan shift, four-state reset, idle and full-load power, port-register
@@ -93,7 +93,7 @@ Open (the pending list is empty) and known weaknesses:
 
 ## Release 1.1
 
-Release 1.1 is run 012, built with the flow of c5e1dbb: one `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone with an empty build folder gave SIGNOFF PASS with 28 checks passed and every own check passing; the `--release` run on the same views had not finished when this was written. `make handoff` and `make handoff_check` ran on its final database: every read-back step passes. It is rebuilt by `make signoff THREADS=8` in a clean checkout of the commit that
+Release 1.1 is run 012, built with the flow of c5e1dbb: one `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone with an empty build folder gave SIGNOFF PASS with 28 checks passed and every own check passing, and `signoff run signoff/emei_rpt.toml --release` on the same views gave SIGNOFF PASS with 29 checks passed, record included (`runs/012_release.txt`). `make handoff` and `make handoff_check` ran on its final database: every read-back step passes. It is rebuilt by `make signoff THREADS=8` in a clean checkout of the commit that
 records this section (libjemalloc2 must be installed for detailed routing). Against
 release 1.0 the flow changed as follows:
 - Every stage from the floorplan on times each clock gate on its master clock, with the

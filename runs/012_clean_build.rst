@@ -8,7 +8,7 @@ folder, from synthesis through the GDS, the sign-off and the own checks, with no
 handoff_check`` and ``make unit_map`` then ran in the same clone beside the sign-off. The call started at 12:53 and ended at 18:08, 5 h 15 min later.
 The layout picture, coloured by unit, is ``runs/012_units.png``.
 
-Two other jobs shared the machine during the first part of the run, and the stage times
+Other jobs shared the machine during the first part of the run, and the stage times
 below include their load:
 
 - From 12:53 to 14:20 the ECO stage of c558f23 ran on a copy of run 011's routed
@@ -52,8 +52,8 @@ The ECO of this run
 
 The func session found the route's two slew misses and -0.1 ps of setup at SS, as in
 run 011, and repaired with the new margins: 18 slew violations under the 20% margin, 22
-buffers on 13 nets and 6 cells resized; 13 endpoints under 30 ps, mended by 10 Vt swaps
-and one resize; 273 hold buffers. That gave +30.8 ps of setup at SS and +10.0 ps of hold
+buffers on 13 nets and 6 cells resized; 13 endpoints under 30 ps, mended by 9 Vt swaps
+and one upsize; 273 hold buffers. That gave +30.8 ps of setup at SS and +10.0 ps of hold
 at FF on the estimate, with 782 cells and 1,877 nets changed (run 011: +21.5 ps, 583
 cells, 1,488 nets). The shift session then read -12.2 ps of hold at FF (run 011: -3.7
 ps) and repaired it to +8.0 ps with 255 hold buffers (510 cells, 855 nets). The design
@@ -111,7 +111,7 @@ the ECO.
      - +26.7 / +10.0
    * - ECO shift, before / after repair
      -
-     - (shift) +9.8 / +10.0
+     - (shift) -28.4 before the first ECO's repair (73 endpoints)
      - (shift)
      - +12.1 / -12.2, then +14.5 / +8.0
    * - Final stage, after the ECO's route

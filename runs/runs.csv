@@ -72,7 +72,7 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 011,9d561d7,f5fcc55,make signoff (record) on the final views,1.3,0.0,5.2,0,0,16898,,SIGNOFF FAIL 26 passed; electrical failed on 27 pins at FF (worst 327.9 ps against 320); every own check passes; power 114.47 mW; IR 1.70%; --release SIGNOFF FAIL 27 passed (electrical)
 012,9d561d7,c5e1dbb,synthesis to global route in one make signoff from a clean clone,8.1,0.0,6.6,0,,,,synth.v and 7_cts.odb to 9_grt.odb the same bytes as run 011's; 5_place.odb differs in bytes only; shared machine
 012,9d561d7,c5e1dbb,detailed route extracted,-0.1,-0.1,1.0,0,0,,,10_route.odb the same bytes as run 011's; 723002 um; 8 threads 138.1 min (7.75 min stopped; shared machine); peak 34.3 GiB
-012,9d561d7,c5e1dbb,ECO func (20% slew and 30 ps setup margins),30.8,0.0,10.0,,,,,estimate under the SPEF; 22 buffers on 13 nets for slew; 10 Vt swaps and 1 resize; 273 hold buffers; 782 cells changed
+012,9d561d7,c5e1dbb,ECO func (20% slew and 30 ps setup margins),30.8,0.0,10.0,,,,,estimate under the SPEF; 22 buffers on 13 nets for slew; 9 Vt swaps and 1 upsize; 273 hold buffers; 782 cells changed
 012,9d561d7,c5e1dbb,ECO shift,,,8.0,,,,,shift hold at FF from -12.2 ps; 255 hold buffers; 510 cells changed
 012,9d561d7,c5e1dbb,ECO route from the guides,,,,,0,,,7 passes; 723265 um; 14 threads 69.5 min; peak 36.0 GiB
 012,9d561d7,c5e1dbb,final views (func and shift extracted at SS and FF),14.8,0.0,5.9,0,0,,,worst job_start to u_solver.word[19]; func hold +8.4 ps at FF; 0 slew capacitance or fanout misses; 270.1 min from synthesis to GDS

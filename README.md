@@ -164,7 +164,8 @@ The machine's CI run on a clean checkout of 8317b00 passed in 519 s (8 min 39 s)
 cycle trace added later costs about one second per bench pass. A clean clone of 7cd764c
 passed `.ci/run` in 8 min 17 s with an empty HOME, on a machine otherwise idle, a
 clean clone of f5fcc55 passed it in 10 min 20 s beside run 011's sign-off, and a clean
-clone of c5e1dbb in 13 min 41 s at low priority beside run 012's detailed route.
+clone of c5e1dbb in 13 min 41 s at low priority beside run 012's detailed route; a clean
+clone of 4561472, which holds run 012's records, passed it in 7 min 20 s on an idle machine.
 The timing-driven passes of global placement would add about 11 minutes, and no CI check
 reads timing, so the flow's own placement (`place`) stays out of CI.
 

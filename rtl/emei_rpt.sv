@@ -239,7 +239,48 @@ module emei_rpt
     .status           (status),
     .cur_beat_waiting (cur_beat_valid),
     .busy_units       (busy_units),
-    .busy_window      (busy_window)
+    .busy_window      (busy_window),
+    .compute_wake     (compute_wake)
+  );
+
+  // ===================================================================
+  // COMPUTE CLOCK
+  // ===================================================================
+
+  // Every unit that computes (front end, window, linearize lane, normal equations, solver)
+  // is clocked through one gate at the clock entry, so that in idle only the always-on
+  // logic's clock toggles: the input streams' skid buffers, the register ring's clk side,
+  // the sequencer, the result stream and the reset synchronizer. The gate's enable is a
+  // register, so the gate can stand at the clock entry ahead of the compute trunk.
+  //
+  // compute_on is high in cycle t whenever a clock gate of those units is open in t. Each
+  // such enable is a function of the units' own registers, which change only after a cycle
+  // with their gate open, and of the sequencer's registered controls, which rise only after
+  // a cycle with compute_wake high. So the OR of all enables and of compute_wake in cycle
+  // t-1 covers cycle t. The check below asserts it in simulation.
+  logic compute_clk;
+  logic compute_on;
+  logic compute_wake;
+  logic fe_clock_busy;
+  logic ll_clock_busy;
+  logic ne_clock_busy;
+  logic solver_clock_busy;
+  logic window_clock_busy;
+  logic compute_busy;
+
+  assign compute_busy = fe_clock_busy | window_clock_busy | ll_clock_busy | ne_clock_busy
+                      | solver_clock_busy;
+
+  always_ff @(posedge clk) begin
+    compute_on <= reset | compute_wake | compute_busy;
+  end
+
+  clock_gate u_gate_compute (
+    .clk        (clk),
+    .enable     (compute_on),
+    .test_enable(scan_en),
+    .reset      (reset),
+    .gclk       (compute_clk)
   );
 
   // ===================================================================
@@ -247,7 +288,7 @@ module emei_rpt
   // ===================================================================
 
   tpl_frontend u_tpl_frontend (
-    .clk          (clk),
+    .clk          (compute_clk),
     .rst_sync_n   (rst_sync_n),
     .scan_en      (scan_en),
     .tpl_pass     (tpl_pass),
@@ -269,7 +310,8 @@ module emei_rpt
     .fe_gx        (fe_gx),
     .fe_gy        (fe_gy),
     .fe_strip     (fe_strip),
-    .fe_row_first (fe_row_first)
+    .fe_row_first (fe_row_first),
+    .clock_busy   (fe_clock_busy)
   );
 
   // ===================================================================
@@ -281,9 +323,11 @@ module emei_rpt
   logic wr_busy;
   logic ws_busy;
 
+  assign window_clock_busy = busy_window || wr_busy || ws_busy;
+
   clock_gate u_gate_window (
-    .clk        (clk),
-    .enable     (busy_window || wr_busy || ws_busy),
+    .clk        (compute_clk),
+    .enable     (window_clock_busy),
     .test_enable(scan_en),
     .reset      (reset),
     .gclk       (window_clk)
@@ -503,7 +547,7 @@ module emei_rpt
   logic [STRIP_BITS-1:0] ll_strip;
 
   lin_lane u_lin_lane (
-    .clk          (clk),
+    .clk          (compute_clk),
     .rst_sync_n   (rst_sync_n),
     .scan_en      (scan_en),
     .pipe_pass    (pipe_pass),
@@ -524,7 +568,8 @@ module emei_rpt
     .ll_accumulate(ll_accumulate),
     .ll_end       (ll_end),
     .ll_v         (ll_v),
-    .ll_strip     (ll_strip)
+    .ll_strip     (ll_strip),
+    .clock_busy   (ll_clock_busy)
   );
 
   logic [STRIP_BITS-1:0] acc_rd_strip;
@@ -532,8 +577,12 @@ module emei_rpt
   logic [ACC_BITS-1:0] acc_rd_data;
   logic ne_idle;
 
+  // The array's busy gate takes ll_valid | !ne_idle, and each strip gate a subset of
+  // ne_idle's terms or ne_clear.
+  assign ne_clock_busy = ll_valid | !ne_idle | ne_clear;
+
   ne_array u_ne_array (
-    .clk          (clk),
+    .clk          (compute_clk),
     .rst_sync_n   (rst_sync_n),
     .scan_en      (scan_en),
     .ll_valid     (ll_valid),
@@ -558,7 +607,7 @@ module emei_rpt
   logic [63:0] rec_data;
 
   solver u_solver (
-    .clk              (clk),
+    .clk              (compute_clk),
     .rst_n            (rst_sync_n),
     .scan_en          (scan_en),
     .job_start        (job_start),
@@ -587,7 +636,8 @@ module emei_rpt
     .lin_ro           (lin_ro),
     .rec_we           (rec_we),
     .rec_index        (rec_index),
-    .rec_data         (rec_data)
+    .rec_data         (rec_data),
+    .clock_busy       (solver_clock_busy)
   );
 
   // ===================================================================
@@ -649,5 +699,21 @@ module emei_rpt
     .out_data  ({res_last, res_data}),
     .out_ready (res_ready)
   );
+
+`ifndef SYNTHESIS
+  // CHECKS
+  // The compute gate must pass every edge that a gate below it would pass. The array's
+  // acc_rd_data register sits directly on the compute clock: it must not miss a change
+  // of the word that it samples.
+  always @(posedge clk) begin
+    if (!reset && !scan_en && !compute_on) begin
+      assert (!compute_busy)
+        else $error("emei_rpt: compute gate closed while a unit gate is open (fe %b, window %b, lane %b, array %b, solver %b)",
+                    fe_clock_busy, window_clock_busy, ll_clock_busy, ne_clock_busy, solver_clock_busy);
+      assert (u_ne_array.read_word === acc_rd_data)
+        else $error("emei_rpt: compute gate closed while acc_rd_data is stale");
+    end
+  end
+`endif
 
 endmodule

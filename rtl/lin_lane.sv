@@ -29,7 +29,10 @@ module lin_lane
   output logic                        ll_accumulate,
   output logic                        ll_end,
   output logic [6:0][8:0]             ll_v,      // J1..J6, then r
-  output logic [STRIP_BITS-1:0]       ll_strip
+  output logic [STRIP_BITS-1:0]       ll_strip,
+
+  // CLOCK
+  output logic                        clock_busy     // the busy gate's enable, for the compute clock gate
 );
 
   localparam int DEPTH = 9;
@@ -165,9 +168,11 @@ module lin_lane
   logic [DEPTH:1] stage_end;
   logic [DEPTH:1][STRIP_BITS-1:0] stage_strip;
 
+  assign clock_busy = ws_valid | (|stage_valid);
+
   clock_gate u_busy_gate (
     .clk        (clk),
-    .enable     (ws_valid | (|stage_valid)),
+    .enable     (clock_busy),
     .test_enable(scan_en),
     .reset      (!rst_sync_n),
     .gclk       (gclk)

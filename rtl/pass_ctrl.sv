@@ -61,7 +61,8 @@ module pass_ctrl
   // CLOCK ENABLES
   input  logic cur_beat_waiting,
   output logic busy_units,
-  output logic busy_window
+  output logic busy_window,
+  output logic compute_wake
 );
 
   localparam logic [1:0] FIRST_LEVEL = 2'(LEVELS - 1);
@@ -623,6 +624,7 @@ module pass_ctrl
   // The units stay clocked for a few cycles after a frame, so that their last transfers complete.
   logic [3:0] busy_tail;
   logic frame_busy;
+  logic busy_window_next;
 
   assign frame_busy = pipe_active || grant;
 
@@ -638,9 +640,16 @@ module pass_ctrl
         busy_tail <= busy_tail - 4'd1;
       end
       busy_units <= frame_busy || busy_tail != '0;
-      busy_window <= frame_busy || busy_tail != '0
-                  || (cur_beat_waiting && cfg_compute.enable && !cfg_stale);
+      busy_window <= busy_window_next;
     end
   end
+
+  // The compute clock gate at the top must be open in every cycle in which one of the
+  // sequencer's registered unit controls (tpl_pass.valid, busy_window, job_start, ne_clear)
+  // is high. Each of them is high only after a cycle with this wake term high: the template
+  // pass needs an active template pointer, job_start and ne_clear a pipe state other than idle.
+  assign busy_window_next = frame_busy || busy_tail != '0
+                         || (cur_beat_waiting && cfg_compute.enable && !cfg_stale);
+  assign compute_wake = busy_window_next || tpl_pointer.active || pipe_state != PIPE_IDLE;
 
 endmodule

@@ -39,7 +39,10 @@ module solver
   // RESULT RECORD
   output logic rec_we,
   output logic [2:0] rec_index,
-  output logic [63:0] rec_data
+  output logic [63:0] rec_data,
+
+  // CLOCK
+  output logic clock_busy   // any of the solver's clock gate enables, for the compute clock gate
 );
 
   // MICROWORD
@@ -571,6 +574,11 @@ module solver
   always_ff @(posedge busy_clk) begin
     r <= result;
   end
+
+  // A superset of the OR of every clock gate enable in the solver, for the compute clock gate:
+  // the accumulator gates need a_we, the register-file and output gates a microword that
+  // writes there.
+  assign clock_busy = busy | a_we | (word.w_dest == DEST_RF) | (word.w_dest == DEST_OUT);
 
   for (genvar i = 0; i < ACCUMULATORS; i++) begin : g_acc
     logic acc_clk;

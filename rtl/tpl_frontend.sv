@@ -30,7 +30,10 @@ module tpl_frontend
   output logic [8:0]            fe_gx,
   output logic [8:0]            fe_gy,
   output logic [STRIP_BITS-1:0] fe_strip,
-  output logic                  fe_row_first
+  output logic                  fe_row_first,
+
+  // CLOCK
+  output logic                  clock_busy     // the busy gate's enable, for the compute clock gate
 );
 
   localparam int ITEM_BITS = 47 + STRIP_BITS;
@@ -43,6 +46,7 @@ module tpl_frontend
   logic wait_for_drop;
 
   assign busy = tpl_pass.valid | active | wait_for_drop | fe_valid | fe_pass_done;
+  assign clock_busy = busy;
 
   clock_gate u_busy_gate (
     .clk        (clk),

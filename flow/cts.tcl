@@ -6,6 +6,19 @@ load_sdc $::env(FUNC_SDC)
 set_wire_parasitics_routed_clock
 set block [ord::get_db_block]
 
+# COMPUTE GATE
+# The compute gate stops the clock of every computing unit in idle. It keeps its
+# place one gate below the clock port, and the gates under it are handled as if
+# its output were the clock port: gates nested below them are lifted to its
+# output, not to the root, and it is never split into clones, so that its one
+# output carries the whole compute trunk and the trunk above it reaches only the
+# always-on logic. A netlist without it builds as before.
+set trunk_gate [$block findInst u_gate_compute.u_icg]
+if {$trunk_gate eq "NULL"} {
+  set trunk_gate ""
+}
+utl::report "Compute gate: [expr {$trunk_gate eq {} ? {none} : [$trunk_gate getName]}]"
+
 # NESTED CLOCK GATES
 # A gate clocked from another gate's output sits a whole subtree deeper than
 # the rest. Each such gate takes the upper gate's clock instead, and its enable
@@ -13,10 +26,11 @@ set block [ord::get_db_block]
 # share the test enable, so the gated clock is unchanged, and every register
 # ends up one gate below the root.
 proc gate_driver {net} {
+  global trunk_gate
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
-      if {[string match ICG* [[$inst getMaster] getName]]} {
+      if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $trunk_gate} {
         return $inst
       }
     }
@@ -149,7 +163,10 @@ proc kmeans {points k} {
 }
 
 proc split_gate {gate} {
-  global block sinks_per_gate
+  global block sinks_per_gate trunk_gate
+  if {$gate eq $trunk_gate} {
+    return 0
+  }
   set sinks [gate_sinks $gate]
   set k [expr {int(ceil(double([llength $sinks]) / $sinks_per_gate))}]
   if {$k < 2} {

@@ -181,6 +181,7 @@ module emei_rpt
   logic [15:0] overrun_count;
   logic busy_units;
   logic busy_window;
+  logic compute_wake;
 
   // FRONT END ITEMS
   logic fe_valid;
@@ -260,7 +261,6 @@ module emei_rpt
   // t-1 covers cycle t. The check below asserts it in simulation.
   logic compute_clk;
   logic compute_on;
-  logic compute_wake;
   logic fe_clock_busy;
   logic ll_clock_busy;
   logic ne_clock_busy;

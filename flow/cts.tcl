@@ -94,6 +94,14 @@ while {$moved} {
 }
 utl::report "Nested clock gates lifted to the root: $lifted, with joint enables: $joint_gates"
 
+# The compute gate stands beside the clock pin, so that the compute trunk is
+# built from the clock entry.
+if {$trunk_gate ne ""} {
+  set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  $trunk_gate setLocation [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2}] [$clock_pin_box yMax]
+  $trunk_gate setPlacementStatus PLACED
+}
+
 # CLOCK GATE CLONES
 # Synthesis gives each enable one gate, and some gates clock over a thousand
 # registers spread over the whole core. Built from one point, such a gate's
@@ -375,6 +383,46 @@ foreach inst [$block getInsts] {
 }
 utl::report "Tree nets split in two: $split_nets"
 
+# COMPUTE GATE ON THE CLOCK PORT
+# The builder hangs the compute gate, one sink among the always-on logic's, at
+# the end of a branch of the free tree as deep as the others. Its clock pin
+# moves onto the clock port's net, beside which it stands, and the branch that
+# fed only the gate is removed.
+proc tree_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set port_net [[$block findBTerm clk] getNet]
+set removed_branch 0
+if {$trunk_gate ne ""} {
+  set branch [[$trunk_gate findITerm CLK] getNet]
+  [$trunk_gate findITerm CLK] disconnect
+  [$trunk_gate findITerm CLK] connect $port_net
+  while {$branch ne $port_net} {
+    set loads 0
+    foreach iterm [$branch getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    set driver [tree_net_driver $branch]
+    if {$loads > 0 || $driver eq "" || ![string match clk* [$driver getName]]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $branch
+    incr removed_branch
+    set branch $input
+  }
+  utl::report "Compute gate on the clock port's net; free-tree buffers removed with its branch: $removed_branch"
+}
+
 # SRAM CLOCK BUFFERS
 # Each SRAM clock pin gets a buffer of its own beside it, on the tree of its
 # own clock. Hung on the leaf itself in run 008, the SRAM's 25 fF slowed that
@@ -645,6 +693,95 @@ foreach entry $sram_reports {
   utl::report [format "%s: sram_clock_buffer_%d fed from %s, clock %.1f ps at FF against %.1f ps for its %d launching registers" \
     [get_full_name $clock_pin] $buffer_index [$chosen getName] [get_property $clock_pin arrival_min_rise] $launch_mean $launch_count]
 }
+
+# ALWAYS-ON ROOT DELAY
+# The registers under the compute gate are clocked through the gate and the
+# compute trunk, the always-on ones through the free tree alone, which reaches
+# fewer sinks. Buffers between the clock port and the free tree's root delay
+# the always-on side, one at a time, until its mean arrival at SS on the
+# placement estimate is within 10 ps of the compute side's.
+proc under_trunk {net} {
+  global trunk_gate under_trunk_cache
+  set name [$net getName]
+  if {[info exists under_trunk_cache($name)]} {
+    return $under_trunk_cache($name)
+  }
+  set driver [tree_net_driver $net]
+  set result 0
+  if {$driver eq ""} {
+    set result 0
+  } elseif {$driver eq $trunk_gate} {
+    set result 1
+  } else {
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set result [under_trunk [$input getNet]]
+    }
+  }
+  set under_trunk_cache($name) $result
+  return $result
+}
+
+proc side_means {} {
+  global block
+  set sums {0 0.0 0 0.0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {![llength $pin]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set side [expr {[under_trunk [$clock getNet]] ? 2 : 0}]
+    lset sums $side [expr {[lindex $sums $side] + 1}]
+    lset sums [expr {$side + 1}] [expr {[lindex $sums [expr {$side + 1}]] + $arrival}]
+  }
+  lassign $sums free_count free_sum gated_count gated_sum
+  list $free_count [expr {$free_count ? $free_sum / $free_count : 0.0}] \
+    $gated_count [expr {$gated_count ? $gated_sum / $gated_count : 0.0}]
+}
+
+set root_delays 0
+if {$trunk_gate ne ""} {
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  set gate_x [[$trunk_gate getBBox] xMin]
+  set gate_y [[$trunk_gate getBBox] yMin]
+  while {1} {
+    estimate_parasitics -placement
+    array unset under_trunk_cache
+    lassign [side_means] free_count free_mean gated_count gated_mean
+    utl::report [format "Mean clock arrival at SS: always-on %.1f ps (%d registers), compute %.1f ps (%d registers), root delay buffers %d" \
+      $free_mean $free_count $gated_mean $gated_count $root_delays]
+    if {$gated_mean - $free_mean <= 10.0 || $root_delays >= 12} {
+      break
+    }
+    set delay [odb::dbInst_create $block $delay_master "clock_root_delay_$root_delays"]
+    set delay_net [odb::dbNet_create $block "clock_root_delay_${root_delays}_net"]
+    $delay_net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm getInst] ne $trunk_gate} {
+        $iterm disconnect
+        $iterm connect $delay_net
+      }
+    }
+    [$delay findITerm A] connect $port_net
+    [$delay findITerm Y] connect $delay_net
+    $delay setLocation $gate_x [expr {$gate_y + ($root_delays + 1) * [$delay_master getHeight]}]
+    $delay setPlacementStatus PLACED
+    incr root_delays
+  }
+}
+global_connect
 
 # LEGALIZATION
 detailed_placement

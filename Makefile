@@ -62,7 +62,7 @@ STITCH_IN := $(PLACE_OUT) flow/scan_stitch.tcl flow/common.tcl
 STITCH_SET := $(OPENROAD_SET)
 
 CTS_TREE_OUT := $(BUILD_DIR)/7_cts_tree.odb
-CTS_TREE_IN := $(STITCH_OUT) flow/cts.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
+CTS_TREE_IN := $(STITCH_OUT) flow/cts.tcl flow/port_registers.tcl $(POST_PLACE) $(FUNC_SDC) constraints/interfaces.tcl
 CTS_TREE_SET := $(OPENROAD_SET)
 
 CTS_OUT := $(BUILD_DIR)/7_cts.odb

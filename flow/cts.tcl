@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/post_place.tcl
+source $::env(FLOW_DIR)/port_registers.tcl
 
 read_db $build/6_stitch.odb
 read_signoff_corners
@@ -697,9 +698,15 @@ foreach entry $sram_reports {
 # ALWAYS-ON ROOT DELAY
 # The registers under the compute gate are clocked through the gate and the
 # compute trunk, the always-on ones through the free tree alone, which reaches
-# fewer sinks. Buffers between the clock port and the free tree's root delay
-# the always-on side, one at a time, until its mean arrival at SS on the
-# placement estimate is within 10 ps of the compute side's.
+# fewer sinks. The port registers are all on the always-on side, at its far
+# ends by the pins. Buffers between the clock port and the free tree's root
+# delay the always-on side, one at a time, while the port registers' mean
+# arrival at SS on the placement estimate is more than 10 ps before the
+# registers' mean arrival (the specification's, as the port-skew check reads
+# it). Early port registers are balanced after the tree; late ones cannot be.
+# In the first trial, delaying the always-on side until its mean was within
+# 10 ps of the compute side's took two buffers and left the port registers up
+# to 64 ps after the mean.
 proc under_trunk {net} {
   global trunk_gate under_trunk_cache
   set name [$net getName]
@@ -760,9 +767,25 @@ if {$trunk_gate ne ""} {
     estimate_parasitics -placement
     array unset under_trunk_cache
     lassign [side_means] free_count free_mean gated_count gated_mean
-    utl::report [format "Mean clock arrival at SS: always-on %.1f ps (%d registers), compute %.1f ps (%d registers), root delay buffers %d" \
-      $free_mean $free_count $gated_mean $gated_count $root_delays]
-    if {$gated_mean - $free_mean <= 10.0 || $root_delays >= 12} {
+    set mean [mean_clock_arrival clk ss]
+    set port_sum 0.0
+    set port_count 0
+    foreach name [port_registers $block] {
+      set pin [get_pins -quiet [string map {\\ {}} $name]/CLK]
+      if {![llength $pin]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set port_sum [expr {$port_sum + [get_property $pin arrival_max_rise]}]
+      incr port_count
+    }
+    set port_mean [expr {$port_count ? $port_sum / $port_count : $mean}]
+    utl::report [format "Mean clock arrival at SS: always-on %.1f ps (%d registers), compute %.1f ps (%d registers), port registers %.1f ps (%d) against the mean %.1f ps, root delay buffers %d" \
+      $free_mean $free_count $gated_mean $gated_count $port_mean $port_count $mean $root_delays]
+    if {$port_mean >= $mean - 10.0 || $root_delays >= 12} {
       break
     }
     set delay [odb::dbInst_create $block $delay_master "clock_root_delay_$root_delays"]

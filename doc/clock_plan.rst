@@ -163,14 +163,75 @@ sequencer's wake logic, ``res_out`` while a record is pending, the irq flop). In
 buffers that spans the core, so 2.35 mW toggles in idle whatever the gates do.
 
 A gate in front of the compute part of the trunk, open while any unit gate is open,
-would stop it. Its enable cannot be the OR of the 66 wrapper enables: the gate stands
-at the clock entry, about 280 ps at SS ahead of the clones that those enables reach
-today, and the ``u_ne_array`` strip-gate enables had 40 ps of slack at their clones
-after the tree. Such a gate needs an enable that is known a cycle ahead, from a
-register of the pass sequencer, which is an RTL change of the gating. For this step
-the trunk keeps its place and its buffers are sized as above. With the trunk, the
-clones and the always-on registers left running, idle power cannot reach 2.0 mW, so
-that target stays open.
+would stop it. Its enable cannot be the OR of the 66 wrapper enables taken in the same
+cycle: the gate stands at the clock entry, about 280 ps at SS ahead of the clones that
+those enables reach, and the ``u_ne_array`` strip-gate enables had 40 ps of slack at
+their clones after the tree. Release 1.2 as first built (run 014) keeps the trunk
+running, sized as above, and misses the idle target. The compute gate below is the
+change that follows it.
+
+Compute gate
+~~~~~~~~~~~~
+
+One clock gate at the clock entry, ``u_gate_compute``, clocks every unit that computes:
+the template front end, the window (writer, banks, sampler, behind their own gate), the
+linearize lane, the normal-equation array and the solver. Their own gates stay as they
+are, one level below it. The always-on logic takes ``clk`` directly: the stream skid
+buffers (behind the always-open stream gate), the register ring's ``clk`` side with the
+configuration it holds, the pass sequencer, the result stream with the irq flop
+(``res_out`` and its skid buffer, behind their own gate, open while a record is pending
+or a frame runs), the reset synchronizer and the gate's own enable register. The gate's
+test enable is ``scan_en``, as for every gate.
+
+Its enable is a register, ``compute_on``, so that the gate needs no more than a flop's
+clock-to-output and a short wire ahead of the clock entry. In cycle t-1 it takes
+
+- the synchronized reset,
+- the sequencer's wake term: the next value of ``busy_window``, an active template
+  pointer, or a pipe state other than idle, and
+- the OR of every gate enable below it (the front end's, the window's, the lane's and the
+  array's busy enables, the array's strip enables through ``ne_clear`` and its busy terms,
+  and the solver's busy, accumulator, register-file and output enables, the last three
+  as a superset).
+
+Why this covers cycle t: a gate below opens in cycle t only if its enable is high in t.
+Each enable is a function of its units' registers and of the sequencer's registered
+controls (``tpl_pass.valid``, ``busy_window``, ``job_start``, ``ne_clear``). A unit
+register changes only at an edge that its gate passed, so a change at the edge that
+starts cycle t needs a gate open in t-1, which the OR covers. Each of the sequencer's
+controls is high in t only if its next-state term was high in t-1, which the wake term
+covers. The wrapper opens every gate in reset, this one too, through the OR of the
+synchronized reset at its enable, so the compute side sees no extra cycle of reset. ``u_ne_array``'s read-data
+register, the one register on the compute clock without a gate of its own, changes
+only when the accumulators or the solver's read address changed at the edge before,
+which again needs an open gate in t-1. The argument is checked in simulation: the top
+level asserts in every cycle outside reset and shift that no enable below is high while
+``compute_on`` is low, and that the read-data register holds the word it samples. It is
+not a formal proof.
+
+Tree: the compute gate is placed beside the clock pin and, after the build, its clock pin
+moves onto the clock port's net. The gates below it are lifted to its output, not to
+the root, and it is never split, so that its one output carries the whole compute trunk
+and the free tree above it reaches only the always-on logic. The SRAM gate clones climb
+the compute trunk, not higher, so that the SRAM clocks stop with it. The port registers
+are all always-on, at the ends of the free tree by the pins, one gate below the clock
+port where the compute registers are two. Buffers between the clock port and the free
+tree's root delay the always-on side while the port registers' mean arrival at SS is
+more than 10 ps before the registers' mean (as the port-skew check reads both), and the
+port balancing after the tree then delays early groups as before. Late port registers
+cannot be mended after the tree, so the rule keeps them early rather than late.
+
+What this costs: the always-on registers that are not port registers (the sequencer, the
+ring's clk side) are clocked before the compute registers, about 55 ps at SS on the
+tree's estimate, which takes hold margin from their paths into the units and setup
+margin from the paths back. The SRAMs cannot take a feed earlier than the compute gate's
+output, so their lead is what the compute trunk gives, and the hold that it leaves at
+their inputs is repaired. In idle the free tree, the always-on registers, the two gates
+that stay open and the gate itself still toggle. Run 014's idle figure on its global
+route was 3.22 mW, of which 1.80 mW in the free tree, 0.27 mW in the clock pins of the
+gates on it and 0.19 mW in the SRAM taps. Without those 2.26 mW, about 1.0 mW is left
+for the free tree and the gates that stay on it within the 2.0 mW bound. The first
+trials measured 0.55 mW for them and 1.51 mW in all (``runs/015_compute_gate.rst``).
 
 Budgets
 -------

@@ -8,7 +8,7 @@ four more cases (S1 to S4), the RTL against the port rule one more (D1), and the
 Jacobian scaling on full-size levels, worked with the reference model, J1. The
 closure review of run 008's sign-off gave C1 to C8, run 010 C9 to C15, and run 011 C16.
 The review of the clock and hold plan for release 1.2 (``doc/clock_plan.rst``) gave K1 to
-K9. A finding is closed when its test
+K9, and the review of its compute gate K10 to K16. A finding is closed when its test
 or run has passed, and stays open until then. States are as of the layout run that
 they name, and of run 008 otherwise.
 
@@ -538,4 +538,72 @@ run of the flow that covers them.
      - low
      - Marked as estimates in the plan and the specification.
      - ``doc/clock_plan.rst``, ``doc/spec.rst``
+     - closed
+   * - K10
+     - The enable register at the clock entry takes the OR of the unit enables, so the
+       strip-gate enables, which had 40 ps of slack at their clones, must now reach a
+       flop at the south edge in the same cycle, through an OR and a long wire.
+     - high
+     - The OR takes shallow supersets of the enables (the units' busy registers,
+       ``ne_clear``, ``ne_idle``, ``a_we`` and the microword's destination), not the
+       strip decode, and the flop is clocked on the always-on side.
+     - run 015 trial 2, global route: worst path into ``compute_on`` +149.6 ps at SS
+     - closed (run 015, global route)
+   * - K11
+     - A register below the gate whose enable comes from always-on logic (a ring write,
+       a skid valid, an inferred gate outside the wrapper enables) would miss its edge
+       in the first cycle, since ``compute_on`` is a cycle behind.
+     - high
+     - The compute clock drives only the 64 wrapper gates whose enables enter the OR
+       and the array's 40 read-data flops; the configuration registers are in the ring
+       node and the sequencer, on the always-on side. The top level asserts the
+       covering rule in every bench run.
+     - netlist listing of run 015 (synthesis of b8b45ae); bench, 12 runs with the
+       assertion; the assertion fails all 12 runs with the wake term removed
+     - closed (run 015) for this netlist; the listing is not a flow check
+   * - K12
+     - The irq flop, which the specification keeps always-on, is missing from the
+       plan's always-on list.
+     - medium
+     - It is in ``res_out``, behind the result gate on the always-on side; the plan
+       now lists it.
+     - ``doc/clock_plan.rst``; bench ``reset_compute``, ``commit``
+     - closed
+   * - K13
+     - The always-on and compute trees share nothing below the port, so the whole of
+       both insertions takes the 5% derate, and the sequencer's paths into the units
+       lose hold while the units' paths back lose setup.
+     - medium
+     - Measured at the global route: the always-on registers that are not port
+       registers are clocked about 55 ps before the compute mean at SS on the tree's
+       estimate; hold repair and the global route's setup repair absorb it.
+     - run 015 trial 2: setup +16.6 ps at SS, TNS 0, 1,386 hold buffers (run 014:
+       +6.1 ps, 2,035) at the global route
+     - open (run 015): not routed or signed off
+   * - K14
+     - The root-delay rule names no corner and no statistic, and a port register made
+       late cannot be mended after the tree.
+     - low
+     - The rule reads the port registers' mean at SS against the registers' mean, as
+       the port-skew check does, and stops while they are early; trial 1's rule (side
+       means within 10 ps) left port registers 64 ps late and was replaced.
+     - run 015 trial 2: port registers -21.0 to +32.5 ps from the mean at SS at the
+       global route (estimate); FF not measured
+     - open (run 015): not routed or signed off
+   * - K15
+     - The SRAM clones climb no higher than the compute gate's output, and the plan
+       gives no fallback where the 30 ps lead is still missing there.
+     - medium
+     - Hold at the SRAM inputs that the clock leaves is repaired; the lead target
+       stays open.
+     - run 015 trial 2: banks 31.4 ps early to 21.7 ps late at FF, worst SRAM input
+       hold +8.8 ps before the final margin (estimates, fakeram view)
+     - open (run 015)
+   * - K16
+     - The plan states neither the gate's test enable nor how reset reaches the compute
+       side, and an extra cycle through ``compute_on`` would lengthen the reset.
+     - low
+     - The gate's test enable is ``scan_en``, and the wrapper's OR of the synchronized
+       reset opens it in the first cycle of reset; the plan now says so.
+     - bench ``reset_compute``, ``reset_both``
      - closed

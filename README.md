@@ -16,7 +16,7 @@ to a routed, filled layout and its sign-off in one `make signoff` call
 synthesis maps the adders as Kogge-Stone, and one ECO stage follows the route. The call
 took 5 h 15 min on the project's 15-core, 48 GiB machine, 4 h 30 min of it from synthesis to
 GDS while other jobs shared the machine, with detailed routing at 36.0 GiB at most.
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` in that clone gave **SIGNOFF PASS, 28 checks passed**, with every own check passing (`runs/012_signoff.txt`). `signoff run signoff/emei_rpt.toml --release` on the same views gave **SIGNOFF PASS, 29 checks passed** (record included; `runs/012_release.txt`). Run 012 is release 1.1, rebuilt from a checkout of 21614cf. Main carries the flow of release 1.2, which is not yet signed off (see Release 1.2). Figures below are from run 012 unless a row says otherwise.
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` in that clone gave **SIGNOFF PASS, 28 checks passed**, with every own check passing (`runs/012_signoff.txt`). `signoff run signoff/emei_rpt.toml --release` on the same views gave **SIGNOFF PASS, 29 checks passed** (record included; `runs/012_release.txt`). Run 012 is release 1.1, rebuilt from a checkout of 21614cf. Release 1.2's flow is that of e2ec361, not yet signed off; its release run (run 014) started from a clean clone of that commit. Main after e2ec361 also carries a compute clock gate in the RTL and the tree stage (run 015), taken to the global route only (see Release 1.2). Figures below are from run 012 unless a row says otherwise.
 
 ## Targets and results
 
@@ -71,9 +71,11 @@ weaknesses:
 - Release 1.2 is not signed off: no `make signoff` has run on main's flow, whose tree
   stage, placement and own checks changed after run 012. Its figures so far are trials
   on run 012's placement (`runs/013_clock_trials.rst`).
-- Idle standard-cell power of release 1.2's trials is 2.95 mW at best (trial H, estimated
-  wires), above the release bound of 2.0 mW, because the trunk above the gates runs in
-  idle. A trunk gate needs an enable from the pass sequencer, a cycle ahead.
+- Idle standard-cell power of release 1.2's flow is 3.22 mW on run 014's global route
+  (estimated wires), above the release bound of 2.0 mW, because the trunk above the gates
+  runs in idle. Main's compute clock gate (RTL after e2ec361) reads 1.51 mW at the same
+  stage of its trial (`runs/015_compute_gate.rst`); it has not been routed in detail or
+  signed off.
 - About 1,000 hold cells come from shift-mode repair of D paths through logic (the ring
   registers into `cfg_compute` among them), which shift mode times although every flop
   then takes its scan input.
@@ -109,6 +111,18 @@ weaknesses:
 - CI (`make test`) places without timing weights and stops at global placement.
 
 ## Release 1.2 (in progress, not signed off)
+
+Main after e2ec361 adds a compute clock gate (run 015, `runs/015_compute_gate.rst`). One
+gate at the clock entry, `u_gate_compute`, clocks the front end, the window, the lane, the
+array and the solver, with a registered enable that covers every gate below it a cycle
+ahead (`doc/clock_plan.rst`, Compute gate; design review K10 to K16). The bench, coverage
+(99.53% of lines, 99.14% of branches) and the mutation check (30 of 30, 18 of 20 in
+control, survivors 92 and 106 as before) pass on that RTL, and a top-level assertion
+checks the covering rule in every run. Taken to the global route on 6 threads, with wires
+estimated: idle 1.51 mW against 3.22 mW for e2ec361's flow at the same stage, full load
+29.67 against 29.24 mW, setup +16.6 ps at SS with TNS 0, 7,047 repair and hold buffers
+against 8,043, and port registers -21.0 to +32.5 ps from the mean at SS. It is not part of
+release 1.2's release run.
 
 Release 1.2 recovers power and area at release 1.1's timing. Its targets are the
 project's own, beside the specification's: the sign-off goals in `signoff/emei_rpt.toml`

@@ -81,5 +81,5 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 013,9d561d7,trial H (trial 4's tree with the subtree scan order),global route after repair,-14.1,-45.3,4.2,0,,,,u_win_writer.hold_valid to u_bank_0.u_ram; 1961 hold cells; own power on estimated wires 28.88 mW full load and 2.95 mW idle
 013,9d561d7,trial K (470edee from placement on run 012's power-grid database),placement after repair,11.3,0.0,15.1,,,14737,96585,4828 design-repair buffers against 5759 in run 012
 013,9d561d7,trial K (470edee from placement on run 012's power-grid database),global route after repair,6.0,0.0,8.6,0,,15571,102584,u_lin_lane.q_wide[2] to u_lin_lane.s2_gradient[28]; 2044 hold and 6010 repair buffers; 956018 um routed globally; own power on estimated wires 29.08 mW full load and 3.13 mW idle
-015,5da117b,trial 1 (ce1b9db; compute gate; root delay by side means),global route after repair,14.4,0.0,8.2,0,,,103584,2138 hold cells; port registers up to 63.5 ps after the mean at SS (estimate); own power on estimated wires 29.65 mW full load and 1.51 mW idle
+015,b8b45ae,trial 1 (ce1b9db; compute gate; root delay by side means),global route after repair,14.4,0.0,8.2,0,,,103584,2138 hold cells; port registers up to 63.5 ps after the mean at SS (estimate); own power on estimated wires 29.65 mW full load and 1.51 mW idle
 015,b8b45ae,trial 2 (863bc9e; compute gate; root delay by port registers),global route after repair,16.6,0.0,6.3,0,,15664,102840,1386 hold cells; 7047 repair and hold buffers; 963156 um routed globally; port registers -21.0 to +32.5 ps from the mean at SS (estimate); own power on estimated wires 29.67 mW full load and 1.51 mW idle

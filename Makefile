@@ -26,7 +26,7 @@ FLOW_COMMON := flow/common.tcl flow/strict_sdc.tcl flow/settings.tcl
 POST_PLACE := flow/post_place.tcl $(FLOW_COMMON)
 OPENROAD_SET := THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: flow synth floorplan scan pdn place global_place stitch cts hold grt route eco final gds handoff shift_check congestion cell_table check_floorplan slvt_share clean_flow
+.PHONY: flow synth floorplan scan pdn place global_place stitch cts hold grt route eco final gds handoff shift_check congestion cell_table check_floorplan compute_clock slvt_share clean_flow
 
 # STAGES
 # Each stage names its output (_OUT), its input files with the upstream
@@ -299,6 +299,11 @@ $(BUILD_DIR)/reports/synth_hier_stat.json: $(RTL_FILES) flow/synth.tcl flow/abc_
 # placement.
 CHECK_DB ?= $(PLACE_OUT)
 
+# Only the wrapper gates and the array's read-data flops may take the compute clock.
+compute_clock: $(SYNTH_OUT)
+	python3 tests/gate/compute_clock.py $< | tee $(REPORT_DIR)/compute_clock.txt; exit $${PIPESTATUS[0]}
+	bash tests/gate/compute_clock_fail.sh $<
+
 check_floorplan: $(CHECK_DB)
 	PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORT_DIR)/check_floorplan.txt; exit $${PIPESTATUS[0]}
 
@@ -404,7 +409,7 @@ test_function:
 	$(MAKE) --no-print-directory -k -j1 test_model test_units bench mutants
 
 test_flow:
-	$(MAKE) --no-print-directory -k -j1 check_floorplan early CHECK_DB=$(GLOBAL_PLACE_OUT)
+	$(MAKE) --no-print-directory -k -j1 compute_clock check_floorplan early CHECK_DB=$(GLOBAL_PLACE_OUT)
 
 test_model:
 	python3 -m pytest -q model/test_model.py

@@ -558,9 +558,10 @@ run of the flow that covers them.
        and the array's 40 read-data flops; the configuration registers are in the ring
        node and the sequencer, on the always-on side. The top level asserts the
        covering rule in every bench run.
-     - netlist listing of run 015 (synthesis of b8b45ae); bench, 12 runs with the
-       assertion; the assertion fails all 12 runs with the wake term removed
-     - closed (run 015) for this netlist; the listing is not a flow check
+     - ``make compute_clock`` (in ``make test``) on the synthesized netlist, which fails
+       with ``job_start`` moved onto the compute clock; bench, 12 runs with the
+       assertion, which fails all 12 runs with the wake term removed
+     - closed (run 015)
    * - K12
      - The irq flop, which the specification keeps always-on, is missing from the
        plan's always-on list.

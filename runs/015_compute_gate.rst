@@ -50,8 +50,9 @@ The synthesized netlist was read for what the compute clock drives: the 64 wrapp
 whose enables enter ``compute_on`` (window gate, the front end's, lane's and array's
 busy gates, two strip gates, and the solver's busy, 4 accumulator, 32 register-file and
 21 output gates) and the 40 flops of ``acc_rd_data``. No inferred gate and no
-configuration register is on it. This listing was made once by hand and is not a check
-of the flow.
+configuration register is on it. ``make compute_clock`` (``tests/gate/compute_clock.py``,
+in ``make test``) now repeats this listing on every synthesis and fails on any other load;
+with ``job_start``'s clock pin moved onto the compute clock in a copy, it fails.
 
 Tree and global route
 ---------------------

@@ -301,6 +301,7 @@ another. Outputs made before keys were recorded are still judged by their dates.
 | `own_reset` | `tests/gate/reset_xcheck.py`: four-state reset simulation | no unknown control output |
 | `own_power` | `tests/power/run.sh`: idle and full-load standard-cell power at TT, and by cell class and clock position (`scripts/power_classes.tcl`) | idle at most 15% of full; release 1.2: full load at most 31.0 mW, idle at most 2.0 mW |
 | `own_buffers` | `tests/layout/buffer_budget.py` on `scripts/cell_classes.tcl`: hold buffers, and repair and hold buffers, in the final netlist | release 1.2: 3,000 and 9,000 |
+| `compute_clock` (in `make test`) | `tests/gate/compute_clock.py` on the synthesized netlist: every load of the compute gate's output is a wrapper gate or a read-data flop of the array | no other load |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -354,6 +355,13 @@ load, 2.0 mW in idle) are checked after the ratio.
 the names that each step gives them, and `tests/layout/buffer_budget.py` holds the hold
 buffers to 3,000 and the design-repair, timing-repair and hold buffers to 9,000. It fails
 on a missing count or file. On run 012's final database it fails with 7,485 and 14,332.
+
+**Compute clock.** The compute gate's enable covers the wrapper gates below it and the
+array's read-data register, and nothing else that it clocks (`doc/clock_plan.rst`, Compute
+gate). The check lists the gate's loads in `build/emei_rpt/synth.v` and fails on any other
+load, on a missing gate or on a netlist that cannot be read. `tests/gate/compute_clock_fail.sh`
+moves `job_start`'s clock pin onto the compute clock in a copy, and the check must then fail.
+On b8b45ae's netlist it reads 64 wrapper gates and 40 read-data flops.
 
 Other targets: `congestion`, `cell_table`, `slvt_share`, `shift_check`, `bench`,
 `mutants`, `early`.

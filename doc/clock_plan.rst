@@ -266,6 +266,13 @@ Budgets
    * - Port-register skew at every corner
      - within 47 ps of the mean arrival
      - specification (5% of the period)
+   * - Always-on root delay, with the compute gate
+     - added while the port registers' mean is more than 10 ps before the registers' mean
+       at SS (placement estimate)
+     - this note
+   * - Path into ``compute_on`` at SS
+     - at least the setup margin of any register path
+     - this note; +149.6 ps at run 015's global route
    * - Func setup at SS at sign-off
      - at least +10 ps
      - release target

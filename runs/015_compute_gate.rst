@@ -174,3 +174,11 @@ What failed or went unchecked
   include it, the final views do not exist.
 - The read-data assertion has not been seen to fail, and the covering argument for the
   enables is a written one with a simulation check, not a formal proof.
+- Clock pins of gates, read at TT on trial 2's global routes: the compute gate's own clock
+  pin has 113.6 ps of slew, because the clock port's net now carries both the gate and
+  the long wire to the free tree's root buffer (that buffer's input read 71.4 ps in run
+  014), and six SRAM gate clones read 67.8 to 112.4 ps, at the end of their taps' long
+  wires. Sign-off's clock-pin slew counts register and latch clock pins, which stay under
+  50 ps here, but the slow inputs lengthen those gates' delays. A buffer at the clock pin
+  for both loads, and a repeater on long SRAM taps, were not tried. Run 014's own SRAM
+  clones read up to 103.6 ps in the same way.

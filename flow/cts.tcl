@@ -422,6 +422,23 @@ if {$trunk_gate ne ""} {
     set branch $input
   }
   utl::report "Compute gate on the clock port's net; free-tree buffers removed with its branch: $removed_branch"
+
+  # With the gate on it, the port's net carried the long wire to the free tree's
+  # root and the gate, and the gate's clock pin slewed 113.6 ps at TT on a trial's
+  # global routes. A buffer at the pin drives both.
+  set entry [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] clock_entry_buffer]
+  set entry_net [odb::dbNet_create $block clock_entry_net]
+  $entry_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $entry_net
+  }
+  [$entry findITerm A] connect $port_net
+  [$entry findITerm Y] connect $entry_net
+  lassign [$trunk_gate getLocation] entry_x entry_y
+  $entry setLocation $entry_x $entry_y
+  $entry setPlacementStatus PLACED
+  set port_net $entry_net
 }
 
 # SRAM CLOCK BUFFERS
@@ -599,6 +616,21 @@ foreach entry $sram_clocks {
     }
     $tap setLocation $tap_x $tap_y
     $tap setPlacementStatus PLACED
+
+    # A long tap wire left the clones' clock pins at up to 112.4 ps at TT on a
+    # trial's global routes, so a repeater halves it.
+    lassign [$clone getLocation] clone_x clone_y
+    if {abs($clone_x - $tap_x) + abs($clone_y - $tap_y) > 60 * [$block getDbUnitsPerMicron]} {
+      set repeater [odb::dbInst_create $block $tap_master "sram_clock_buffer_${index}_repeater"]
+      set repeater_net [odb::dbNet_create $block "sram_clock_buffer_${index}_repeater_net"]
+      $repeater_net setSigType CLOCK
+      [$clone findITerm CLK] disconnect
+      [$repeater findITerm A] connect $tap_net
+      [$repeater findITerm Y] connect $repeater_net
+      [$clone findITerm CLK] connect $repeater_net
+      $repeater setLocation [expr {($clone_x + $tap_x) / 2}] [expr {($clone_y + $tap_y) / 2}]
+      $repeater setPlacementStatus PLACED
+    }
     set chosen [odb::dbNet_create $block "[$gate getName]_sram_${index}_clock"]
     $chosen setSigType CLOCK
     [$clone findITerm GCLK] connect $chosen

@@ -7,7 +7,7 @@ standard-cell power at TT is 3.22 mW against the release bound of 2.0 mW, and 1.
 of it is the free tree (245 buffers) with another 0.27 mW in the clock pins of the 382
 gates that hang on it. This run adds one clock gate at the clock entry for every unit
 that computes, with a registered enable, and takes the design from synthesis to the
-global route twice, on 6 threads, in a worktree of its own. It was not routed in
+global route three times, on 6 threads, in a worktree of its own. It was not routed in
 detail, since run 014's detailed route held the machine's memory.
 
 What changed
@@ -24,11 +24,12 @@ What changed
   no enable below the gate is high while ``compute_on`` is low, and that the array's
   read-data register, which sits on the compute clock with no gate of its own, holds the
   word it samples.
-- Tree stage (14cc5b8, ce1b9db, 863bc9e): the compute gate is placed beside the clock
-  pin, gates under it are lifted to its output and not to the root, it is never split,
-  and after the build its clock pin moves onto the clock port's net. Buffers between the
-  port and the free tree's root delay the always-on side by a rule that changed between
-  the two trials (below).
+- Tree stage (14cc5b8, ce1b9db, 863bc9e, c556255): the compute gate is placed beside the
+  clock pin, gates under it are lifted to its output and not to the root, it is never
+  split, and after the build its clock pin moves onto the clock port's net. Buffers
+  between the port and the free tree's root delay the always-on side by a rule that
+  changed between the first two trials (below). Trial 3 adds a buffer at the clock pin
+  for the gate and the free tree's root, and a repeater on SRAM taps longer than 60 um.
 
 Function
 --------
@@ -72,46 +73,57 @@ registers, which are all always-on and sit at the far ends of the free tree, up 
      - Run 014 (release flow)
      - Trial 1
      - Trial 2
+     - Trial 3
    * - Setup at SS after the tree's repair, TNS (ps)
      - +5.6, 0.0
      - +6.9, 0.0
      - -0.1, -0.1
+     - +6.9, 0.0
    * - Setup at SS after the global route's repair, TNS (ps)
      - +6.1, 0.0
      - +14.4, 0.0
      - +16.6, 0.0
+     - +15.4, 0.0
    * - Hold at SS / FF after the global route (ps)
      - +24.7 / +5.9
      - +25.5 / +8.2
      - +13.7 / +6.3
+     - +13.1 / +6.6
    * - Port registers against the registers' mean at the global route, SS
      - not measured
      - up to +63.5
      - -21.0 to +32.5
+     - -24.0 to +13.1
    * - Hold buffers: tree stage, shift mode, global route
      - 654, 1,353, 28
      - 2,138 in all
      - 897, 452, 37
+     - 880, 499, 54
    * - Design repair / timing repair / hold buffers
      - 5,759 / 249 / 2,035
      - 5,484 / 176 / 2,138
      - 5,489 / 172 / 1,386
+     - 5,480 / 173 / 1,433
    * - Repair and hold buffers in all
      - 8,043
      - 7,798
      - 7,047
+     - 7,086
    * - Cell area at the global route
      - 15,577.1 um2
      - not measured
      - 15,663.5 um2
+     - 15,668.6 um2
    * - Own power, estimated wires: full load
      - 29.24 mW
      - 29.65 mW
      - 29.67 mW
+     - 29.75 mW
    * - Own power, estimated wires: idle
      - 3.22 mW
      - 1.51 mW
      - 1.51 mW
+     - 1.52 mW
 
 Port-register figures come from the same arrivals that ``make port_skew`` reads, here
 on the placement estimate. Power is ``tests/power/run.sh`` on each database's netlist,
@@ -175,10 +187,10 @@ What failed or went unchecked
 - The read-data assertion has not been seen to fail, and the covering argument for the
   enables is a written one with a simulation check, not a formal proof.
 - Clock pins of gates, read at TT on trial 2's global routes: the compute gate's own clock
-  pin has 113.6 ps of slew, because the clock port's net now carries both the gate and
-  the long wire to the free tree's root buffer (that buffer's input read 71.4 ps in run
-  014), and six SRAM gate clones read 67.8 to 112.4 ps, at the end of their taps' long
-  wires. Sign-off's clock-pin slew counts register and latch clock pins, which stay under
-  50 ps here, but the slow inputs lengthen those gates' delays. A buffer at the clock pin
-  for both loads, and a repeater on long SRAM taps, were not tried. Run 014's own SRAM
-  clones read up to 103.6 ps in the same way.
+  pin had 113.6 ps of slew, because the clock port's net carried both the gate and the
+  long wire to the free tree's root buffer (that buffer's input read 71.4 ps in run 014),
+  and six SRAM gate clones read 67.8 to 112.4 ps, at the end of their taps' long wires.
+  Sign-off's clock-pin slew counts register and latch clock pins, which stayed under
+  50 ps, but the slow inputs lengthen those gates' delays. Trial 3's entry buffer and
+  repeaters took the gate's pin to 16.6 ps and the worst SRAM clone to 60.2 ps, with one
+  gate pin over 60 ps. Run 014's own SRAM clones read up to 103.6 ps in the same way.

@@ -83,3 +83,4 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 013,9d561d7,trial K (470edee from placement on run 012's power-grid database),global route after repair,6.0,0.0,8.6,0,,15571,102584,u_lin_lane.q_wide[2] to u_lin_lane.s2_gradient[28]; 2044 hold and 6010 repair buffers; 956018 um routed globally; own power on estimated wires 29.08 mW full load and 3.13 mW idle
 015,b8b45ae,trial 1 (ce1b9db; compute gate; root delay by side means),global route after repair,14.4,0.0,8.2,0,,,103584,2138 hold cells; port registers up to 63.5 ps after the mean at SS (estimate); own power on estimated wires 29.65 mW full load and 1.51 mW idle
 015,b8b45ae,trial 2 (863bc9e; compute gate; root delay by port registers),global route after repair,16.6,0.0,6.3,0,,15664,102840,1386 hold cells; 7047 repair and hold buffers; 963156 um routed globally; port registers -21.0 to +32.5 ps from the mean at SS (estimate); own power on estimated wires 29.67 mW full load and 1.51 mW idle
+015,b8b45ae,trial 3 (c556255; compute gate with an entry buffer and SRAM tap repeaters),global route after repair,15.4,0.0,6.6,0,,15669,,1433 hold cells; 7086 repair and hold buffers; port registers -24.0 to +13.1 ps from the mean at SS (estimate); own power on estimated wires 29.75 mW full load and 1.52 mW idle

@@ -126,7 +126,9 @@ registers, which are all always-on and sit at the far ends of the free tree, up 
      - 1.52 mW
 
 Port-register figures come from the same arrivals that ``make port_skew`` reads, here
-on the placement estimate. Power is ``tests/power/run.sh`` on each database's netlist,
+on the placement estimate (``scripts/port_arrivals.tcl``), clock-pin slew at TT from
+``scripts/clock_pin_slew_tt.tcl`` on the global routes, and cell area from
+``scripts/cell_area.tcl``. Power is ``tests/power/run.sh`` on each database's netlist,
 with the same windows as the own power check, and the classes are
 ``scripts/power_classes.tcl``. Idle power of trial 2 by class, against run 014 at the
 same stage:

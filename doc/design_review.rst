@@ -129,9 +129,10 @@ run of the flow that covers them.
      - Hold and scan buffers in the budget, STRIPS chosen against the placed
        estimate, bank channels sized for the buffers.
      - placement (``placed_cells`` against the synthesized count)
-     - closed (run 012): 97,786 synthesized cells within the ceiling of 104,000 and
-       108,883 placed in the final netlist, against the corrected planned size of about
-       98,000 synthesized; 7,485 hold buffers, of which 44 feed SRAM inputs
+     - closed (run 014): 97,786 synthesized cells within the ceiling of 104,000 and
+       103,359 placed in the final netlist (run 012: 108,883), against the corrected
+       planned size of about 98,000 synthesized; 2,756 hold buffers, none of them at
+       an SRAM input
    * - R13
      - Ungated skid-buffer flops arrive 40 to 140 ps before the gated bulk, against
        a 47 ps window at the ports.
@@ -139,9 +140,9 @@ run of the flow that covers them.
      - Port registers behind the same gating depth, their skew checked after the
        tree at SS and FF.
      - clock tree (port-register skew)
-     - closed (run 012): sign-off ``clocks`` read the port registers within 35.1,
-       28.0 and 24.9 ps of their mean arrival at SS, TT and FF, and the own check
-       32.4 and 26.4 ps at SS and FF
+     - closed (run 014): sign-off ``clocks`` read the port registers within 25.4,
+       22.6 and 22.0 ps of their mean arrival at SS, TT and FF, and the own check
+       25.5 and 19.0 ps at SS and FF
    * - R14
      - In func, ``scan_out`` and the scan-flop SI pins are unconstrained endpoints,
        and without a synchronous pair in shift the lockup-latch crossing is not timed.
@@ -149,8 +150,9 @@ run of the flow that covers them.
      - Specific exceptions with reasons in func, the two clocks one synchronous pair
        in shift, both resets after shifting.
      - early sign-off in both modes, scan shift simulation
-     - closed (run 012): sign-off ``sdc``, ``constrained`` and ``exceptions`` passed
-       in both modes, and the scan shift simulation passed on all 12 chains
+     - closed (run 014): sign-off ``sdc``, ``constrained`` and ``exceptions`` passed
+       in both modes, and the scan shift simulation passed on all 12 chains in the
+       order stitched after the tree
    * - R15
      - A DMA that alternates template and current lines deadlocks, and a ``cur_``
        stall at a pass end adds 2,048 beats to the turnaround with no stall counted.
@@ -174,8 +176,9 @@ run of the flow that covers them.
      - Budget carries the measured figures, strips clocked through their gates,
        STRIPS set nearest 52,000 and the planned size corrected if still off.
      - first synthesis (cells per unit), placement
-     - closed (run 012): the planned size was corrected to about 98,000 synthesized
-       cells, and run 012 synthesized 97,786, within the locked ceiling of 104,000
+     - closed (run 014): the planned size was corrected to about 98,000 synthesized
+       cells, and runs 012 and 014 synthesized 97,786, within the locked ceiling of
+       104,000
    * - R18
      - The accumulate loop misses by 92 ps with the stock full-adder mapping, and
        closing it with SLVT needs about 36,000 SLVT cells.
@@ -461,9 +464,10 @@ run of the flow that covers them.
      - medium
      - Accepted. The trunk gate needs an enable known a cycle ahead, from the pass
        sequencer (an RTL change of the gating); the idle target stays open.
-     - own ``own_power`` on run 013's global routes (estimated wires)
-     - open (run 013): idle 2.95 mW with the tree sized (trial 4), 3.88 mW on run 012's
-       global route
+     - own ``own_power`` on run 014's final views (extracted), and on run 015's global
+       routes with the compute gate (estimated wires)
+     - open (run 014): idle 3.15 mW on release 1.2's final views; 1.51 mW with the
+       compute gate at run 015's global route, not yet routed or signed off
    * - K2
      - Re-stitched in runs of four leaves from the latest arrival to the earliest,
        each link between runs goes from the earliest leaf to the latest, and the order
@@ -484,9 +488,9 @@ run of the flow that covers them.
      - Each SRAM gets a clone of its gate of its own beside the macro, fed from the
        trunk above the gate through a tap buffer. The lead is still judged against the
        mean; the hold that is left at the SRAM inputs is repaired.
-     - run 013, trials G and J: banks 27 to 44 ps ahead at FF, line buffers 14 ps ahead
-       and 1 ps behind (estimates, fakeram view)
-     - open (run 013): the line buffers of line 1 miss the 30 ps lead
+     - run 014's tree stage: banks 0, 2, 4 and 6 43.3 to 59.6 ps ahead at FF, banks 1,
+       3, 5 and 7 0.9 to 27.3 ps, line buffers 20.8 to 31.0 ps (estimates, fakeram view)
+     - open (run 014): four banks and line buffer 0 miss the 30 ps lead
    * - K4
      - The lead is judged at FF, but setup into the SRAMs is judged at SS, where the
        same move is about twice as large, and the plan gives no per-bank figures.
@@ -503,9 +507,10 @@ run of the flow that covers them.
      - Port-register spread and port paths are read after the tree and at the global
        route; a trial that also bounded each buffer's added delay spread the port
        registers further and was dropped.
-     - run 013: port registers up to 39.1 to 39.8 ps above their mean after the tree in
-       trials H and J (run 012: 36.2 ps); sign-off port skew not yet run
-     - open (run 013)
+     - run 014: port registers -9.2 to +25.5 ps from their mean after the tree, own
+       port-skew check 25.5 / 19.0 ps at SS / FF on the final views (run 012: 32.4 /
+       26.4 ps)
+     - closed (run 014)
    * - K6
      - The order of the new steps is not stated: a re-stitch after hold repair leaves
        the old hold cells behind, and sizing after the SRAM climb or the balancing works
@@ -522,8 +527,11 @@ run of the flow that covers them.
      - low
      - Measured: the subtree order changed full-load power by under 0.1 mW at the
        global route. Hold cells on shared nets are not prevented.
-     - run 013, trials 2 and 3 (``own_power`` at the global route)
-     - open (run 013): no rule keeps hold cells off shared functional nets
+     - run 013, trials 2 and 3 (``own_power`` at the global route); run 014's final
+       views (``scripts/hold_slack.tcl``)
+     - open (run 014): no rule keeps hold cells off shared functional nets, but no hold
+       buffer of run 014 lies on a path with less than 36.7 ps of setup at SS (run 012:
+       14.8 ps, on ``job_start``)
    * - K8
      - Mirroring after the last legalization leaves the routing guides and the last
        timing of the stage stale.

@@ -111,11 +111,11 @@ for scan shift at 100 MHz on both clocks. The block has 12 chains on ``scan_in``
 ``scan_out``, balanced to within one flop, with a lockup latch where a chain passes
 from ``ring_clk`` flops to ``clk`` flops.
 
-In run 012 each chain holds 1,407 flops. Chain 0 starts with the 881 ``ring_clk``
+In run 014 each chain holds 1,407 flops. Chain 0 starts with the 881 ``ring_clk``
 flops, then passes the lockup latch (``DLLx1``, open while ``ring_clk`` is low) to its
 ``clk`` flops. Every scan flop has only an inverting output, so a bit leaves a chain
-inverted once per flop it passed. The order of every chain is written to
-``6_scan_chains.txt`` in the build. Each ``scan_out`` is ANDed with ``scan_mode``
+inverted once per flop it passed. The tree stage stitches the chains again by clock
+leaf, and the order of every chain is written to ``7_scan_chains.txt`` in the build. Each ``scan_out`` is ANDed with ``scan_mode``
 and stays low in functional mode.
 
 The shift constraints (``emei_rpt_shift.sdc``) clock both ``clk`` and ``ring_clk`` at
@@ -138,7 +138,7 @@ Idle power is saved by clock gating inside the block, with no help from the SoC.
 no pass running, only the ring station, the stream skid buffers, the pass sequencer's
 wake logic, a pending record and the irq logic stay clocked, and the SRAM clocks stop.
 The specification's idle limit is 15% of full-load standard-cell power at TT. We
-measure both with the testbench's activity on run 012's final netlist and extracted
+measure both with the testbench's activity on run 014's final netlist and extracted
 parasitics (``tests/power/run.sh``, SPEF of the routed layout), at TT with the SRAMs
 taken out:
 
@@ -152,24 +152,23 @@ taken out:
      - Standard cells (mW)
    * - Full load: streaming part of the last level-0 pass of frame 1 of
        ``+test=workload`` (18,863 cycles)
-     - 12.00
-     - 10.00
-     - 11.20
-     - 33.26
+     - 7.59
+     - 10.19
+     - 11.22
+     - 28.99
    * - Idle: 3,001 cycles with both streams empty and the ring idle
-     - 3.06
+     - 2.47
      - 0.50
-     - 0.17
-     - 3.73
+     - 0.18
+     - 3.15
 
-The idle figure is 11.22% of full load. Most of it is the clock tree (3.06 mW), whose
+The idle figure is 10.87% of full load. Most of it is the clock tree (2.47 mW), whose
 root and trunk above the clock gates keep toggling while the block is idle.
 
 The SRAMs add 52 mW at the specification's figures (6 mW for each of the eight window
 banks and 2 mW for each of the two line buffers), which the IR-drop analysis assumes.
-Sign-off's ``power`` figure for run 012 is 114.47 mW. It differs from the full-load
-figure above in two ways. Its standard cells (29.5 mW: clock 10.8, registers 8.8,
-logic 9.9, at TT) are a mean over the whole ``workload`` run,
+Sign-off's ``power`` figure for run 014 is 110.70 mW. It differs from the full-load
+figure above in two ways. Its standard cells (25.7 mW: clock 6.9, registers 8.9, logic 9.8, at TT) are a mean over the whole ``workload`` run,
 reset, register traffic, small levels and idle stretches included, not over the
 busy window. Its SRAM share (85.02 mW) is what the macros' Liberty and the
 configuration's stated powers give together, which is more than the specification's
@@ -185,7 +184,7 @@ left corner of the die, and the core lies 4.32 um inside the die on every side. 
 is the outline frozen with the RTL.
 
 Pins are placed in the floorplan and do not move later. The positions below are the
-pin centres in run 012's floorplan, and ``emei_rpt_pins.txt`` among the views lists
+pin centres in run 014's floorplan, the same in every release, and ``emei_rpt_pins.txt`` among the views lists
 every pin.
 
 .. list-table::
@@ -245,8 +244,8 @@ the block.
 
 The static IR-drop analysis takes 6 mW for each of the eight 256x128 window banks and
 2 mW for each of the two 128x64 line buffers, 52 mW in all, on top of the standard
-cells' power on the workload. With these figures, sign-off's drop check on run 012's
-layout read 1.70% against the 3% limit. The share of the limit above the M9 pins is the SoC's.
+cells' power on the workload. With these figures, sign-off's drop check on run 014's
+layout read 1.71% against the 3% limit. The share of the limit above the M9 pins is the SoC's.
 
 
 Clock arrival
@@ -267,22 +266,22 @@ so a top timed with them needs no further latency for the block.
      - SS
      - TT
      - FF
-   * - Run 012 final, extracted: registers' insertion delay
-     - 176.5 to 340.4
-     - 141.1 to 265.5
-     - 121.3 to 224.5
-   * - Run 012 final: mean arrival at the registers
-     - 263.0
-     - 208.1
-     - 178.3
-   * - Run 012 final: port registers' arrival
-     - 194.6 to 280.1
-     - 155.5 to 224.8
-     - 134.4 to 194.6
+   * - Run 014 final, extracted: registers' insertion delay
+     - 196.5 to 339.6
+     - 150.5 to 265.1
+     - 124.8 to 223.5
+   * - Run 014 final: mean arrival at the registers
+     - 288.7
+     - 225.2
+     - 190.0
+   * - Run 014 final: port registers' arrival
+     - 160.3 to 298.0
+     - 129.1 to 234.0
+     - 111.9 to 198.7
 
-The figures come from the hand-off's model sessions on run 012's final database,
+The figures come from the hand-off's model sessions on run 014's final database,
 extracted and read back, one corner a session, without derates. ``ring_clk`` reaches
-its registers at a mean of 195.3, 159.9, 140.8 ps at SS, TT and FF. The hand-off writes these
+its registers at a mean of 219.9, 174.8, 150.1 ps at SS, TT and FF. The hand-off writes these
 figures for the layout it is built from (``emei_rpt_clocks_SS.txt`` and the like).
 
 
@@ -368,7 +367,7 @@ clock tree path off the required time a second time ("macro clock tree delay", 1
 at SS), although the arcs already hold the insertion delay, and ``res_ready`` then
 read -102.8 ps instead of +64.4 ps. A top that times the models must do the same.
 
-The views of run 012's final database were built and read back with ``make handoff``
+The views of run 014's final database were built and read back with ``make handoff``
 and ``make handoff_check``. Every step passed, ``physical`` included. The timing models' worst slacks (ps):
 
 .. list-table::
@@ -383,61 +382,61 @@ and ``make handoff_check``. Every step passed, ``physical`` included. The timing
      - Setup FF
      - Hold FF
    * - ``tpl_*`` in
-     - 169.8
-     - 83.3
-     - 290.3
-     - 54.2
-     - 354.2
-     - 34.6
+     - 98.4
+     - 101.4
+     - 230.8
+     - 65.4
+     - 303.0
+     - 44.9
    * - ``cur_*`` in
-     - 261.9
-     - 86.5
-     - 359.5
-     - 56.6
-     - 415.9
-     - 36.4
+     - 185.4
+     - 98.4
+     - 303.0
+     - 65.1
+     - 366.6
+     - 45.5
    * - ``tpl_ready``
-     - 329.9
-     - 197.0
-     - 394.5
-     - 134.4
-     - 430.4
-     - 96.9
+     - 269.3
+     - 256.1
+     - 354.2
+     - 171.4
+     - 403.1
+     - 122.4
    * - ``cur_ready``
-     - 314.6
-     - 207.9
-     - 385.1
-     - 143.3
-     - 423.5
-     - 103.8
+     - 324.5
+     - 198.7
+     - 391.4
+     - 136.2
+     - 428.9
+     - 99.6
    * - ``res_ready``
-     - 91.9
-     - 98.7
-     - 178.0
-     - 67.8
-     - 227.0
-     - 46.4
+     - 108.5
+     - 110.4
+     - 181.1
+     - 71.5
+     - 213.9
+     - 49.9
    * - ``res_*`` out
-     - 126.9
-     - 159.8
-     - 219.3
-     - 111.8
-     - 267.1
-     - 83.3
+     - 121.3
+     - 153.7
+     - 208.7
+     - 107.2
+     - 258.2
+     - 79.8
    * - ``ring_*`` in
-     - 4781.6
-     - 123.3
-     - 4914.5
-     - 87.8
-     - 4987.3
-     - 68.9
+     - 4843.4
+     - 108.9
+     - 4958.3
+     - 74.0
+     - 5020.9
+     - 56.0
    * - ``ring_*`` out
-     - 5024.1
-     - 63.9
-     - 5089.3
-     - 38.6
-     - 5122.7
-     - 22.8
+     - 5025.6
+     - 66.7
+     - 5089.8
+     - 39.2
+     - 5125.8
+     - 22.5
 
 Each step was also seen to fail on a bad copy of the views:
 
@@ -454,13 +453,14 @@ Each step was also seen to fail on a bad copy of the views:
 Known weaknesses and open items
 -------------------------------
 
-These are the views of release 1.1. Run 012's ``make signoff`` gave SIGNOFF PASS with 28 checks passed and every own check passing; ``signoff run --release`` on them gave SIGNOFF PASS with 29 checks passed. The README lists every open item and known weakness.
+These are the views of release 1.2. Run 014's ``make signoff`` gave SIGNOFF PASS with 28 checks passed, and every own check passed but the release's idle power bound. The README lists every open item and known weakness.
 Those that matter at integration are:
 
-- The views come from run 012's final database (``make handoff``). It meets func setup
-  at SS by +14.8 ps in sign-off, on paths inside the block that the SoC
-  cannot see at the ports. Hold: worst +5.5 ps (shift at SS, ``scan_in[11]`` to ``u_ne_array.accumulator[812]``), func at FF +8.4 ps.
-- Release 1.0 (run 010) has the same pins, outline and grid.
+- The views come from run 014's final database (``make handoff``). It meets func setup at SS by +30.4 ps in sign-off, on paths inside the block that the SoC cannot see at the ports. Hold: worst +4.1 ps (shift at FF, ``u_ring_node.commit_set[233]`` to ``cfg_compute[233]``), func at FF +6.6 ps.
+- Releases 1.0 and 1.1 (runs 010 and 012) have the same pins, outline and grid.
+- In idle the clock trunk above the unit gates keeps running: 3.15 mW of standard-cell
+  power against 28.99 mW at full load. Main after release 1.2 carries a compute clock gate
+  that stops it (1.51 mW on estimated wires at the global route), not yet signed off.
 - The SRAM views are typical only, and their arcs carry 10% at every corner.
 - There is no timing model of shift mode. Shift timing must be taken from the
   netlist with the SPEF and the shift SDC.

@@ -84,3 +84,10 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 015,b8b45ae,trial 1 (ce1b9db; compute gate; root delay by side means),global route after repair,14.4,0.0,8.2,0,,,103584,2138 hold cells; port registers up to 63.5 ps after the mean at SS (estimate); own power on estimated wires 29.65 mW full load and 1.51 mW idle
 015,b8b45ae,trial 2 (863bc9e; compute gate; root delay by port registers),global route after repair,16.6,0.0,6.3,0,,15664,102840,1386 hold cells; 7047 repair and hold buffers; 963156 um routed globally; port registers -21.0 to +32.5 ps from the mean at SS (estimate); own power on estimated wires 29.67 mW full load and 1.51 mW idle
 015,b8b45ae,trial 3 (c556255; compute gate with an entry buffer and SRAM tap repeaters),global route after repair,15.4,0.0,6.6,0,,15669,,1433 hold cells; 7086 repair and hold buffers; port registers -24.0 to +13.1 ps from the mean at SS (estimate); own power on estimated wires 29.75 mW full load and 1.52 mW idle
+014,9d561d7,e2ec361,placement after repair (ideal clocks),11.3,0.0,15.1,,,14737,96585,one make signoff from a clean clone; 4828 design-repair buffers (run 012: 5759)
+014,9d561d7,e2ec361,clock tree after repair,5.6,0.0,7.5,,,,,654 hold buffers (run 012: 5674); port registers -9.2 to +25.5 ps from the mean at SS
+014,9d561d7,e2ec361,global route after repair,6.1,0.0,5.9,0,,15577,,2035 hold buffers after shift mode (1353 from shift mode); 8043 repair and hold buffers; 954937 um routed globally
+014,9d561d7,e2ec361,detailed route extracted,-1.9,-1.9,-1.3,0,0,15577,,763076 um; 7 passes; 27 slew misses at FF; 8 threads 135.7 min; peak 34.2 GiB
+014,9d561d7,e2ec361,ECO func and shift then route from the guides,30.2,0.0,8.0,,0,,,499 cells in func and 1312 in shift; 7 passes; 763910 um; 14 threads 76.0 min; peak 36.1 GiB
+014,9d561d7,e2ec361,final views (func and shift extracted at SS and FF),30.4,0.0,4.1,0,0,15638,103369,worst acc_rd_index[0] to acc_rd_data[38]; func hold +6.6 ps at FF; 2756 hold buffers; 8822 repair and hold buffers; 0 slew capacitance or fanout misses; 272.9 min to the final views
+014,9d561d7,e2ec361,make signoff (record) on the final views,30.4,0.0,4.1,0,0,15638,103359,SIGNOFF PASS 28 passed; own checks pass but own_power (idle 3.15 mW against the release bound of 2.0 mW); power 110.70 mW; IR 1.71%; worst signal slew 259.7 ps at FF; clock-pin slew 31.0 ps at TT; port skew 25.4 / 22.6 / 22.0 ps

@@ -8,15 +8,15 @@ ASAP7 block, `emei_rpt`, with a 1.0625 GHz compute clock (941 ps at SS), a 100 M
 register ring and ten SRAM macros (eight `fakeram_256x128` window banks, two
 `fakeregfile_128x64` template line buffers).
 
-![Run 012, routed after its ECO: cells coloured by unit (names, and by nets for cells that synthesis renamed), macros outlined](runs/012_units.png)
+![Run 014, routed after its ECO: cells coloured by unit (names, and by nets for cells that synthesis renamed), macros outlined](runs/014_units.png)
 
-Run 012 took the RTL of 9d561d7 from a fresh clone of c5e1dbb and an empty build folder
+Run 014 took the RTL of 9d561d7 from a fresh clone of e2ec361 and an empty build folder
 to a routed, filled layout and its sign-off in one `make signoff` call
-(`runs/012_clean_build.rst`). Every stage times the clock gates as sign-off does,
-synthesis maps the adders as Kogge-Stone, and one ECO stage follows the route. The call
-took 5 h 15 min on the project's 15-core, 48 GiB machine, 4 h 30 min of it from synthesis to
-GDS while other jobs shared the machine, with detailed routing at 36.0 GiB at most.
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` in that clone gave **SIGNOFF PASS, 28 checks passed**, with every own check passing (`runs/012_signoff.txt`). `signoff run signoff/emei_rpt.toml --release` on the same views gave **SIGNOFF PASS, 29 checks passed** (record included; `runs/012_release.txt`). Run 012 is release 1.1, rebuilt from a checkout of 21614cf. Release 1.2's flow is that of e2ec361, not yet signed off; its release run (run 014) started from a clean clone of that commit. Main after e2ec361 also carries a compute clock gate in the RTL and the tree stage (run 015), taken to the global route only (see Release 1.2). Figures below are from run 012 unless a row says otherwise.
+(`runs/014_release.rst`). Synthesis to GDS took 4 h 33 min on the project's 15-core,
+48 GiB machine, with detailed routing at 36.1 GiB at most. `make signoff THREADS=8 SIGNOFF_ARGS=--record` in that clone gave **SIGNOFF PASS, 28 checks passed** (`runs/014_signoff.txt`), with every own check passing but `own_power`, which fails the idle bound of release 1.2 (pending list). `signoff run signoff/emei_rpt.toml --release` on the same views had not finished at this commit. Run 014 is
+release 1.2, rebuilt from a checkout of e2ec361. Main after e2ec361 also carries a
+compute clock gate in the RTL and the tree stage (run 015), taken to the global route
+only (see Release 1.2). Figures below are from run 014 unless a row says otherwise.
 
 ## Targets and results
 
@@ -24,25 +24,25 @@ GDS while other jobs shared the machine, with detailed routing at 36.0 GiB at mo
 |---|---|---|---|---|
 | Throughput | 1,020 cycles per kpixel | 1,001 | bench `+test=workload` | met |
 | Pass turnaround | 1,024 cycles | 736 (frame end) | bench `+test=workload` | met |
-| Setup, func, 941 ps | >= 0 | +14.8 ps at SS (`job_start` to `u_solver.word[19]`), +145.8 ps at TT, +196.5 ps at FF | sign-off `slack`, run 012 | met |
-| Hold, func and shift | >= 0 | worst +5.5 ps (shift at SS, `scan_in[11]` to `u_ne_array.accumulator[812]`), func at FF +8.4 ps | sign-off `slack`, run 012 | met |
-| Clock-pin slew at TT | 60 ps | 53.3 ps, 0 of 16,889 pins over | sign-off `clocks`, run 012 | met |
-| Port-register skew | 47 ps from the mean arrival | 35.1 / 28.0 / 24.9 ps at SS / TT / FF over 348 registers; own check 32.4 / 26.4 ps at SS / FF | sign-off `clocks`, `make port_skew`, run 012 | met |
-| Signal slew | Liberty, 320 ps | 0 pins over at SS, TT and FF; worst 270.4 ps at FF (`_167748_/A1`) | sign-off `electrical`, run 012 | met |
-| RTL against final netlist | match | 17169 of 17171 registers' next states proved equal to the RTL; not a full proof: 2 of 52458 compare points rest on 20000 random cycles (u_warp_sampler.s2_bottom[12], u_warp_sampler.s2_top[12]) | sign-off `rtl`, run 012 | met |
-| Detailed routing | no violation | 0 violations, 723,266 um (the ECO's route from the guides) | sign-off `routing`, run 012 | met |
-| LVS, DRC | as locked | pass | sign-off `lvs`, `drc`, run 012 | met |
-| Static IR drop | 3% | 1.70% | sign-off `ir`, run 012 | met |
-| Idle power at TT | at most 15% of full load | 11.22%: idle 3.73 mW, full load 33.26 mW, extracted wires | own `own_power`, run 012 | met |
-| Scan chains | 12, balanced within one flop | 12 chains of 1,407 flops, one lockup latch; shift simulation passes | own `own_scan`, run 012 | met |
-| No unknown control output after reset | none | none | own `own_reset`, run 012 | met |
-| SLVT share of cells | 25% | 11.28% of 108,883 cells in the final netlist | own `own_slvt`, run 012 | met |
-| Outline | die 1.6:1, 46% starting utilization | die 305.856 x 191.160 um (1.6000, 58,467 um2), 46.46% | `scripts/check_floorplan.tcl`, run 009; own `own_floorplan`, run 012 | met, frozen |
-| Global-route overflow | 0 | 0 | run 012 | met |
-| Placed cells | about 98,000 (corrected, see the specification's size section; ceiling 104,000 synthesized) | 97,786 synthesized, 108,883 placed in the final netlist; 97,515 after placement | run 012 | met |
+| Setup, func, 941 ps | >= 0 | +30.4 ps at SS (`acc_rd_index[0]` to `acc_rd_data[38]`), +140.0 ps at TT, +180.1 ps at FF | sign-off `slack`, run 014 | met |
+| Hold, func and shift | >= 0 | worst +4.1 ps (shift at FF, `u_ring_node.commit_set[233]` to `cfg_compute[233]`), func at FF +6.6 ps | sign-off `slack`, run 014 | met |
+| Clock-pin slew at TT | 60 ps | 31.0 ps, 0 of 16,889 pins over | sign-off `clocks`, run 014 | met |
+| Port-register skew | 47 ps from the mean arrival | 25.4 / 22.6 / 22.0 ps at SS / TT / FF over 348 registers; own check 25.5 / 19.0 ps at SS / FF | sign-off `clocks`, `make port_skew`, run 014 | met |
+| Signal slew | Liberty, 320 ps | 0 pins over at SS, TT and FF; worst 259.7 ps at FF (`_163633_/C`) | sign-off `electrical`, run 014 | met |
+| RTL against final netlist | match | 17179 of 17181 registers' next states proved equal to the RTL; not a full proof: 2 compare points rest on 64 random runs of 20000 cycles, with 0 differences | sign-off `rtl`, run 014 | met |
+| Detailed routing | no violation | 0 violations, 763,911 um (the ECO's route from the guides) | sign-off `routing`, run 014 | met |
+| LVS, DRC | as locked | pass | sign-off `lvs`, `drc`, run 014 | met |
+| Static IR drop | 3% | 1.71% | sign-off `ir`, run 014 | met |
+| Idle power at TT | at most 15% of full load | 10.87%: idle 3.15 mW, full load 28.99 mW, extracted wires | own `own_power`, run 014 | met |
+| Scan chains | 12, balanced within one flop | 12 chains of 1,407 flops, one lockup latch; shift simulation passes on the order stitched after the tree | own `own_scan`, run 014 | met |
+| No unknown control output after reset | none | none | own `own_reset`, run 014 | met |
+| SLVT share of cells | 25% | 12.08% of 103,359 cells in the final netlist | own `own_slvt`, run 014 | met |
+| Outline | die 1.6:1, 46% starting utilization | die 305.856 x 191.160 um (1.6000, 58,467 um2), 46.46% | `scripts/check_floorplan.tcl`, run 009; own `own_floorplan`, run 014 | met, frozen |
+| Global-route overflow | 0 | 0 | run 014 | met |
+| Placed cells | about 98,000 (corrected, see the specification's size section; ceiling 104,000 synthesized) | 97,786 synthesized, 103,359 placed in the final netlist; 96,585 after placement | run 014 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% overall, 85.0% in control; every survivor argued equivalent in `tb/README.md` | sign-off `mutants`, RTL 9d561d7 | met |
 | Coverage | 90% lines and branches | 99.53% lines, 99.14% branches | sign-off `coverage`, RTL 9d561d7 | met, in CI |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; `--release`: SIGNOFF PASS, 29 checks passed | `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of c5e1dbb, then `signoff run --release`, run 012, `runs/012_signoff.txt`, `runs/012_release.txt` | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of e2ec361, run 014, `runs/014_signoff.txt` | met |
 
 ## What is closed and what is open
 
@@ -58,51 +58,45 @@ Closed:
   exception; `sdc`, `constrained` and `exceptions` pass.
 - The flow from synthesis to GDS (`flow/`, `Makefile`), keyed to content, with one
   timing view in every stage and one scripted ECO stage on the routed database. Run
-  012 ran it from a clean clone in one `make signoff` call, and its databases through the
-  detailed route are the same bytes as run 011's.
-- The whole sign-off of release 1.1: SIGNOFF PASS in one `make signoff THREADS=8` from a clean clone of c5e1dbb with an empty build folder, with every own check passing (run 012); `--release` on the same views: SIGNOFF PASS, 29 checks passed, record included. Release 1.0 (run 010, checkout of 93ab65d) was signed off by `make signoff` on a kept build.
+  014 ran it from a clean clone in one `make signoff` call.
+- The whole sign-off of release 1.2: SIGNOFF PASS, 28 checks passed, in one `make signoff THREADS=8` from a clean clone of e2ec361 with an empty build folder (run 014), with every own check passing but `own_power`'s idle bound. Release 1.1 (run 012, clean clone of c5e1dbb) and release 1.0 (run 010, checkout of 93ab65d) were signed off before it, each with `--release` SIGNOFF PASS.
 - Hand-off views and their read-back (`make handoff`, `make handoff_check`), built on
-  run 012's final database: every read-back step passes.
+  run 014's final database: every read-back step passes.
 - Own checks for scan shift, four-state reset, idle and full-load power, port-register
-  skew, SLVT share and floorplan, each seen to fail on a bad input; all pass on run 012.
+  skew, SLVT share, floorplan, buffer counts and the compute clock's loads, each seen to
+  fail on a bad input. On run 014 all pass but `own_power`, whose idle bound of release
+  1.2 fails.
+- Release 1.2's targets for hold buffers, repair and hold buffers and full-load power
+  (run 014), and item 2 of its plan: no hold buffer of run 014 lies on a path with less
+  than 36.7 ps of setup at SS, where run 012's worst path passed a 127 ps hold buffer on
+  `job_start` (`scripts/hold_slack.tcl`).
 
 Open (the pending list holds `own_power`, for the idle bound of release 1.2) and known
 weaknesses:
-- Release 1.2 is not signed off: no `make signoff` has run on main's flow, whose tree
-  stage, placement and own checks changed after run 012. Its figures so far are trials
-  on run 012's placement (`runs/013_clock_trials.rst`).
-- Idle standard-cell power of release 1.2's flow is 3.22 mW on run 014's global route
-  (estimated wires), above the release bound of 2.0 mW, because the trunk above the gates
-  runs in idle. Main's compute clock gate (RTL after e2ec361) reads 1.51 mW at the same
-  stage of its trial (`runs/015_compute_gate.rst`); it has not been routed in detail or
-  signed off.
-- About 1,000 hold cells come from shift-mode repair of D paths through logic (the ring
+- Idle standard-cell power of release 1.2 is 3.15 mW on run 014's final views, above the
+  release bound of 2.0 mW, because the trunk above the gates runs in idle. Main's compute
+  clock gate (RTL after e2ec361) reads 1.52 mW at the global route of its trial 3
+  (`runs/015_compute_gate.rst`); it has not been routed in detail or signed off.
+- In run 014, shift-mode hold repair added 1,353 cells on D paths through logic (the ring
   registers into `cfg_compute` among them), which shift mode times although every flop
-  then takes its scan input.
-- No rule keeps a hold cell off a net that a setup-critical fanout shares; the scan
-  order after the tree removes most such cases, not all.
-- Clock-pin slew: trial J's routed views had 22 clock pins over 60 ps (SRAM gate clones
-  and leaves sized on the placement estimate). The fix (BUFx12 taps, 40 ps leaf bound)
-  has run only through the tree stage.
-- The SRAM clock lead is not reached for every SRAM: in trial K four of the eight window
-  banks lead their launching registers by less than 30 ps at FF (estimates, fakeram view).
-- Run 012's whole `make signoff` call took 5 h 15 min, above the intended five hours or so:
-  its stages shared the machine with other jobs for their first 2 h 20 min, its detailed
-  route was stopped for 7.75 min to keep two routes within memory, and the ECO's route,
-  alone, took 69.5 min against run 011's 52.4 for the same passes. Run 011's stages,
-  alone, summed to 186.9 min to GDS with 64 min of sign-off.
-- Func setup at SS is met by +14.8 ps. The ECO's route from the guides
-  moves every wire; in run 012 it cost 16.0 ps against its repair's figure (run 011:
-  20.2 ps), and the ECO now repairs to 30 ps of setup and 20% of slew margin for it.
-  The worst path passes a 127 ps hold buffer on `job_start`'s output.
-- The detailed route misses func setup at SS by 0.1 ps and has two slew misses, so the
-  ECO routes the whole design a second time. The tree still balances gated branches
-  coarsely: at the global route the worst path's launch clock came 56 ps after its
-  capture clock.
+  then takes its scan input, and the ECO's shift session 655 more.
+- No rule keeps a hold cell off a net that a setup-critical fanout shares; run 014 has
+  none on a path under 36.7 ps of setup, but that is measured, not enforced.
+- Seven gate clock pins of run 014's final views slew over 60 ps in the flow's report
+  (SRAM gate clones at the end of their taps' wires, up to 87.2 ps). Sign-off's
+  clock-pin slew counts register and latch pins. Main's trial 3 adds repeaters on long
+  SRAM taps (60.2 ps at worst at the global route).
+- The SRAM clock lead is not reached for every SRAM: at run 014's tree stage four of the
+  eight window banks and line buffer 0 lead their launching registers by less than
+  30 ps at FF (estimates, fakeram view).
+- At 05:52 during run 014's sign-off, a `make handoff THREADS=4` in the same clone took
+  the stages as out of date (the keys hold the thread count) and rebuilt the first
+  stages; the final views were not touched, but four own checks and the hand-off then
+  ran outside `make signoff`'s loop (`runs/014_release.rst`).
 - The ECO's margins act only where its func session finds a miss. Where only shift hold
   misses, the route from the guides could still move a func net near its limit; the
   final stage's counts and sign-off would show it.
-- The ECO's timing reads the route's SPEF, whose nets named like instances (the 14
+- The ECO's timing reads the route's SPEF, whose nets named like instances (the
   useful-skew buffers' nets) lose their internal nodes (STA-1652); the final stage
   renames those nets and extracts afresh.
 - The cycle trace of the bench holds the design's own cycles, not a bound of the
@@ -110,54 +104,56 @@ weaknesses:
 - With SPEED = 0 the system is singular and the pass makes no update.
 - CI (`make test`) places without timing weights and stops at global placement.
 
-## Release 1.2 (in progress, not signed off)
+## Release 1.2
 
-Main after e2ec361 adds a compute clock gate (run 015, `runs/015_compute_gate.rst`). One
-gate at the clock entry, `u_gate_compute`, clocks the front end, the window, the lane, the
+Release 1.2 is run 014 (`runs/014_release.rst`), built with the flow of e2ec361: one
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone with an empty build
+folder. It gave **SIGNOFF PASS with 28 checks passed** (`runs/014_signoff.txt`), every goal of the release included, and every own check passed but `own_power`, whose idle bound fails (pending list). `signoff run signoff/emei_rpt.toml --release` on the same views had not finished at this commit. `make handoff` and `make handoff_check` ran on its final
+database: every read-back step passes. It is rebuilt by `make signoff THREADS=8` in a
+clean checkout of e2ec361 (libjemalloc2 must be installed for detailed routing). Its
+RTL, constraints, bench and limits are release 1.1's. The flow changed in the tree stage,
+placement and the global route (`doc/clock_plan.rst`, reviewed as design review K1 to
+K9):
+- The scan chains are stitched again after the tree, gate subtree by subtree and leaf by
+  leaf, from the latest clock arrival to the earliest, before any hold repair. Run 012's
+  tree-stage repair had put 4,766 of its 5,674 hold cells on scan links.
+- The tree buffers are sized by slew after the build (BUFx4 leaves, BUFx8 inner buffers
+  where the slew allows), in place of the builder's BUFx12 on every net.
+- Each SRAM clock pin has a clone of its own gate beside the macro, fed from the trunk
+  through a BUFx12 tap buffer until the SRAM leads its launching registers by 30 ps at FF.
+- Placement removes ABC's buffers before global placement, and the cells are mirrored
+  after the global route's last legalization.
+
+Release 1.2's own targets, beside the specification's (sign-off goals in
+`signoff/emei_rpt.toml`, own checks `own_power` and `own_buffers`):
+
+| Release target | Run 012 | Run 014 | State |
+|---|---|---|---|
+| Hold buffers in the final netlist | 7,485 | 2,756 (at most 3,000) | met |
+| Repair and hold buffers | 14,332 | 8,822 (at most 9,000) | met |
+| Cell area, sign-off `cell_area_um2` | 16,426.7 um2 | 15,637.8 um2 (at most 16,000) | met |
+| Full-load standard-cell power at TT, own check | 33.26 mW | 28.99 mW (at most 31.0) | met |
+| Idle standard-cell power at TT, own check | 3.73 mW | 3.15 mW (at most 2.0) | missed, pending |
+| Sign-off `power_mw` | 114.47 mW | 110.70 mW (at most 112.0) | met |
+| Func setup at SS, sign-off | +14.8 ps | +30.4 ps (at least +10) | met |
+
+The idle bound is missed because the clock trunk above the unit gates, 245 buffers and
+the 382 gates' clock pins, keeps running while no pass runs (2.47 of the 3.15 mW). Two
+attempts have been made: sizing the tree (run 013, run 014) and, on main after e2ec361,
+a compute clock gate (run 015, below), which is not part of this release.
+
+Main after e2ec361 adds that compute clock gate (`runs/015_compute_gate.rst`). One gate
+at the clock entry, `u_gate_compute`, clocks the front end, the window, the lane, the
 array and the solver, with a registered enable that covers every gate below it a cycle
 ahead (`doc/clock_plan.rst`, Compute gate; design review K10 to K16). The bench, coverage
 (99.53% of lines, 99.14% of branches) and the mutation check (30 of 30, 18 of 20 in
-control, survivors 92 and 106 as before) pass on that RTL, and a top-level assertion
-checks the covering rule in every run. Taken to the global route on 6 threads, with wires
-estimated: idle 1.51 mW against 3.22 mW for e2ec361's flow at the same stage, full load
-29.67 against 29.24 mW, setup +16.6 ps at SS with TNS 0, 7,047 repair and hold buffers
-against 8,043, and port registers -21.0 to +32.5 ps from the mean at SS. It is not part of
-release 1.2's release run.
-
-Release 1.2 recovers power and area at release 1.1's timing. Its targets are the
-project's own, beside the specification's: the sign-off goals in `signoff/emei_rpt.toml`
-(cell area at most 16,000 um2, sign-off power at most 112.0 mW, func setup at SS at least
-+10 ps) and the own checks `own_power` (full load at most 31.0 mW, idle at most 2.0 mW at
-TT) and `own_buffers` (at most 3,000 hold buffers, at most 9,000 repair and hold buffers).
-The clock and hold plan is `doc/clock_plan.rst`, reviewed as design review K1 to K9.
-
-The flow on main carries these changes; no `make signoff` has run on it yet:
-- The tree stage stitches the scan chains again after the tree, gate subtree by subtree
-  and leaf by leaf, from the latest clock arrival to the earliest. Run 012's tree-stage
-  repair put 4,766 of its 5,674 hold cells on scan links.
-- The tree buffers are sized by slew after the build (BUFx4 leaves, BUFx8 inner buffers,
-  where the slew allows), in place of the builder's BUFx12 on every net.
-- Each SRAM clock pin has a clone of its own gate beside the macro, fed from the trunk
-  through a tap buffer until the SRAM leads its launching registers by 30 ps at FF.
-- The cells are mirrored after the global route's last legalization.
-- Placement removes ABC's buffers before global placement, which rebuilt them anyway.
-
-Trial K ran the flow of 470edee (the tree stage has changed since, as below) from placement
-to the global route on run 012's
-power-grid database (`runs/013_clock_trials.rst`): func setup at SS +6.0 ps after the
-global route's repair with no failing endpoint (run 012: +8.1 ps), 0 overflow, 2,044 hold
-buffers against 6,957 at the same stage, 8,054 repair and hold buffers against 13,782,
-cell area 15,571 against 16,385 um2, port registers within 25.5 ps of their mean after the
-tree, and own power on placement-estimated wires of 29.08 mW at full load and 3.13 mW in
-idle against 33.70 and 3.88 mW. Trial J, an earlier tree on run 012's placement, was routed: 0 violations after
-97.1 min at 34.2 GiB and +21.2 ps at SS on the detailed route; after the ECO and its route
-from the guides, +21.0 ps at SS, 0 signal slew misses, 15,637 um2, 2,068 hold buffers, port
-skew 36.3 / 27.1 ps at SS / FF, the scan shift check passing on the new chain order, and 29.17 mW at full load and 3.52 mW in idle on extracted
-wires. Its clock pins missed 60 ps on 22 pins (up to 103.7 ps at SRAM gate clones and
-76.6 ps at leaves), which sign-off would fail; the flow now takes BUFx12 for the SRAM taps
-and a 40 ps leaf bound, not yet routed. The idle target of 2.0 mW is not reached: the trunk above the
-gates keeps running, and stopping it needs a gate with an enable known a cycle ahead,
-an RTL change of the gating (`doc/clock_plan.rst`).
+control, survivors 92 and 106 as before) pass on that RTL, a top-level assertion checks
+the covering rule in every run, and `make compute_clock` checks what the gate drives in
+every synthesis. Taken to the global route on 6 threads, with wires estimated, trial 3
+reads idle 1.52 mW against 3.22 mW for release 1.2's flow at the same stage, full load
+29.75 against 29.24 mW, setup +15.4 ps at SS with TNS 0, 7,086 repair and hold buffers
+against 8,043, and port registers -24.0 to +13.1 ps from the mean at SS. It has not been
+routed in detail or signed off.
 
 ## Release 1.1
 
@@ -276,13 +272,16 @@ reports.
 | GDS | `gds` | `scripts/def2gds.py` | `final.gds` |
 
 Everything lands in `build/emei_rpt/`, with logs and reports beside the databases. In
-run 012 the stages took 270.1 min from synthesis to GDS on a shared machine, the longest
-being the detailed route (138.1 min on 8 threads, 7.75 min of it stopped, 34.3 GiB at
-most) and the ECO's route (69.5 min on 14 threads, 36.0 GiB), and the sign-off with the
-own checks beside it took 45 min; in run 011, alone, the stages took 186.9 min (84.7 and
-52.4 min for the two routes) and the sign-off 64 min.
+run 014 the stages took 272.9 min from synthesis to the final views on a shared machine,
+the longest being the detailed route (135.7 min on 8 threads, 34.2 GiB at most) and the
+ECO's route (76.0 min on 14 threads, 36.1 GiB), and the sign-off with the own checks
+beside it took 54 min, 5 h 27 min for the whole call; in run 011, alone, the stages took
+186.9 min (84.7 and 52.4 min for the two routes) and the sign-off 64 min.
 
-Make judges a stage by content, not by file dates. Each stage records a key beside its
+Make judges a stage by content, not by file dates. The key holds the thread count too,
+so any `make` call on a flow target or a target that depends on one (`handoff`, the own
+checks) must use the build's `THREADS`: in run 014 a `make handoff THREADS=4` rebuilt
+the first stages of a finished build. Each stage records a key beside its
 output (`2_floorplan.odb.key`) with the hash of every input file, the upstream database
 included, and the settings that change its result (`THREADS`, `CORNER`, the platform
 path). A build copied into a new checkout is therefore reused, and a changed script

@@ -453,7 +453,7 @@ Each step was also seen to fail on a bad copy of the views:
 Known weaknesses and open items
 -------------------------------
 
-These are the views of release 1.2. Run 014's ``make signoff`` gave SIGNOFF PASS with 28 checks passed, and every own check passed but the release's idle power bound. The README lists every open item and known weakness.
+These are the views of release 1.2. Run 014's ``make signoff`` gave SIGNOFF PASS with 28 checks passed, and every own check passed but the release's idle power bound; ``signoff run --release`` on them gave SIGNOFF PASS with 29 checks passed. The README lists every open item and known weakness.
 Those that matter at integration are:
 
 - The views come from run 014's final database (``make handoff``). It meets func setup at SS by +30.4 ps in sign-off, on paths inside the block that the SoC cannot see at the ports. Hold: worst +4.1 ps (shift at FF, ``u_ring_node.commit_set[233]`` to ``cfg_compute[233]``), func at FF +6.6 ps.

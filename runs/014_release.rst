@@ -351,4 +351,4 @@ in its loop, the others by hand on the same views (see above).
 passed every step (``files``, ``lef``, ``netlist_func``, ``netlist_shift``, ``physical``,
 ``model_SS``, ``model_TT``, ``model_FF``).
 
-``signoff run signoff/emei_rpt.toml --release --out build/signoff_release`` was started on the same views in the same clone at 06:42, after ``make signoff`` had recorded ``runs/signoff.csv`` (the file committed with this record); it had not finished when this record was written.
+``signoff run signoff/emei_rpt.toml --release --out build/signoff_release`` ran on the same views in the same clone from 06:42 to 07:41, after ``make signoff`` had recorded ``runs/signoff.csv`` (the file committed with this record): **SIGNOFF PASS, 29 checks passed**, ``record`` included (21 of 21 items), not applicable: frozen, antenna, rebuilt, levels, faults. The check lines are in ``runs/014_release.txt``.

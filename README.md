@@ -13,7 +13,7 @@ register ring and ten SRAM macros (eight `fakeram_256x128` window banks, two
 Run 014 took the RTL of 9d561d7 from a fresh clone of e2ec361 and an empty build folder
 to a routed, filled layout and its sign-off in one `make signoff` call
 (`runs/014_release.rst`). Synthesis to GDS took 4 h 33 min on the project's 15-core,
-48 GiB machine, with detailed routing at 36.1 GiB at most. `make signoff THREADS=8 SIGNOFF_ARGS=--record` in that clone gave **SIGNOFF PASS, 28 checks passed** (`runs/014_signoff.txt`), with every own check passing but `own_power`, which fails the idle bound of release 1.2 (pending list). `signoff run signoff/emei_rpt.toml --release` on the same views had not finished at this commit. Run 014 is
+48 GiB machine, with detailed routing at 36.1 GiB at most. `make signoff THREADS=8 SIGNOFF_ARGS=--record` in that clone gave **SIGNOFF PASS, 28 checks passed** (`runs/014_signoff.txt`), with every own check passing but `own_power`, which fails the idle bound of release 1.2 (pending list). `signoff run signoff/emei_rpt.toml --release` on the same views gave **SIGNOFF PASS, 29 checks passed**, record included (`runs/014_release.txt`). Run 014 is
 release 1.2, rebuilt from a checkout of e2ec361. Main after e2ec361 also carries a
 compute clock gate in the RTL and the tree stage (run 015), taken to the global route
 only (see Release 1.2). Figures below are from run 014 unless a row says otherwise.
@@ -42,7 +42,7 @@ only (see Release 1.2). Figures below are from run 014 unless a row says otherwi
 | Placed cells | about 98,000 (corrected, see the specification's size section; ceiling 104,000 synthesized) | 97,786 synthesized, 103,359 placed in the final netlist; 96,585 after placement | run 014 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% overall, 85.0% in control; every survivor argued equivalent in `tb/README.md` | sign-off `mutants`, RTL 9d561d7 | met |
 | Coverage | 90% lines and branches | 99.53% lines, 99.14% branches | sign-off `coverage`, RTL 9d561d7 | met, in CI |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of e2ec361, run 014, `runs/014_signoff.txt` | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; `--release`: SIGNOFF PASS, 29 checks passed | `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of e2ec361, then `signoff run --release`, run 014, `runs/014_signoff.txt`, `runs/014_release.txt` | met |
 
 ## What is closed and what is open
 
@@ -59,7 +59,7 @@ Closed:
 - The flow from synthesis to GDS (`flow/`, `Makefile`), keyed to content, with one
   timing view in every stage and one scripted ECO stage on the routed database. Run
   014 ran it from a clean clone in one `make signoff` call.
-- The whole sign-off of release 1.2: SIGNOFF PASS, 28 checks passed, in one `make signoff THREADS=8` from a clean clone of e2ec361 with an empty build folder (run 014), with every own check passing but `own_power`'s idle bound. Release 1.1 (run 012, clean clone of c5e1dbb) and release 1.0 (run 010, checkout of 93ab65d) were signed off before it, each with `--release` SIGNOFF PASS.
+- The whole sign-off of release 1.2: SIGNOFF PASS, 28 checks passed, in one `make signoff THREADS=8` from a clean clone of e2ec361 with an empty build folder (run 014), with every own check passing but `own_power`'s idle bound; `--release` on the same views: SIGNOFF PASS, 29 checks passed, record included. Release 1.1 (run 012, clean clone of c5e1dbb) and release 1.0 (run 010, checkout of 93ab65d) were signed off before it, each with `--release` SIGNOFF PASS.
 - Hand-off views and their read-back (`make handoff`, `make handoff_check`), built on
   run 014's final database: every read-back step passes.
 - Own checks for scan shift, four-state reset, idle and full-load power, port-register
@@ -108,7 +108,7 @@ weaknesses:
 
 Release 1.2 is run 014 (`runs/014_release.rst`), built with the flow of e2ec361: one
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone with an empty build
-folder. It gave **SIGNOFF PASS with 28 checks passed** (`runs/014_signoff.txt`), every goal of the release included, and every own check passed but `own_power`, whose idle bound fails (pending list). `signoff run signoff/emei_rpt.toml --release` on the same views had not finished at this commit. `make handoff` and `make handoff_check` ran on its final
+folder. It gave **SIGNOFF PASS with 28 checks passed** (`runs/014_signoff.txt`), every goal of the release included, and every own check passed but `own_power`, whose idle bound fails (pending list). `signoff run signoff/emei_rpt.toml --release` on the same views gave SIGNOFF PASS with 29 checks passed, record included (`runs/014_release.txt`). `make handoff` and `make handoff_check` ran on its final
 database: every read-back step passes. It is rebuilt by `make signoff THREADS=8` in a
 clean checkout of e2ec361 (libjemalloc2 must be installed for detailed routing). Its
 RTL, constraints, bench and limits are release 1.1's. The flow changed in the tree stage,

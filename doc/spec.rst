@@ -1360,9 +1360,10 @@ listed here with it.
    * - The commit sender takes the set of a pending commit while the compute side is
        in reset: the register view at the COMMIT write, or the defaults after a ring
        reset, and sends that set once both domains are out of reset.
-     - Failing test: a COMMIT kept through ``rst_n`` sent registers written after it,
-       and a ring reset inside ``rst_n`` let the rewritten registers start a frame
-       with no COMMIT since (bench run ``commit_reset``).
+     - Failing test: a COMMIT kept through ``rst_n`` sent registers written after it
+       (bench run ``reset_compute``), and a ring reset inside ``rst_n`` let the
+       rewritten registers start a frame with no COMMIT since (bench run
+       ``reset_both``).
      - run 016
 
 

@@ -607,8 +607,10 @@ run of the flow that covers them.
      - Hold at the SRAM inputs that the clock leaves is repaired; the lead target
        stays open.
      - run 015 trial 2: banks 31.4 ps early to 21.7 ps late at FF, worst SRAM input
-       hold +8.8 ps before the final margin (estimates, fakeram view); not measured
-       in run 016, whose sign-off passes hold at every SRAM input
+       hold +8.8 ps before the final margin (estimates, fakeram view); run 016's final
+       views: ``u_bank_1`` leads its launching registers by 21.3 ps at FF, the other
+       SRAM clock pins by 35.3 to 64.6 ps, and every SRAM input keeps at least 38.9 ps
+       of hold slack (``scripts/sram_clock.tcl``)
      - open (run 016)
    * - K16
      - The plan states neither the gate's test enable nor how reset reaches the compute

@@ -254,5 +254,9 @@ What failed or went unchecked
 - The second call, on the first form of the threshold-voltage stage, failed ``lvs`` and
   ``drc`` (above) and was stopped at 21:00 with ``rtl`` its last check.
 - ``signoff run --release`` was not run on run 016's views in this session.
-- The SRAM clock lead (30 ps at FF) was not measured in this run.
+- The SRAM clock lead (30 ps at FF before the mean of the launching registers) is missed
+  by ``u_bank_1``, at 21.3 ps; the other SRAM clock pins lead by 35.3 to 64.6 ps, and
+  every SRAM input keeps at least 38.9 ps of hold slack (``scripts/sram_clock.tcl`` on
+  the final views with the final SPEF, after the sign-off, ``runs/016_probes.txt``;
+  estimates on the fakeram view).
 - Shift-mode hold at FF is thin in the flow's final report (+1.8 ps).

@@ -83,10 +83,15 @@ Open (the pending list is empty) and known weaknesses:
 - In run 014, shift-mode hold repair added 1,353 cells on D paths through logic (the ring
   registers into `cfg_compute` among them), which shift mode times although every flop
   then takes its scan input, and the ECO's shift session 655 more.
-- No rule keeps a hold cell off a net that a setup-critical fanout shares. Run 014 had
-  none on a path under 36.7 ps of setup; run 016 was not measured.
-- The SRAM clock lead (30 ps at FF) is not reached for every SRAM in run 014 and run
-  015's trials, and was not measured in run 016 (estimates, fakeram view).
+- No rule keeps a hold cell off a net that a setup-critical fanout shares. Run 016's
+  final views have none on a path under 20 ps of setup at SS: the worst of its 1,932
+  hold buffers, on the `res_ready` input, leaves 26.7 ps, and 3 leave under 100 ps
+  (`scripts/hold_slack.tcl`, `runs/016_probes.txt`).
+- The SRAM clock lead (30 ps at FF before the mean of the launching registers) is missed
+  by `u_bank_1` in run 016's final views: 21.3 ps. The other seven banks and both line
+  buffers lead by 35.3 to 64.6 ps, and hold at every SRAM input has at least 38.9 ps of
+  slack (`scripts/sram_clock.tcl` with the final SPEF, `runs/016_probes.txt`; estimates
+  on the fakeram view).
 - The ECO's margins act only where its func session finds a miss. Where only shift hold
   misses, the route from the guides could still move a func net near its limit; the
   final stage's counts and sign-off would show it.

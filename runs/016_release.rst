@@ -212,6 +212,11 @@ equal, 0 differences in 64 random runs; mutants 30 of 30 and 17 of 20 in control
 check lines are in ``runs/016_signoff.txt`` and the recorded figures in
 ``runs/signoff.csv``. ``lock`` passed in this clone.
 
+``signoff run signoff/emei_rpt.toml --release --out build/signoff_release`` on the same
+views, from a clone of cce1909 (which holds the recorded figures) with its build folder
+linked to run 016's: **SIGNOFF PASS, 29 checks passed**, ``record`` included (every
+figure within 2% of ``runs/signoff.csv``), in 57.6 min (``runs/016_release.txt``).
+
 Own checks, all passing: ``own_slvt`` (11.48% of 103,353 cells), ``own_floorplan``,
 ``port_skew`` (8.5 / 13.1 ps at SS / FF), ``own_scan`` (12 chains, 16,881 flops),
 ``own_reset``, ``own_power`` and ``own_buffers`` (1,932 hold buffers, 8,597 repair and
@@ -253,7 +258,6 @@ What failed or went unchecked
   ``slack``, ``power``, ``ir``, ``drc`` and ``lvs`` were not run on those views.
 - The second call, on the first form of the threshold-voltage stage, failed ``lvs`` and
   ``drc`` (above) and was stopped at 21:00 with ``rtl`` its last check.
-- ``signoff run --release`` was not run on run 016's views in this session.
 - The SRAM clock lead (30 ps at FF before the mean of the launching registers) is missed
   by ``u_bank_1``, at 21.3 ps; the other SRAM clock pins lead by 35.3 to 64.6 ps, and
   every SRAM input keeps at least 38.9 ps of hold slack (``scripts/sram_clock.tcl`` on

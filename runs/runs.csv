@@ -100,3 +100,4 @@ run,rtl_commit,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 016,a57879b,a57879b,final views (func and shift extracted at SS and FF),2.5,0.0,1.8,0,0,,,worst u_solver.word[54] to u_solver.din[21]; sign-off stopped
 016,a57879b,90d7981,threshold-voltage ECO then final views,15.2,0.0,1.8,0,0,,,12 cells swapped to SLVT on the din[21] path; worst a clock-gating check into _173604_; func hold +8.4 ps at FF
 016,a57879b,90d7981,make signoff (record) on the final views,15.2,0.0,1.8,0,0,15648,103353,SIGNOFF PASS 28 passed; every own check passes; idle 1.42 mW and full load 29.22 mW; power 110.8 mW; IR 1.71%; clock-pin slew 40.5 ps at TT; port skew 26.8 / 22.7 / 23.2 ps; 1932 hold buffers; 8597 repair and hold buffers
+016,a57879b,90d7981,signoff run --release on the final views (clone of cce1909),15.2,0.0,1.8,0,0,15648,,SIGNOFF PASS 29 passed; record 21 of 21 within 2% of runs/signoff.csv; 57.6 min

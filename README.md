@@ -16,8 +16,9 @@ folder to a routed, filled layout, and finished with the flow of 90d7981, which 
 threshold-voltage ECO stage after the ECO's route (`runs/016_release.rst`). `make
 signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record` in that clone at 90d7981 gave
 **SIGNOFF PASS, 28 checks passed** (`runs/016_signoff.txt`), with every own check
-passing, the idle power bound included. `signoff run --release` has not been run on
-run 016's views. Main after 90d7981 differs from that clone in records and documents
+passing, the idle power bound included. `signoff run signoff/emei_rpt.toml --release`
+on the same views, in a clone of cce1909 (the record committed), gave **SIGNOFF PASS, 29
+checks passed**, record included (`runs/016_release.txt`). Main after 90d7981 differs from that clone in records, documents and the probe script `scripts/sram_clock.tcl`
 only. Figures below are from run 016 unless a row says otherwise.
 
 ## Targets and results
@@ -44,7 +45,7 @@ only. Figures below are from run 016 unless a row says otherwise.
 | Placed cells | about 98,000 (corrected, see the specification's size section; ceiling 104,000 synthesized) | 98,048 synthesized, 103,353 placed in the final netlist; 97,275 after placement | run 016 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 100% overall, 85.0% in control; every survivor argued equivalent in `tb/README.md` | sign-off `mutants`, RTL a57879b | met |
 | Coverage | 90% lines and branches | 99.53% lines, 99.14% branches | sign-off `coverage`, RTL a57879b | met, in CI |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; `--release` not run | `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of a57879b moved to 90d7981, run 016, `runs/016_signoff.txt` | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; `--release` SIGNOFF PASS, 29 checks passed | `make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of a57879b moved to 90d7981, run 016, `runs/016_signoff.txt`; `--release` on its views, `runs/016_release.txt` | met |
 
 ## What is closed and what is open
 
@@ -61,7 +62,7 @@ Closed:
 - The flow from synthesis to GDS (`flow/`, `Makefile`), keyed to content, with one
   timing view in every stage, one scripted ECO stage on the routed database and a
   threshold-voltage ECO stage after it.
-- The sign-off of run 016: SIGNOFF PASS, 28 checks passed, in `make signoff THREADS=8 ROUTE_THREADS=14` from a clean clone of a57879b with an empty build folder, finished at 90d7981 (see Release 1.3), with every own check passing. Release 1.2 (run 014, clean clone of e2ec361), release 1.1 (run 012, clean clone of c5e1dbb) and release 1.0 (run 010, checkout of 93ab65d) were signed off before it, each with `--release` SIGNOFF PASS.
+- The sign-off of run 016: SIGNOFF PASS, 28 checks passed, in `make signoff THREADS=8 ROUTE_THREADS=14` from a clean clone of a57879b with an empty build folder, finished at 90d7981 (see Release 1.3), with every own check passing, and `--release` SIGNOFF PASS with 29 checks passed on its views. Release 1.2 (run 014, clean clone of e2ec361), release 1.1 (run 012, clean clone of c5e1dbb) and release 1.0 (run 010, checkout of 93ab65d) were signed off before it, each with `--release` SIGNOFF PASS.
 - The commit sender takes the set of a pending commit while the compute side is in
   reset (specification, RTL freeze), with a bench case for each failing order in
   `reset_compute` and `reset_both`, both seen to fail on the previous `ring_node`.
@@ -74,7 +75,6 @@ Closed:
   idle power, cell area, sign-off power and setup at SS, all met on run 016.
 
 Open (the pending list is empty) and known weaknesses:
-- `signoff run --release` has not been run on run 016's views.
 - Shift-mode hold at FF is the thinnest margin of run 016: +1.8 ps in sign-off, on the
   ring registers into `cfg_compute`.
 - The threshold-voltage ECO's first form wrote its database after extraction, and the
@@ -134,7 +134,9 @@ of 90d7981 or later (libjemalloc2 must be installed for detailed routing).
 | Func setup at SS, sign-off | +30.4 ps | +15.2 ps (at least +10) | met |
 
 `make handoff` and `make handoff_check` ran on run 016's final database with the same
-settings, and every read-back step passes. `signoff run --release` was not run.
+settings, and every read-back step passes. `signoff run signoff/emei_rpt.toml --release`
+on the same views gave SIGNOFF PASS with 29 checks passed, record included
+(`runs/016_release.txt`, 57.6 min).
 
 ## Release 1.2
 
